@@ -6,8 +6,8 @@ keeps the eight nearest layers of every pixel sorted by depth, and at the end
 of the tile composites each pixel front to back into an RGBA8 result. This
 page gives what you see at the ports and registers of the block
 (``merlin_oit``) and of its hardened slice (``merlin_slice``), fully enough to
-build a testbench from. Sizes, floorplan and clocking are in the plan
-(``doc/plan.rst``).
+build a testbench from. Sizes, floorplan and clocking are in the Merlin-OIT
+plan.
 
 Conventions
 -----------
@@ -167,14 +167,14 @@ a tile leave within 256 cycles, from the first to the last
 Register ring
 ~~~~~~~~~~~~~
 
-================= === ===== ==================================================
-port              dir width meaning
-================= === ===== ==================================================
-``ring_in_valid`` in  1     a flit arrives
-``ring_in_data``  in  16
-``ring_out_valid`` out 1    a flit leaves
-``ring_out_data`` out 16
-================= === ===== ==================================================
+================== === ===== =================================================
+port               dir width meaning
+================== === ===== =================================================
+``ring_in_valid``  in  1     a flit arrives
+``ring_in_data``   in  16
+``ring_out_valid`` out 1     a flit leaves
+``ring_out_data``  out 16
+================== === ===== =================================================
 
 The ring has no back-pressure. A packet is three flits in consecutive cycles
 of ``ring_clk``, with ``*_valid`` high in each:
@@ -234,23 +234,24 @@ Registers
 Registers are 32 bits wide and live in the core domain. They reset with
 ``rst_n`` to the values given.
 
-====== ============= ====== ======== ==========================================
-number name          access reset    meaning
-====== ============= ====== ======== ==========================================
+====== ============= ====== ========== ==========================================
+number name          access reset      meaning
+====== ============= ====== ========== ==========================================
 0      ``ID``        read   0x4D4F0001 identifies the unit
-1      ``CONFIG``    write  0        bit 0 ``greater_nearer``; other bits read 0
-2      ``STATUS``    read   0        bit 0 a tile is open (fragments taken,
-                                     end not yet taken), bit 1 the block is
-                                     draining or resolving
-3      ``FRAGMENTS`` write  0        fragments taken, coverage 0 included
-4      ``DROPPED``   write  0        fragments dropped for coverage 0
-5      ``MERGES``    write  0        merges
-6      ``FILLS``     write  0        fill requests that read the layer store
-7      ``EVICTS``    write  0        evicts written to the layer store
-8      ``TILES``     write  0        tiles whose last result beat has left
-9      ``STALLS``    write  0        cycles with a ``frag_valid`` bit high and
-                                     ``frag_ready`` low
-====== ============= ====== ======== ==========================================
+1      ``CONFIG``    write  0          bit 0 ``greater_nearer``; other bits read 0
+2      ``STATUS``    read   0          bit 0 a tile is open (fragments taken,
+                                       end not yet taken), bit 1 the block is
+                                       draining or resolving
+3      ``FRAGMENTS`` write  0          fragments taken, coverage 0 included
+4      ``DROPPED``   write  0          fragments dropped for coverage 0
+5      ``MERGES``    write  0          merges
+6      ``FILLS``     write  0          fill requests that read the layer store
+7      ``EVICTS``    write  0          evicts written to the layer store
+8      ``TILES``     write  0          tiles whose last result beat has left
+9      ``STALLS``    write  0          cycles with a ``frag_valid`` bit high and
+                                       ``frag_ready`` low
+====== ============= ====== ========== ==========================================
+
 
 A write to a counter sets it to the written value. Counters wrap at 2^32. A
 write to ``ID`` or ``STATUS`` is ignored and answers with the register's
@@ -264,16 +265,15 @@ a tile takes effect at the next tile.
 Resets
 ------
 
-=============== ============ ======================================================
-reset           minimum low  what it clears
-=============== ============ ======================================================
-``rst_n``       16 ``ring_clk`` cycles (160 ns)  the whole core domain: slices,
-                             layer store control, distributor, collector,
-                             registers and counters; the layer store's memory
-                             contents are kept but never read again
-``ring_rst_n``  16 ``ring_clk`` cycles (160 ns)  the ring node's ring-domain
-                             side
-=============== ============ ======================================================
+=============== ================================ =================================================
+reset           minimum low                      what it clears
+=============== ================================ =================================================
+``rst_n``       16 ``ring_clk`` cycles (160 ns)  the whole core domain: slices, layer store
+                                                 control, distributor, collector, registers and
+                                                 counters; the layer store's memory contents are
+                                                 kept but never read again
+``ring_rst_n``  16 ``ring_clk`` cycles (160 ns)  the ring node's ring-domain side
+=============== ================================ =================================================
 
 Both clocks must run during either reset. Either reset may start at any time,
 alone or with the other.
@@ -319,45 +319,45 @@ Slice ports
 The slice ``merlin_slice`` connects only to the top. All its ports are
 registered on both sides unless noted, so each crossing has one cycle of wire.
 
-=================== === ===== =================================================
-port                dir width meaning
-=================== === ===== =================================================
-``clk``             in  1     gated core clock from the slice's root gate
-``rst_n``           in  1     synchronous reset, registered in the top
-``frag_valid``      in  1     a fragment for this slice
-``frag_pixel``      in  6     local index
-``frag_depth``      in  24
-``frag_color``      in  32
-``frag_coverage``   in  8     never 0
-``frag_end``        in  1     end of tile, after the tile's last fragment for
-                              this slice; never with ``frag_valid``
-``frag_credit``     out 1     a window entry has been freed
-``fill_req_valid``  out 1     a miss request
-``fill_req_pixel``  out 6     the pixel to fill
-``fill_req_victim`` out 6     the pixel to evict
-``fill_req_dirty``  out 1     the victim is written back
-``fill_req_read``   out 1     the pixel is read from the bank
-``fill_req_credit`` in  1     the request is finished
-``fill_valid``      in  1     a fill beat
-``fill_data``       in  256   beat 0 holds layers 0 to 3, beat 1 layers 4 to 7
-``evict_grant``     in  1     send the victim now
-``evict_valid``     out 1     an evict beat
-``evict_data``      out 256   beat 0 holds layers 0 to 3, beat 1 layers 4 to 7
-``resolve_valid``   in  1     resolve the next pixel in local order
-``result_valid``    out 1     a resolved pixel
-``result_color``    out 32    its RGBA8 result
-``cfg_greater_nearer`` in 1   depth order, stable while the slice has work
-``event_merge``     out 1     a merge was done
-``event_fill``      out 1     a fill from the bank was written
-``event_evict``     out 1     an evict has left
-``status_busy``     out 1     the slice has work or a pulse on an output
-``status_drained``  out 1     after ``frag_end``: no fragment, merge, request
-                              or evict is left
-``status_resolved`` out 1     the last pixel's result has left
-``scan_en``         in  1
-``scan_in``         in  4
-``scan_out``        out 4     low in the RTL
-=================== === ===== =================================================
+====================== === ===== =================================================
+port                   dir width meaning
+====================== === ===== =================================================
+``clk``                in  1     gated core clock from the slice's root gate
+``rst_n``              in  1     synchronous reset, registered in the top
+``frag_valid``         in  1     a fragment for this slice
+``frag_pixel``         in  6     local index
+``frag_depth``         in  24
+``frag_color``         in  32
+``frag_coverage``      in  8     never 0
+``frag_end``           in  1     end of tile, after the tile's last fragment for
+                                 this slice; never with ``frag_valid``
+``frag_credit``        out 1     a window entry has been freed
+``fill_req_valid``     out 1     a miss request
+``fill_req_pixel``     out 6     the pixel to fill
+``fill_req_victim``    out 6     the pixel to evict
+``fill_req_dirty``     out 1     the victim is written back
+``fill_req_read``      out 1     the pixel is read from the bank
+``fill_req_credit``    in  1     the request is finished
+``fill_valid``         in  1     a fill beat
+``fill_data``          in  256   beat 0 holds layers 0 to 3, beat 1 layers 4 to 7
+``evict_grant``        in  1     send the victim now
+``evict_valid``        out 1     an evict beat
+``evict_data``         out 256   beat 0 holds layers 0 to 3, beat 1 layers 4 to 7
+``resolve_valid``      in  1     resolve the next pixel in local order
+``result_valid``       out 1     a resolved pixel
+``result_color``       out 32    its RGBA8 result
+``cfg_greater_nearer`` in  1     depth order, stable while the slice has work
+``event_merge``        out 1     a merge was done
+``event_fill``         out 1     a fill from the bank was written
+``event_evict``        out 1     an evict has left
+``status_busy``        out 1     the slice has work or a pulse on an output
+``status_drained``     out 1     after ``frag_end``: no fragment, merge, request
+                                 or evict is left
+``status_resolved``    out 1     the last pixel's result has left
+``scan_en``            in  1
+``scan_in``            in  4
+``scan_out``           out 4     low in the RTL
+====================== === ===== =================================================
 
 Layer ``k`` of a beat sits in bits ``[64k+63 : 64k]``.
 
@@ -384,15 +384,21 @@ read         dirty        what the bank does
 ============ ============ ==========================================================
 
 ``fill_req_read`` is 1 exactly when the pixel has been evicted before in this
-tile. Fill beats come in two consecutive cycles, beat 0 first. After
-``evict_grant`` the slice sends beat 0 in the next cycle and beat 1 in the
-cycle after. The victim stays in its slot until both beats have left. A
+tile. Fill beats come in two consecutive cycles, beat 0 first. When the bank
+is otherwise idle, beat 0 is at the slice's port 3 cycles after
+``fill_req_valid`` (request in cycle 1, arbitration and the beat-0 macros'
+address in cycle 2, read in cycle 3, beat 0 at the slice in cycle 4), so the
+waiting fragment inserts in cycle 7 after the miss was found in cycle 0. The
+grant of a dirty victim leaves the bank with the read of beat 0. Beat 0 of
+the evict is at the slice's port 2 cycles after ``evict_grant`` and beat 1 in
+the cycle after, since both ports are registered on both sides. The victim
+stays in its slot until both beats have left. A
 pixel's fill never overtakes its evict, because the next request is sent only
 after the credit.
 
 **Resolve.** Once every slice with work has reported ``status_drained``, the
 top sends each such slice 64 ``resolve_valid`` pulses, one for each local
-pixel in order, at most one every ``8 / RESOLVE_LAYERS`` cycles. If the pixel
+pixel in order, at most one every ceil(8 / ``RESOLVE_LAYERS``) cycles. If the pixel
 lies in the bank, its two beats arrive on ``fill_valid`` and ``fill_data``
 with the pulse and in the next cycle. The slice takes the pixel from its
 flops if it is cached, from the beats if it lies in the bank, and 0 if it is
@@ -406,5 +412,7 @@ zeros.
 **Gating.** The slice's outputs hold while its clock is stopped, so every
 pulse on an output is 0 again before ``status_busy`` falls, and the top keeps
 the root gate open while ``status_busy`` is high, while it sends the slice a
-fragment, a beat, a grant, a credit or a resolve pulse, and while the core
-domain is in reset.
+fragment, a beat, a grant, a credit or a resolve pulse and for three cycles
+after each of these, and while the core domain is in reset and for three
+cycles after it ends. The three cycles cover the slice's input register and
+the reset register in the spine and at the slice port.

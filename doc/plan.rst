@@ -1,0 +1,629 @@
+Merlin-OIT plan
+===============
+
+Merlin-OIT sorts the transparent fragments of one 32 x 16 pixel screen tile by
+depth, keeps the eight nearest layers of every pixel and, when the tile ends,
+composites each pixel front to back into an RGBA8 result. It is built in ASAP7
+for 800 MHz as eight identical hardened slices (``merlin_slice``, instances
+``u_slice0`` to ``u_slice7``) in two rows beside a spine that belongs to the
+top (``merlin_oit``). The spine holds the layer store and the units that all
+slices share. What you see at the ports and registers is defined in the
+interface specification (Merlin-OIT interface), which this plan does not
+repeat and which rules if the two ever disagree.
+
+Data flow
+---------
+
+Fragments enter the west edge on four lanes. The distributor registers them,
+drops those with coverage 0, steers each to the slice that owns its pixel and
+sends every slice at most one fragment a cycle. Each slice keeps three pixel
+arrays in flops and inserts a fragment into its pixel's array in one cycle.
+Arrays that do not fit are evicted to the layer store and fetched back on the
+next miss. When the tile ends, every slice drains, and the layer store and
+the slices composite all 512 pixels in a fixed schedule. The collector packs
+the results into 128-bit beats, one 2x2 quad a beat, which leave the east
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - unit
+     - level
+     - job
+   * - ``oit_distributor``
+     - top
+     - Registers the four lanes at the port, drops and counts coverage 0,
+       queues each fragment for its slice, sends each slice one fragment a
+       cycle under eight credits, and passes the end of tile behind the
+       tile's last fragment for each slice.
+   * - ``oit_layer_store``
+     - top
+     - Two bank controllers. Each has four ``merlin_sram`` macros (256 x 128
+       bits), an arbiter over the fill and evict requests of its four slices,
+       a map of the pixels it holds, and the resolve schedule.
+   * - ``oit_result_collector``
+     - top
+     - Takes one pixel at a time from each slice and emits beats in quad
+       order. It supplies zeros for slices that had no fragment.
+   * - ``oit_ring_node``
+     - top
+     - The ring stop in the ring domain, the handshake into the core domain,
+       and the registers of the interface specification, section Registers,
+       in the core domain.
+   * - ``oit_clock_reset``
+     - top
+     - Reset synchronisers, the reset registers toward the slices and the
+       eight root clock gates.
+   * - ``slice_window``
+     - slice
+     - Eight fragment entries. Issues the oldest fragment whose pixel is
+       ready, keeping the order of each pixel's fragments.
+   * - ``slice_array_cache``
+     - slice
+     - Three slots of eight layers (3 x 512 flops), their tags, states and
+       LRU order, and the 64-bit touched map of the tile.
+   * - ``slice_insert``
+     - slice
+     - The one-cycle sorted insert.
+   * - ``slice_merge``
+     - slice
+     - The two-stage merge of the two farthest layers when a ninth arrives.
+   * - ``slice_fill_evict``
+     - slice
+     - Miss requests, victim choice, fill beats into a slot and evict beats
+       out of it.
+   * - ``slice_resolve``
+     - slice
+     - Front-to-back compositing of ``RESOLVE_LAYERS`` layers a cycle.
+
+Slice operation
+---------------
+
+Insert
+~~~~~~
+
+The window issues a fragment to a cached slot in cycle t. In cycle t+1 the
+insert reads the slot, compares the fragment's depth against all eight
+layers, shifts the farther layers back by one and writes the array. A
+fragment to the same pixel may issue in t+1 and then sees the updated array
+in t+2. The stalls are the ones given in this section (a busy slot, a slot
+that is filling, a full window) and there is no other bypass. The slice
+pipeline model checks these, so if you change them, change the model too.
+
+The insert position is the number of valid layers that are nearer than the
+fragment or at equal depth. A fragment therefore goes behind layers of equal
+depth and in front of all empty layers. The depth order comes from the tile's
+copy of ``CONFIG.greater_nearer``. The slice never sees coverage 0.
+
+Merge
+~~~~~
+
+The window keeps each slot's layer count, including the insert in flight. When
+it issues a fragment to a slot that already holds eight layers, it marks the
+slot busy in that same issue cycle. The insert then writes the nearest seven
+of the nine layers and passes the eighth and ninth to the merge unit. The
+merge computes the effective values of both layers in t+2, applies the under
+operator in t+3 and writes the merged layer into position 7 at the end of t+3,
+which also clears busy. The next fragment to that pixel can issue in t+4.
+Nothing issues to a busy slot, while other pixels keep inserting.
+
+Slots and misses
+~~~~~~~~~~~~~~~~
+
+A pixel of the tile is either untouched (its touched bit is 0), cached in a
+slot, or held in the layer store. Each slot is in one of these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - state
+     - meaning
+   * - free
+     - Holds no pixel. Every slot is free after reset and after the resolve.
+   * - ready
+     - Holds a pixel that can take an insert. It is dirty once any layer has
+       been written since it was filled.
+   * - busy
+     - A merge is pending. Only the merge unit writes the slot.
+   * - filling
+     - A request is outstanding. The slot may still hold the victim until
+       both evict beats have left, and takes the new pixel's beats after
+       that (or empty layers, for an untouched pixel).
+
+A fragment whose pixel is not cached is a miss. The miss takes a free slot if
+there is one. Otherwise the victim is the least recently used slot that is
+ready, has no insert in flight, has no fragment waiting for it in the window
+and is not filling. If no slot qualifies, the miss waits and the window issues
+other pixels. The slot's tag moves to the new pixel when the request is sent,
+so later fragments for the victim miss in turn.
+
+A slice has one request outstanding at a time. The request names the pixel,
+the victim, whether the victim is dirty and whether the pixel must be read
+from the bank, with the four combinations given in the interface
+specification, section Slice ports. An untouched pixel whose victim is free or
+clean is filled with empty layers inside the slice, without a request. The
+next request leaves only after the credit of the previous one, so a fill of a
+pixel never overtakes the evict of that pixel and a slice never has two beats
+on one bus.
+
+The bank controller serves each slice's requests in order and makes at most
+one access a cycle to each macro pair, where macros 0 and 1 hold layers 0 to
+3 and macros 2 and 3 hold layers 4 to 7. A request books its slots at the
+arbiter in a fixed pattern: read of pair 0 in cycle 2, read of pair 1 in
+cycle 3, and for a dirty victim the writes of pair 0 in cycle 6 and pair 1 in
+cycle 7. Each bank also keeps one bit per address that is set by an evict
+write and cleared when the resolve passes that pixel. The resolve reads only
+the pixels whose bit is set.
+
+Tile boundaries
+~~~~~~~~~~~~~~~
+
+The distributor passes the end of tile to each slice that received a fragment
+in the tile, behind that slice's last fragment. Such a slice empties its
+window, finishes its merges and its outstanding request, and then asserts
+``status_drained``. Slices without a fragment stay gated through the drain
+and the resolve.
+
+When every slice with work has drained, both banks run the resolve schedule.
+Each bank serves its four slices in turn, one pixel a cycle, and with
+``RESOLVE_LAYERS`` of 2 or more each slice receives a resolve pulse for its
+next pixel once in four cycles. A pixel held in the bank is read as two beats
+that arrive with the pulse. The slice takes a cached pixel from its flops
+(even if the bank also holds an older copy), a stored pixel from the beats,
+and an untouched pixel as 0. It composites the pixel, sends the result, and
+clears the pixel's touched bit, tag and dirty bit. Both banks advance together
+and only while the collector has room for every pixel already asked for.
+Result back-pressure therefore stops the schedule and loses nothing.
+
+The collector reserves room for a beat at the first pulse of its quad. The
+beat then waits for the last of its four slices (3 cycles later), for that
+slice's result latency (at most 12 cycles) and for the output register (2
+cycles), so a beat entry is held for 17 cycles while a bank starts a new beat
+every 4 cycles. The collector therefore needs room for at least 5 beats a bank
+to keep the resolve at 256 cycles, and 6 are planned.
+
+The distributor takes fragments of the next tile only after every slice with
+work has pulsed ``status_resolved``. The configuration for the next tile is
+captured with its first fragment or its end, as the interface specification
+gives in section Registers.
+
+Pixels and layers
+-----------------
+
+A tile is 32 x 16 pixels. Pixel (x, y) belongs to slice
+``{y[0], x[1], x[0]}``, so an aligned 2x2 quad lands on four different slices
+of one bank and any 4 x 2 block of pixels covers all eight slices. Slice bit
+1 selects the bank (bank 0 serves slices 0, 1, 4 and 5). The exact local
+index, bank address, layer format, arithmetic and depth order are in the
+interface specification, sections Pixels and layers, Arithmetic and Depth
+order. The Python reference model in ``model/`` follows those sections one
+function at a time.
+
+Latency
+-------
+
+The fill latency runs from the cycle in which the window finds the miss (cycle
+0) to the insert of the waiting fragment, and is met when the bank is
+otherwise idle. Every crossing between a slice and the spine has a register on
+both sides and one cycle of wire.
+
+===== ================================== =========================================
+cycle fill                               evict of a dirty victim
+===== ================================== =========================================
+0     miss found, victim chosen, request
+      registered at the slice port
+1     request crosses to the bank
+2     arbitration, pair 0 takes the      grant registered at the bank
+      address
+3     pair 0 read, pair 1 takes the      grant crosses to the slice
+      address
+4     pair 1 read, beat 0 crosses to     slice reads layers 0 to 3 into its
+      the slice                          evict register
+5     beat 0 written into the slot       beat 0 crosses, slice reads layers 4 to 7
+6     beat 1 written, the window issues  beat 0 written into pair 0, beat 1 crosses
+      the waiting fragment
+7     the waiting fragment inserts       beat 1 written into pair 1, credit
+                                         registered
+===== ================================== =========================================
+
+Each half of the victim leaves the slot one cycle before the fill overwrites
+it. A dirty victim adds no cycle to the fill. A request of another slice,
+an earlier booking of the same pair, or the resolve adds cycles, which the
+testbench counts as contention.
+
+Other latencies are these:
+
+=================================== =========================================
+path                                cycles
+=================================== =========================================
+insert                              1 (issue in t, array written at end of t+1)
+merge                               2 after the insert, busy from issue to
+                                    the end of t+3
+fragment credit loop                4 in the west columns, 6 in the east
+                                    columns, within the 8 credits
+resolve, pulse to result at port    at most 12
+ring access                         6 ``ring_clk`` cycles from the last
+                                    request flit to the first response
+                                    flit, at most 12
+=================================== =========================================
+
+Clocks
+------
+
+============ ============ ========== =========== ==============================
+clock        port         ``func``   ``shift``   reaches
+============ ============ ========== =========== ==============================
+``core_clk`` ``clk``      1.25 ns    10 ns       the top and all slices
+``ring_clk`` ``ring_clk`` 10 ns      10 ns       the ring side of
+                                                 ``oit_ring_node`` only
+============ ============ ========== =========== ==============================
+
+The two clocks are asynchronous in both modes. Setup uncertainty is 35 ps and
+hold uncertainty 8 ps. Setup is checked at SS (0.63 V, 100 C) and hold at SS
+and FF.
+
+``core_clk`` enters on the west edge and runs on a trunk down the spine. Each
+slice's ``clk`` pin is driven by a root gate (``merlin_clock_gate``) in
+the spine, next to the slice's clock pin. The top holds a root gate open in
+each of these cases:
+
+* while its registered copy of the slice's ``status_busy`` is high,
+* from any cycle in which it sends the slice a fragment, an end of tile, a
+  beat, a grant, a credit or a resolve pulse, until three cycles after it,
+* while the core domain is in reset and until three cycles after the top's
+  reset synchroniser releases,
+* while ``scan_en`` is high.
+
+The three cycles after a send cover the slice's input register, its
+``status_busy`` register and the top's copy of it. The three cycles after
+reset cover the reset registers between the top and the slice's flops. If the
+gate closed earlier, the slice would keep its reset or its input with no edge
+to act on it.
+
+Inside a slice, each slot array, the window entries, the fill and evict
+registers and the resolve datapath sit behind separate gates, enabled only
+in cycles that write them. In the top, the distributor's lane and queue
+registers, the bank registers, the collector's beat buffers and each macro
+(inside ``merlin_sram``) are gated the same way. A domain's reset forces all
+gates of that domain open, and ``scan_en`` drives the test enable of all
+gates.
+
+The root gates add their delay and the slice's insertion delay to each slice
+port register. The top's tree must balance the top registers that
+launch to or capture from slice ports against the slice's port registers,
+taken through the root gate and the slice's insertion delay from the slice's
+timing model. Registers elsewhere in the top are balanced among themselves.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+synchronised in its domain (``merlin_reset_sync``) and all flip-flops reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+The slices receive their reset through a register in the spine, a register
+at the slice port and a register inside the slice that drives its reset
+tree. What each reset clears and what you see at the ports is in
+the interface specification, section Resets. Either reset may come alone, at
+any time, and both clocks keep running during it.
+
+A reset must last until each register it clears has taken at least one reset
+edge, with all gates open, and until the handshake between the domains is
+back at rest. The ring node reaches the core registers through a four-phase
+handshake (request up, acknowledge up, request down, acknowledge down) through
+``merlin_sync`` in each direction, with the register number and data held
+until the acknowledge. A toggle handshake is not used, because a core reset
+alone would clear the core's side of the toggle and make it repeat the last
+access after the reset. When the ring node sees the core domain in reset, it
+ends the access with status 1 and lowers its request. The longest chains,
+counted from the edge of the reset, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - chain
+     - ``func``
+     - ``shift``
+   * - **core reset, core domain**
+     -
+     -
+   * - core synchroniser asserts (its first edge can be missed)
+     - 2 core cycles
+     - 2 core cycles
+   * - top units in reset, root gates forced open
+     - 1 core cycle
+     - 1 core cycle
+   * - spine register, slice port register, slice reset register
+     - 3 core cycles
+     - 3 core cycles
+   * - local gates forced open, one reset edge on every slice flop
+     - 2 core cycles
+     - 2 core cycles
+   * - total
+     - 10 ns
+     - 80 ns
+   * - **core reset, ring-to-core handshake**
+     -
+     -
+   * - core synchroniser asserts
+     - 2.5 ns
+     - 20 ns
+   * - ring node sees the core in reset
+     - 3 ring cycles
+     - 3 ring cycles
+   * - ring node ends the access and lowers its request
+     - 1 ring cycle
+     - 1 ring cycle
+   * - total, request low before the core leaves reset
+     - 42.5 ns
+     - 60 ns
+   * - **ring reset**
+     -
+     -
+   * - ring synchroniser asserts
+     - 2 ring cycles
+     - 2 ring cycles
+   * - ring node request register clears
+     - 1 ring cycle
+     - 1 ring cycle
+   * - core sees the request low and lowers its acknowledge (5 core cycles)
+     - 6.25 ns
+     - 50 ns
+   * - total, acknowledge low before the ring domain leaves reset
+     - 36.25 ns
+     - 80 ns
+
+The longest chain is 80 ns, in shift mode. The minimum length of both resets,
+16 ``ring_clk`` cycles (160 ns), is twice that, and nearly four times the
+longest chain in the functional mode (42.5 ns). After a core reset the ring
+node may still see the core in reset for 3 ring cycles, which is why an
+access within 4 ring cycles of the release may end with status 1.
+
+The top's units leave reset with the top's synchroniser and the slices up to
+three cycles later. Nothing may reach a slice before the slice has left reset.
+The fragment path from the port to a slice port register must therefore take
+at least as many cycles as the reset path, or ``frag_ready`` must wait for the
+slices. The ring domain takes flits from the third edge of ``ring_clk`` after
+``ring_rst_n`` rises.
+
+Test
+----
+
+Both levels are full scan, with chains kept inside one clock domain so that
+no lockup latch is needed. Scan ports stand in the RTL of both levels with
+their outputs tied low, and the chains are stitched in synthesis.
+
+========= ===================== ===================== ===========================
+chains    domain                flops                 limit
+========= ===================== ===================== ===========================
+0 to 31   slice ``s`` has       about 750 a chain     1,000 a chain, so at most
+          ``4s`` to ``4s+3``    (3,000 a slice,       4,000 flops a slice
+                                planned)
+32 to 38  top, core domain                            1,000 a chain, so at most
+                                                      7,000 core flops in the top
+39        top, ring domain                            1,000
+========= ===================== ===================== ===========================
+
+Every chain begins and ends on a pair of top ports. ``scan_en`` shifts the
+chains and drives the test enable of all clock gates, the root gates and the
+macro gates included. ``scan_mode`` bypasses the reset synchronisers so that
+the tester controls ``rst_n`` and ``ring_rst_n`` directly. Both clocks shift at
+100 MHz.
+
+Floorplan
+---------
+
+Placement
+~~~~~~~~~
+
+Slices 0 to 3 form the north row and 4 to 7 the south row, each numbered from
+west to east. The spine runs between the rows from the west edge to the east
+edge. Bank 0 serves columns 0 and 1 and its macros sit in the spine across the
+boundary between those columns. Bank 1 does the same for columns 2 and 3. The
+four macros of a bank form two mirrored pairs, pair 0 (macros 0 and 1) on the
+west and pair 1 on the east, and the pin edges of each pair face a shared
+channel that holds the bank controller's registers. The distributor and ring
+node sit at the west end of the spine, the collector at the east end, and the
+clock root, the reset registers and the pipeline registers of the fragment
+trunk between the banks.
+
+All slice ports lie on the long edge that faces the spine, on M3 and M5. The
+fill and evict pins sit at the end of that edge nearest the slice's bank,
+which the orientations below achieve with a single slice layout:
+
+===== ===== ====== ============
+slice row   column orientation
+===== ===== ====== ============
+0     north 0      R0
+1     north 1      MY
+2     north 2      R0
+3     north 3      MY
+4     south 0      MX
+5     south 1      R180
+6     south 2      MX
+7     south 3      R180
+===== ===== ====== ============
+
+Sizes
+~~~~~
+
+The sizes below are planned figures from the cell estimates. Replace them with
+measured ones after the first synthesis and placement.
+
+===================== ============================================ ================
+item                  derivation                                   planned
+===================== ============================================ ================
+slice cells           23,000 cells, about 3,000 flops              3,100 um2
+slice outline         3,100 / 0.56 = 5,536 um2 at 3:2              91 x 61 um
+                                                                   (55.8%)
+spine height          macro height 84 um and a 6 um channel to     96 um
+                      each row
+block width           4 slices of 91 um, 3 channels of 6 um and    388 um
+                      3 um at each end
+block height          2 rows of 61 um and the spine                218 um
+macros                8 x 16.72 x 84 um                            11,236 um2 of
+                                                                   the spine's
+                                                                   37,248 um2
+slice pins            656 signal pins on the 91 um spine edge      1,104 sites
+                                                                   at one pin in
+                                                                   4 tracks
+fill and evict pins   515 pins within the 55 um nearest the bank   667 sites
+===================== ============================================ ================
+
+Channels between slices and between a row and the spine must stay at most
+10 um. Pin sites count one pin on every fourth track of M3 (36 nm pitch) and
+of M5 (48 nm pitch).
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M6 and leave every third M6 track free, with blockages
+in their abstract, for routing over them. The top routes signals up to M7.
+VDD and VSS come from bumps on a 50 um array over the whole block onto M9
+straps, with M8 straps across them, M7 straps down onto the slices' M6
+supply pins and the slice grid on M5 and M6 down to the M1 rails. The
+banks get extra straps and feed points sized for the macros.
+
+Budgets
+-------
+
+Insert loop
+~~~~~~~~~~~
+
+The insert loop sets the clock. Its budget at SS is derived from the RVT flop
+of the SS library:
+
+====================================================== =========
+item                                                   ps
+====================================================== =========
+period                                                 1,250
+setup uncertainty                                      -35
+clock to output of the launching flop (about 3 fF)     -100
+setup of the capturing flop                            -25
+skew inside one slice's slot arrays (planned)          -20
+left for logic and wire                                1,070
+the same with the 5% derate on the data path           about 1,020
+====================================================== =========
+
+The loop holds a registered slot select, the read of one slot, eight 24-bit
+compares against the fragment, the insert position and a one-hot shift
+select that drives 512 flops. The layer count and the busy decision are made
+at issue, outside the loop. The fill path (beats into a slot) is the other
+path allowed SLVT cells.
+
+Ports
+~~~~~
+
+==================== ======== ========== ===================================
+ports                outside  inside     placement
+==================== ======== ========== ===================================
+``frag_*``           560 ps   655 ps     input registers and the
+                                         ``frag_ready`` register at the west
+                                         edge
+``result_*``         625 ps   590 ps     output stage at the east edge
+``ring_*``           4 ns     5,965 ps   registers at the port
+==================== ======== ========== ===================================
+
+The inside figure is the period less the outside delay and the 35 ps
+uncertainty. Port drivers are BUFx2 (RVT) and port loads 5 fF. The clock
+insertion delay to the result output registers counts against the 590 ps.
+They sit at the east edge and early on the trunk. ``result_ready`` drives only
+the enables of the output stage. At the fragment inputs the minimum input
+delay is 0, so hold at FF needs delay on those inputs equal to the input
+registers' clock latency.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail at 1.25 times full-load power. Static drop scales
+with current, which gives 3% / 1.25 = 2.4% at full load. The drops of the two
+levels add and the limit is shared out:
+
+============ ====== =====================================================
+level        share  covers
+============ ====== =====================================================
+top          2.0%   bumps to the slices' supply pins and to the macro pins
+slice        0.4%   the slice's supply pins to its cell rails
+============ ====== =====================================================
+
+Each macro that is accessed counts 4 mW on top of its Liberty power, an
+estimate. The Liberty view of the macro gives about 2.3 mW at one access a
+cycle (1.345 pJ per clock edge and 129 uW of leakage). The macro Liberty is
+typical only, and any power, drop or timing figure that rests on it is an
+estimate.
+
+Power
+~~~~~
+
+All three figures are standard-cell power from the final netlists with the
+activity of separate runs of the top testbench:
+
+=========== =============================================== ================
+run         activity                                        budget
+=========== =============================================== ================
+full load   every slice inserting, with merges, fills and   reference
+            evicts, between ``full_load_start_ns`` and
+            ``full_load_end_ns`` of the workload run
+idle        no fragments, ring accesses running, all eight  at most 15% of
+            root gates closed                               full load
+quarter     fragments to two slices only, at the full-load  at most 40% of
+            rate a slice and with the full-load mix of      full load
+            merges, fills and evicts, over a window of the
+            same length
+=========== =============================================== ================
+
+Quarter load is defined by rate, not by port bandwidth. Two slices driven at
+the port's full rate would each do twice their full-load work. By the cell
+estimates the slices hold 184,000 of 201,000 cells, so two active slices draw
+about 23% of full load. The top draws at most its full-load share of about
+8%, which leaves margin under 40%. Idle leaves only the ungated core trunk to
+the root gates, the top's ungated flops, the ring node and leakage. These
+figures are estimates until the power runs.
+
+Vt mix and gating
+~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up at most 35% of the cells in each slice and in the top.
+LVT and RVT are used first, and SLVT only on the insert loop and the fill
+path. At least 90% of the flip-flops of each level must sit behind gates of
+that level. The root gates count for neither level. Each macro's chip enable
+and clock gate are active only in cycles that access it (a fill read, an
+evict write or a resolve read).
+
+Resolve rate
+------------
+
+``RESOLVE_LAYERS`` (in ``merlin_pkg``) sets the layers a slice composites per
+cycle. It may be 1 to 4 and is planned at 2. The bank gives each slice at most
+one pixel every four cycles, so settings above 2 add area without shortening
+the resolve:
+
+================== ============== ============== ============================
+``RESOLVE_LAYERS`` cycles a pixel pulse spacing  resolve, first to last beat
+================== ============== ============== ============================
+1                  8              8              512 cycles
+2                  4              4              256 cycles
+3                  3              4              256 cycles
+4                  2              4              256 cycles
+================== ============== ============== ============================
+
+You choose between 1 and 2 once trial synthesis gives the slice area (about
+20,000 to 29,000 cells over the range). The resolve goal in the limits
+follows the setting. Each composite step computes the effective values of its
+layers one cycle ahead, so the longest chain in a cycle holds
+``RESOLVE_LAYERS`` multiplies by the running alpha.
+
+Verification
+------------
+
+The Python reference model in ``model/`` computes the results of any sequence
+of tiles bit for bit, and ``model/make_cases.py`` writes the directed and
+random cases of the ``ordering`` run into ``tests/cases/``. The fill and evict
+protocol model and the slice pipeline model (``make model``) check the request
+protocol between two slices and one bank, and the slice pipeline cycle by
+cycle. The top testbench checks each result beat against a reference and has
+the runs named in the design review table. Assertions in the units check the
+one-cycle insert, the seven-cycle fill, that no insert reaches a busy slot,
+each macro's enable and the readiness rules during reset.
