@@ -391,7 +391,8 @@ address in cycle 2, read in cycle 3, beat 0 at the slice in cycle 4), so the
 waiting fragment inserts in cycle 7 after the miss was found in cycle 0. The
 grant of a dirty victim leaves the bank with the read of beat 0. Beat 0 of
 the evict is at the slice's port 2 cycles after ``evict_grant`` and beat 1 in
-the cycle after, since both ports are registered on both sides. The victim
+the cycle after, since both ports are registered on both sides. The grant reaches the slice's port no later than fill beat 0 of the
+same request. ``fill_req_victim`` means nothing when ``fill_req_dirty`` is 0. The victim
 stays in its slot until both beats have left. A
 pixel's fill never overtakes its evict, because the next request is sent only
 after the credit.
@@ -408,6 +409,11 @@ pulses ``status_resolved`` with the last one. The top has room for every
 result that it asks for, so the slice needs no result credit. A slice with no
 fragment in the tile gets no pulse and stays gated; the top supplies its
 zeros.
+
+``status_drained`` is a level. It rises once the slice has taken
+``frag_end`` and holds no fragment, merge, request or evict, and falls in the
+cycle of the ``status_resolved`` pulse. A slice takes inputs from the first
+cycle in which its registered ``rst_n`` is high.
 
 **Gating.** The slice's outputs hold while its clock is stopped, so every
 pulse on an output is 0 again before ``status_busy`` falls, and the top keeps
