@@ -279,12 +279,14 @@ Both clocks must run during either reset. Either reset may start at any time,
 alone or with the other.
 
 During a core reset ``frag_ready``, ``frag_end_ready`` and ``result_valid``
-are low, the tile in progress and all its results are lost, and ring accesses
+are low from the second rising edge of ``clk`` after ``rst_n`` falls, since
+the reset is synchronised before it acts, the tile in progress and all its results are lost, and ring accesses
 end with status 1. After ``rst_n`` rises, ``frag_ready`` rises within 8
 ``clk`` cycles, and a transfer in the first cycle in which it is high is
 taken.
 
-During a ring reset ``ring_out_valid`` is low and incoming flits are ignored.
+During a ring reset ``ring_out_valid`` is low from the second rising edge of
+``ring_clk`` after ``ring_rst_n`` falls, and incoming flits are ignored.
 An access in progress is lost without a response; if it had reached the core
 domain, a write may or may not take effect. The ring domain takes flits again
 from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
