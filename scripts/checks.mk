@@ -1,0 +1,107 @@
+# Own sign-off checks
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON ?= python3
+
+SLICE_FINAL ?= build/merlin_slice/final/merlin_slice.v
+TOP_FINAL ?= build/merlin_oit/final/merlin_oit.v
+SLICE_SPEF ?= build/merlin_slice/final/merlin_slice.spef
+TOP_SPEF ?= build/merlin_oit/final/merlin_oit.spef
+FINAL_NETLISTS := SLICE_FINAL=$(SLICE_FINAL) TOP_FINAL=$(TOP_FINAL)
+
+# Simulator hooks in tools/, and timers from the tool include
+XCHECK_SIM ?= $(firstword $(wildcard tools/*_xcheck.sh))
+SCAN_SIM ?= $(XCHECK_SIM)
+POWER_SIM ?= tools/power_sim.sh
+POWER_TIMER ?= $(PNR)
+FLAT_STA ?= $(if $(PNR),$(PNR),sta -no_init -no_splash -exit -threads 4)
+XCHECK_VIEWS ?= rtl netlist
+
+# The kit models RVT cells alone. Copies of its modules renamed for LVT and
+# SLVT are written beside the build, and the primitives stay in the
+# originals.
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+VT_COPIES := build/cells/asap7_lvt_slvt.v
+CELL_MODELS := $(KIT_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v $(VT_COPIES)
+
+$(VT_COPIES): $(KIT_MODELS)
+	@mkdir -p $(dir $@)
+	for vt in L SL; do \
+	  for file in $(KIT_MODELS); do \
+	    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$file \
+	      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	  done; \
+	done > $@.part
+	mv $@.part $@
+
+.PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing own-checks
+.PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
+.PHONY: selftest-checks
+
+# Vt mix and clock gating of the final netlists
+check-vt:
+	$(PYTHON) scripts/vt_share.py merlin_slice=$(SLICE_FINAL) merlin_oit=$(TOP_FINAL)
+
+check-gating:
+	$(PYTHON) scripts/gated_share.py --black-box merlin_slice merlin_slice=$(SLICE_FINAL) merlin_oit=$(TOP_FINAL)
+
+# Power of the three testbench windows
+POWER_BUILD := build/power
+
+check-power-ratio: $(VT_COPIES)
+	$(FINAL_NETLISTS) POWER_SIM=$(POWER_SIM) CELL_MODELS="$(CELL_MODELS)" POWER_BUILD=$(POWER_BUILD) \
+	  flow/power_activity.sh workload idle quarter
+	for run in workload idle quarter; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RUN=$$run SLICE_NETLIST=$(SLICE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
+	    SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SDC=constraints/merlin_oit.func.sdc \
+	    ACTIVITY=$(POWER_BUILD)/$$run.saif REPORT=$(POWER_BUILD)/$$run.power.rpt \
+	    $(POWER_TIMER) flow/power.tcl > $(POWER_BUILD)/$$run.power.log 2>&1 \
+	    || { echo "power: $$run failed, see $(POWER_BUILD)/$$run.power.log"; exit 2; }; \
+	done
+	$(PYTHON) scripts/power_ratio.py --full $(POWER_BUILD)/workload.power.rpt \
+	  --idle $(POWER_BUILD)/idle.power.rpt --quarter $(POWER_BUILD)/quarter.power.rpt
+
+# Simulations of reset and scan
+check-xprop: $(VT_COPIES)
+	$(FINAL_NETLISTS) XCHECK_SIM=$(XCHECK_SIM) CELL_MODELS="$(CELL_MODELS)" scripts/reset_xcheck.sh $(XCHECK_VIEWS)
+
+check-scan: $(VT_COPIES)
+	$(FINAL_NETLISTS) SCAN_SIM=$(SCAN_SIM) CELL_MODELS="$(CELL_MODELS)" scripts/scan_shift.sh
+
+# Timing of both levels as one
+check-flat-timing:
+	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLAT_STA="$(FLAT_STA)" scripts/flat_timing.sh
+
+own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-power-ratio
+
+# Each check must fail on its own bad input, with status 1 for a missed
+# target rather than 2 for a check that could not run.
+expect_miss = status=0; $(1) || status=$$?; \
+  if [ $$status -eq 1 ]; then echo "selftest: $@ failed as it should"; \
+  else echo "selftest: $@ FAIL, exit $$status where 1 was expected"; exit 1; fi
+
+selftest-vt:
+	@$(call expect_miss,$(PYTHON) scripts/vt_share.py merlin_slice=tests/cases/vt_share/slvt_heavy.v)
+
+selftest-gating:
+	@$(call expect_miss,$(PYTHON) scripts/gated_share.py merlin_slice=tests/cases/gated_share/ungated.v)
+
+selftest-power-ratio:
+	@$(call expect_miss,$(PYTHON) scripts/power_ratio.py --full tests/cases/power_ratio/workload.rpt \
+	  --idle tests/cases/power_ratio/idle.rpt --quarter tests/cases/power_ratio/quarter.rpt)
+
+selftest-xprop:
+	@$(call expect_miss,XCHECK_SIM=$(XCHECK_SIM) XCHECK_BUILD=build/xcheck/selftest \
+	  scripts/reset_xcheck.sh --slice tests/cases/reset_xcheck/merlin_slice.sv rtl)
+
+selftest-scan: $(VT_COPIES)
+	@$(call expect_miss,SLICE_FINAL=tests/cases/scan_shift/merlin_slice.v TOP_FINAL=tests/cases/scan_shift/merlin_oit.v \
+	  SCAN_SIM=$(SCAN_SIM) CELL_MODELS="$(CELL_MODELS)" SCAN_BUILD=build/scan/selftest scripts/scan_shift.sh)
+
+selftest-flat-timing:
+	@$(call expect_miss,SLICE_FINAL=tests/cases/flat_timing/merlin_slice.v TOP_FINAL=tests/cases/flat_timing/merlin_oit.v \
+	  SLICE_SPEF=tests/cases/flat_timing/merlin_slice.spef TOP_SPEF=tests/cases/flat_timing/merlin_oit.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" FLAT_BUILD=build/flat/selftest scripts/flat_timing.sh)
+
+selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
