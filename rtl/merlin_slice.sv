@@ -459,25 +459,42 @@ module merlin_slice
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // Arm the checks after eight cycles of reset in a row. From a random start
+  // the reset pipeline holds noise for its first cycles.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    if (reset_n) begin
+      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
+    end else if (!checks_armed) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_cycles[3];
+
   // Check the fill latency without contention. The request is at the port in
   // cycle 1, the grant in cycle 3 and the beats in cycles 4 and 5, so the
   // waiting fragment issues in cycle 6 and inserts in cycle 7.
-  a_fill_in_seven: assert property (@(posedge clk) disable iff (!reset_n)
+  a_fill_in_seven: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     $past(fill_req_valid && fill_req_read, 5) && ($past(evict_grant, 3) || !$past(fill_req_dirty, 5))
     && $past(fill_valid, 2) && $past(fill_valid, 1)
     |-> issue_now && (issue_now_slot == request_slot));
 
-  a_clear_fill_in_seven: assert property (@(posedge clk) disable iff (!reset_n)
+  a_clear_fill_in_seven: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     $past(fill_req_valid && !fill_req_read, 4) && $past(evict_grant, 2)
     |-> issue_now && (issue_now_slot == request_slot));
 
-  a_insert_after_issue: assert property (@(posedge clk) disable iff (!reset_n)
+  a_insert_after_issue: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     issue_now |=> issue_valid && (issue_slot == $past(issue_now_slot)));
 
-  a_overflow_predicted: assert property (@(posedge clk) disable iff (!reset_n)
+  a_overflow_predicted: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     issue_valid |-> (insert_overflow == issue_overflow));
 
-  a_credit_outstanding: assert property (@(posedge clk) disable iff (!reset_n)
+  a_credit_outstanding: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     fill_req_credit_q |-> outstanding);
+`endif
 
 endmodule

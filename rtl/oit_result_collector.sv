@@ -57,6 +57,7 @@ module oit_result_collector
   logic [6:0]                              beat_count;
   logic                                    valid_q;
   logic                                    head_ready;
+  logic                                    partner_ready;
   logic                                    load;
   logic [4*COLOR_BITS-1:0]                 head_data;
 
@@ -199,7 +200,19 @@ module oit_result_collector
     end
   end
 
-  assign load = head_ready && (!valid_q || result_ready);
+  // Hold a tile's first beat until its second is complete too. Otherwise a
+  // bank whose slices all read zero starts the beat count one slice latency
+  // ahead of the other bank, and the tile takes longer than 256 cycles.
+  always_comb begin
+    partner_ready = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (read_pointer[1] == pointer_t'(e)) begin
+        partner_ready = count[1] != '0 && lane_present[1][e] == 4'b1111;
+      end
+    end
+  end
+
+  assign load = head_ready && (beat_count != '0 || partner_ready) && (!valid_q || result_ready);
 
   // count the groups in each bank
   always_ff @(posedge clk) begin

@@ -267,11 +267,28 @@ module slice_array_cache
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks after eight cycles of reset in a row. From a random start
+  // the reset pipeline holds noise for its first cycles.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
+    end else if (!checks_armed) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_cycles[3];
+
   // Check that writes to one slot never meet
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
-    a_one_writer: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_writer: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       $onehot0({insert_valid && insert_slot[s], fill_write && fill_slot[s], allocate_valid && allocate_slot[s],
                 merge_valid && merge_slot[s]}));
   end
+`endif
 
 endmodule

@@ -190,17 +190,34 @@ module slice_fill_evict
   assign fill_finish = (fill_write && fill_half) ? request_slot : '0;
   assign fill_done = pending_read && beat_valid && beat_second;
 
+`ifndef SYNTHESIS
+  // Arm the checks after eight cycles of reset in a row. From a random start
+  // the reset pipeline holds noise for its first cycles.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
+    end else if (!checks_armed) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_cycles[3];
+
   // Check the request rules
-  a_one_request: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_request: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     request_valid |-> !outstanding);
 
-  a_beat_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_beat_expected: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     beat_valid |-> outstanding && pending_read);
 
-  a_grant_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_grant_expected: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     grant |-> outstanding && pending_dirty && !evicted_low);
 
-  a_evict_before_fill: assert property (@(posedge clk) disable iff (!rst_n)
+  a_evict_before_fill: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     beat_valid && pending_dirty |-> (beat_second ? (evicted_high || evicting) : (evicted_low || grant)));
+`endif
 
 endmodule

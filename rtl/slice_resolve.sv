@@ -307,8 +307,25 @@ module slice_resolve
   assign active = ending || resolving || step_valid || |step_next || picked_valid || effective_valid || blend_valid
                 || frag_end;
 
+`ifndef SYNTHESIS
+  // Arm the checks after eight cycles of reset in a row. From a random start
+  // the reset pipeline holds noise for its first cycles.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
+    end else if (!checks_armed) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_cycles[3];
+
   // Check that pulses come only in the resolve and never while a pixel is stepped
-  a_pulse_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pulse_expected: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     resolve_valid |-> resolving && !(|step_next));
+`endif
 
 endmodule

@@ -203,17 +203,34 @@ module slice_window
 
   assign empty = !(|entry_valid) && !issue_valid;
 
+`ifndef SYNTHESIS
+  // Arm the checks after eight cycles of reset in a row. From a random start
+  // the reset pipeline holds noise for its first cycles.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
+    end else if (!checks_armed) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_cycles[3];
+
   // Check the window's own rules
-  a_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_entry_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     frag_valid |-> |free);
 
-  a_issue_not_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_not_busy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue_now |-> !(|(issue_now_slot & slot_busy)));
 
-  a_insert_not_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_insert_not_busy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue_valid && !issue_overflow |-> !(|(issue_slot & slot_busy)));
 
-  a_issue_one_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_one_slot: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue_now |-> $onehot(issue_now_slot));
+`endif
 
 endmodule
