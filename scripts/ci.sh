@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+failed=()
+
+# Run one step, keep going, remember a failure
+step() {
+  local name=$1
+  shift
+  echo "=== ci: $name"
+  if "$@"; then
+    echo "=== ci: $name passed"
+  else
+    echo "=== ci: $name FAILED"
+    failed+=("$name")
+  fi
+}
+
+step "reference model" make model-test
+step "lock, design and bench of the block" \
+  signoff run signoff/merlin_oit.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_block
+step "lock and design of the slice" \
+  signoff run signoff/merlin_slice.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice
+step "slice through global placement" make gpl-slice
+step "equivalence of the placed slice" make equiv-slice
+step "early sign-off of the slice" \
+  signoff run signoff/merlin_slice.toml --early build/merlin_slice/02_gpl.def -j "$jobs" --out build/signoff/ci_slice_early
+step "top synthesis" make synth-top
+step "early sign-off of the top" \
+  signoff run signoff/merlin_oit.toml --early build/merlin_oit/synth/merlin_oit.v -j "$jobs" --out build/signoff/ci_top_early
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check on a bad input" make check-floorplan-selftest
+
+passed=$(( 10 - ${#failed[@]} ))
+echo "${passed} passed, ${#failed[@]} failed"
+if (( ${#failed[@]} )); then
+  printf 'failed: %s\n' "${failed[@]}"
+  exit 1
+fi
