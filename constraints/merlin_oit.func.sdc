@@ -51,20 +51,22 @@ set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
-# They have no budget of their own and get 40% of their clock's period.
+# The tester drives and samples them only in the shift mode, so here they
+# have the whole period: a slice's chain ends cross the block to the west
+# edge.
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[*]}]
 set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay {*}$core -max 500 $core_scan_inputs
+set_input_delay {*}$core -max 0 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 500 $core_scan_outputs
+set_output_delay {*}$core -max 0 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 4000 $ring_scan_inputs
+set_input_delay {*}$ring -max 0 $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs
-set_output_delay {*}$ring -max 4000 $ring_scan_outputs
+set_output_delay {*}$ring -max 0 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Resets

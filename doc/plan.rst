@@ -609,9 +609,12 @@ the resolve:
 4                  2              4              256 cycles
 ================== ============== ============== ============================
 
-You choose between 1 and 2 once trial synthesis gives the slice area (about
-20,000 to 29,000 cells over the range). The resolve goal in the limits
-follows the setting. Each composite step computes the effective values of its
+Trial synthesis at SS with LVT and RVT cells (run record "First synthesis")
+gave 15,316 cells a slice at 1, 17,555 at 2 and 23,015 at 4. The setting of
+4 comes nearest the estimate of 23,000 cells, but its composite chain of four
+multiplies misses the 1.25 ns clock by about 780 ps, and it cannot shorten
+the resolve. The setting is therefore 2, the nearest to the estimate among
+those that meet the clock, and the resolve goal stays at 256 cycles. Each composite step computes the effective values of its
 layers one cycle ahead, so the longest chain in a cycle holds
 ``RESOLVE_LAYERS`` multiplies by the running alpha.
 

@@ -22,7 +22,34 @@ module merlin_reset_sync (
     end
   end
 
-  // bypass in test mode
-  assign rst_n_out = scan_mode ? rst_n_in : second;
+  // Bypass in test mode with library cells, so that the functional mode's
+  // case analysis on scan_mode cuts every path from the raw reset pin beyond
+  // the two stages. A merged gate would keep that path timed.
+  logic mode_n;
+  logic bypass;
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_n (
+    .A(scan_mode),
+    .Y(mode_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(scan_mode),
+    .B(rst_n_in),
+    .Y(bypass)
+  );
+
+  AND2x2_ASAP7_75t_R u_functional (
+    .A(mode_n),
+    .B(second),
+    .Y(functional)
+  );
+
+  OR2x2_ASAP7_75t_R u_select (
+    .A(bypass),
+    .B(functional),
+    .Y(rst_n_out)
+  );
 
 endmodule

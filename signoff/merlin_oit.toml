@@ -78,12 +78,19 @@ input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Test ports, 40% of the period outside
+# Test ports: driven and sampled only in the shift mode, so in the
+# functional mode they have the whole period
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -19,6 +19,9 @@ files="$build/files.f"
   python3 -c 'import json; print("\n".join(json.load(open("designs/merlin_oit.json"))["files"]))'
   echo tb/models/fakeram_256x128.sv
   echo tb/models/ICGx1_ASAP7_75t_R.sv
+  echo tb/models/AND2x2_ASAP7_75t_R.sv
+  echo tb/models/OR2x2_ASAP7_75t_R.sv
+  echo tb/models/INVx1_ASAP7_75t_R.sv
   echo tb/oit_reference.sv
   echo tb/merlin_oit_tb.sv
 } > "$files"
