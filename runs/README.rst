@@ -1,0 +1,31 @@
+Merlin-OIT runs
+===============
+
+Each row is a run of the flow that decided something. WNS and TNS are setup
+slack at SS (0.63 V, 100 C) with 5% derates and 35 ps uncertainty, from the
+layout tool's own timer on estimated wires and an ideal clock until the
+clock tree is built. Hold is not judged before the tree. Overflow is the
+number of global-routing cells over capacity in the placement estimate. DRC
+counts come from the router's checker once a layout is routed. Area is the
+standard-cell area (macros and slices excluded at the top).
+
+========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
+run                       level        stage      WNS ps TNS ps  hold  overflow   DRC   area um2   record
+========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
+synthesis 1               merlin_slice synthesis  -78    n/r     n/a   n/a        n/a   2,719      first_synthesis.rst
+synthesis 1               merlin_oit   synthesis  +54    0       n/a   n/a        n/a   3,412      first_synthesis.rst
+RESOLVE_LAYERS = 1        merlin_slice synthesis  -86    n/r     n/a   n/a        n/a   n/r        first_synthesis.rst
+RESOLVE_LAYERS = 4        merlin_slice synthesis  -780   n/r     n/a   n/a        n/a   n/r        first_synthesis.rst
+placement 1               merlin_slice placement  +8.1   0       n/a   11         n/a   3,116      first_placement.rst
+placement 1               merlin_oit   placement  -170.1 n/r     n/a   2,514      n/a   n/r        first_placement.rst
+placement 2               merlin_oit   placement  +77.8  0       n/a   1,892      n/a   n/r        first_placement.rst
+placement 2, rerun        merlin_oit   placement  -43.7  -78.7   n/a   299        n/a   6,429      first_placement.rst
+placement 3               merlin_oit   placement  +38.8  0       n/a   1,502      n/a   6,336      first_placement.rst
+========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
+
+Overflow counts the global-routing cells over capacity in the placement
+stage's estimate, summed over the layers; n/a means the figure does not exist
+at that stage and n/r that the run did not record it.
+
+Synthesis slack is the synthesis tool's own report (ideal wires, a 1.10 late
+derate on cells); n/a means the figure does not exist at that stage.
