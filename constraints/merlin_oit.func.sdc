@@ -52,7 +52,7 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
 # The tester drives and samples them only in the shift mode, so here they
-# have the whole period: a slice's chain ends cross the block to the west
+# have the whole period less 10 ps: a slice's chain ends cross the block to the west
 # edge.
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[*]}]
@@ -60,13 +60,13 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay {*}$core -max 0 $core_scan_inputs
+set_input_delay {*}$core -max 10 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -max 10 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 0 $ring_scan_inputs
+set_input_delay {*}$ring -max 10 $ring_scan_inputs
 set_input_delay {*}$ring -min 0 $ring_scan_inputs
-set_output_delay {*}$ring -max 0 $ring_scan_outputs
+set_output_delay {*}$ring -max 10 $ring_scan_outputs
 set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Resets

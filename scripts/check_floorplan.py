@@ -215,7 +215,7 @@ def block_connects(design, port, inst, pin):
         for member, member_pin in connections:
             pins_of.setdefault(member, {})[member_pin] = net
     nets = {n for n, c in design["nets"].items() if ("PIN", port) in c}
-    for _ in range(16):
+    for _ in range(64):
         if any((inst, pin) in design["nets"][n] for n in nets):
             return True
         grown = set(nets)

@@ -79,18 +79,18 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Test ports: driven and sampled only in the shift mode, so in the
-# functional mode they have the whole period
+# functional mode they have the whole period less 10 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
