@@ -283,6 +283,7 @@ module merlin_oit_tb;
   bit ring_rst_n_drive = 1'b0;
   bit ring_in_valid_drive = 1'b0;
   bit [15:0] ring_in_data_drive = '0;
+  bit scan_mode_drive = 1'b0;
   event drive_change;
 
   always @(drive_change) begin
@@ -290,6 +291,7 @@ module merlin_oit_tb;
     ring_rst_n = ring_rst_n_drive;
     ring_in_valid = ring_in_valid_drive;
     ring_in_data = ring_in_data_drive;
+    scan_mode = scan_mode_drive;
   end
 
   function automatic void drive_ring(bit valid, bit [15:0] data);
@@ -301,6 +303,11 @@ module merlin_oit_tb;
   function automatic void drive_resets(bit core, bit ring);
     rst_n_drive = core;
     ring_rst_n_drive = ring;
+    -> drive_change;
+  endfunction
+
+  function automatic void drive_scan_mode(bit mode);
+    scan_mode_drive = mode;
     -> drive_change;
   endfunction
 
@@ -1415,6 +1422,98 @@ module merlin_oit_tb;
         fail($sformatf("case file: %0d result beats left over", case_beats.size()));
     endtask
 
+    // Find, for each bit of the rounded product's sum, the first value and
+    // coverage pair whose result changes when that bit of value * coverage * 257
+    // is forced low or high, or that bit of the rounding constant 32896 is
+    // inverted. Few pairs round this close to a step (24 of 65280 for product
+    // bit 12 forced high), so random layers seldom meet them.
+    function automatic void rounding_pairs(ref bit [7:0] values [$], ref bit [7:0] coverages [$]);
+      values.delete();
+      coverages.delete();
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        for (int kind = 0; kind < 3; kind++) begin
+          bit found;
+          found = 1'b0;
+          for (int value = 1; value < 256 && !found; value++)
+            for (int coverage = 1; coverage < 256 && !found; coverage++) begin
+              bit [24:0] product;
+              bit [24:0] changed;
+              product = 25'(value * coverage * 257);
+              if (kind < 2) begin
+                changed = product;
+                changed[bit_index] = kind[0];
+                changed = changed + 25'd32896;
+              end
+              else begin
+                changed = product + (25'd32896 ^ (25'd1 << bit_index));
+              end
+              if ((product + 25'd32896) >> 16 != changed >> 16) begin
+                found = 1'b1;
+                if (!pair_listed(values, coverages, 8'(value), 8'(coverage))) begin
+                  values.push_back(8'(value));
+                  coverages.push_back(8'(coverage));
+                end
+              end
+            end
+        end
+    endfunction
+
+    function automatic bit pair_listed(bit [7:0] values [$], bit [7:0] coverages [$], bit [7:0] value,
+                                       bit [7:0] coverage);
+      foreach (values[index])
+        if (values[index] == value && coverages[index] == coverage)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // one pixel, its layers clear except the tested one
+    task rounding_pixel(int pixel, int tested_layer, int layer_count, bit [31:0] color, bit [7:0] coverage);
+      bit [23:0] depth;
+      for (int layer = 0; layer < layer_count; layer++) begin
+        depth = config_greater_nearer ? 24'(1000 - layer) : 24'(10 + layer);
+        if (layer == tested_layer)
+          stage(make_fragment(pixel, depth, color, coverage));
+        else
+          stage(make_fragment(pixel, depth, 32'h0, 8'hFF));
+      end
+    endtask
+
+    // Merge and resolve layers of those pairs in every slice and channel. The
+    // layers in front of the tested one are clear, so each result shows its
+    // rounded product unchanged. The first tile puts a pair on the ninth layer,
+    // on the eighth and alone. The second puts it behind one or seven clear
+    // layers, for both resolve lanes and the last step.
+    task rounding_tiles();
+      bit [7:0] values [$];
+      bit [7:0] coverages [$];
+      int count;
+
+      rounding_pairs(values, coverages);
+      count = values.size();
+      note($sformatf("rounding tiles: %0d value and coverage pairs", count));
+      if (count == 0 || count > 21)
+        fail($sformatf("testbench: %0d rounding pairs do not fit a tile", count));
+      if (count > 21)
+        count = 21;
+
+      // ninth layer, eighth layer, alone
+      for (int pair = 0; pair < count; pair++)
+        for (int slice = 0; slice < 8; slice++) begin
+          rounding_pixel(pixel_of(slice, pair), 8, 9, {4{values[pair]}}, coverages[pair]);
+          rounding_pixel(pixel_of(slice, 21 + pair), 7, 9, {4{values[pair]}}, coverages[pair]);
+          rounding_pixel(pixel_of(slice, 42 + pair), 0, 1, {4{values[pair]}}, coverages[pair]);
+        end
+      stage_end();
+
+      // second and eighth layer
+      for (int pair = 0; pair < count; pair++)
+        for (int slice = 0; slice < 8; slice++) begin
+          rounding_pixel(pixel_of(slice, pair), 1, 2, {4{values[pair]}}, coverages[pair]);
+          rounding_pixel(pixel_of(slice, 21 + pair), 7, 8, {4{values[pair]}}, coverages[pair]);
+        end
+      stage_end();
+    endtask
+
     task test_ordering();
       bit [31:0] value;
 
@@ -1445,6 +1544,10 @@ module merlin_oit_tb;
       check_counters();
       case_file_tiles();
       check_counters();
+
+      rounding_tiles();
+      wait_tiles_done();
+      check_counters();
     endtask
 
     task test_tiles();
@@ -1461,7 +1564,12 @@ module merlin_oit_tb;
           stage(random_fragment(pixel_of(slice, 63)));
       stage_end();
 
-      // start the next tile on the last pixels of the previous one
+      // Start the next tile on the last pixels of the previous one and leave
+      // the rest untouched. A lost clear of the slice's touched map or of a
+      // bank's evicted map cannot show at the ports: the touched map only ends
+      // a tile that sent the slice no fragment, which never gets an end, and a
+      // stale evicted bit only adds a resolve read whose beats the slice drops,
+      // since its own stored map picks the source.
       for (int index = 0; index < 3; index++)
         for (int slice = 0; slice < 8; slice++)
           stage(random_fragment(pixel_of(slice, 63)));
@@ -1485,7 +1593,12 @@ module merlin_oit_tb;
       stage_end();
       wait_tiles_done();
 
-      // hit the last pixels again after an idle gap
+      // Hit the last pixels again after an idle gap. A root gate held open
+      // too long after a send is not visible here, because the slices work the
+      // same on a free-running clock and only power changes. A hold of one
+      // cycle instead of three costs an idle slice one edge before its busy
+      // flag reaches the spine, which delays it by a cycle and breaks no port
+      // rule.
       for (int index = 0; index < 12; index++)
         for (int slice = 0; slice < 8; slice++)
           stage(random_fragment(pixel_of(slice, 63 - index % 2)));
@@ -1532,6 +1645,23 @@ module merlin_oit_tb;
       check_counters();
       check_nonzero(REGISTER_FILLS, "FILLS");
       check_nonzero(REGISTER_EVICTS, "EVICTS");
+
+      // Touch six pixels of slice 0 twice, one fragment at a time. With three
+      // slots replaced in LRU order, each second touch reads the pixel back, so
+      // FILLS counts exactly six.
+      ring_write(REGISTER_FILLS, 32'd0, 32'd0);
+      for (int pass = 0; pass < 2; pass++)
+        for (int local_index = 0; local_index < 6; local_index++) begin
+          stage(make_fragment(pixel_of(0, 9 * local_index), 24'(next_random()),
+                              color_from(next_random(), 8'(1 + random_below(255))), 8'(1 + random_below(255))));
+          stage_flush();
+          wait_offers_done();
+          wait_core_cycles(30);
+        end
+      stage_end();
+      wait_tiles_done();
+      check_counters();
+      ring_check(REGISTER_FILLS, 32'd6, "FILLS");
     endtask
 
     task pinned_stream(bit [7:0] slices, int rounds);
@@ -1566,7 +1696,9 @@ module merlin_oit_tb;
       check_counters();
     endtask
 
-    // traffic that the reset interrupts: inserts, or a stalled resolve
+    // Traffic that the reset interrupts: inserts, or a stalled resolve. Slot
+    // arrays are rewritten whenever a slot is allocated, so their contents from
+    // before the reset never reach a result.
     task reset_traffic(int mode);
       if (mode == 0) begin
         for (int index = 0; index < 400; index++)
@@ -1813,6 +1945,33 @@ module merlin_oit_tb;
         wait_tiles_done();
         check_counters(1'b0);
       end
+
+      // Repeat a tile and a reset of both domains in test mode, where the
+      // resets bypass their synchronisers. Nothing else may change.
+      note("both resets in test mode");
+      drive_scan_mode(1'b1);
+      wait_ring_cycles(2);
+      ring_check(REGISTER_ID, ID_VALUE, "ID");
+      random_tile(60);
+      wait_tiles_done();
+      check_counters(1'b0);
+
+      assert_core_reset();
+      assert_ring_reset();
+      wait_reset_minimum(ring_fall_edge, ring_fall_time);
+      release_ring_reset();
+      release_core_reset();
+      wait_core_ready();
+      wait_ring_cycles(RING_STATUS_SETTLE_CYCLES + 1);
+      ring_check(REGISTER_ID, ID_VALUE, "ID");
+      ring_check(REGISTER_CONFIG, 32'd0, "CONFIG");
+      random_tile(60);
+      wait_tiles_done();
+      check_counters(1'b0);
+
+      drive_scan_mode(1'b0);
+      wait_ring_cycles(2);
+      ring_check(REGISTER_ID, ID_VALUE, "ID");
     endtask
 
     task test_ring();
@@ -1892,6 +2051,9 @@ module merlin_oit_tb;
       stage_end();
       wait_offers_done();
       wait_core_cycles(400);
+
+      // The closed tile alone holds bit 1 until its last result, so bit 1
+      // stays set even if the end of the resolve schedule is not seen.
       ring_check(REGISTER_STATUS, 32'd2, "STATUS");
 
       // offer fragments at the closed port to count stalls
