@@ -449,28 +449,30 @@ slice row   column orientation
 Sizes
 ~~~~~
 
-The sizes below are planned figures from the cell estimates. Replace them with
-measured ones after the first synthesis and placement.
+The sizes below were planned from the cell estimates and then measured at
+the first synthesis and placement (run records "First synthesis" and "First
+placement"). The slice outline is frozen from the first synthesis.
 
-===================== ============================================ ================
-item                  derivation                                   planned
-===================== ============================================ ================
-slice cells           23,000 cells, about 3,000 flops              3,100 um2
-slice outline         3,100 / 0.56 = 5,536 um2 at 3:2              91 x 61 um
-                                                                   (55.8%)
-spine height          macro height 84 um and a 6 um channel to     96 um
-                      each row
-block width           4 slices of 91 um, 3 channels of 6 um and    388 um
-                      3 um at each end
-block height          2 rows of 61 um and the spine                218 um
-macros                8 x 16.72 x 84 um                            11,236 um2 of
-                                                                   the spine's
-                                                                   37,248 um2
-slice pins            656 signal pins on the 91 um spine edge      1,104 sites
-                                                                   at one pin in
-                                                                   4 tracks
-fill and evict pins   515 pins within the 55 um nearest the bank   667 sites
-===================== ============================================ ================
+===================== ============================================ ============ ==============
+item                  derivation                                   planned      measured
+===================== ============================================ ============ ==============
+slice cells           23,000 cells, about 3,000 flops              3,100 um2    17,555 cells,
+                                                                                2,719 um2
+slice outline         cell area / 0.56 at 3:2                      91 x 61 um   87.1 x 58.1 um
+                                                                                (55.8%)
+spine height          macro height 84 um with cell rows below      96 um        132 um
+                      (20 um) and above (28 um), where the evict
+                      buses of a bank's four slices arrive
+block width           4 slices, 3 channels of 6 um, 6 um edges     388 um       378.7 um
+block height          2 rows of slices and the spine               218 um       260.3 um
+macros                8 x 16.72 x 84 um                            11,236 um2   11,236 um2
+slice pins            656 signal pins on the spine edge            1,104 sites  656 pins
+===================== ============================================ ============ ==============
+
+The spine grew from the plan because global routing overflowed where the
+evict buses of a bank's four slices reach the macros' write pins: with 18 um
+of rows above and below the macros the estimate overflowed 1,502 routing
+cells, and with 20 um below and 28 um above it overflowed 75.
 
 Channels between slices and between a row and the spine must stay at most
 10 um. Pin sites count one pin on every fourth track of M3 (36 nm pitch) and

@@ -182,7 +182,8 @@ def top_layout(args):
 
     channel = nm(args.channel)
     edge = nm(args.edge)
-    band = nm(args.band)
+    band_below = nm(args.band_below)
+    band_above = nm(args.band_above)
     bank_channel = nm(args.bank_channel)
     pair_gap = nm(args.pair_gap)
     if channel > 10000:
@@ -199,13 +200,14 @@ def top_layout(args):
     # slice's free M6 tracks fall on the top's grid; the north row is upright.
     south_y = snap_up(edge, M6_PITCH, (2 * M6_OFFSET - slice_height) % M6_PITCH)
     spine_low = south_y + slice_height
-    spine_high = snap_up(spine_low + macro_height + 2 * band, M6_PITCH)
+    spine_high = snap_up(spine_low + band_below + macro_height + band_above, M6_PITCH)
     north_y = spine_high
     die_height = snap_up(north_y + slice_height + (south_y - 0), nm(ROW_HEIGHT))
-    spine_height = spine_high - spine_low
 
-    # Macros, centred in the spine, on M4 tracks
-    macro_y = snap_up(spine_low + (spine_height - macro_height) // 2, M4_PITCH)
+    # Macros on M4 tracks. Their write data and address pins lie in their
+    # upper half, where the evict buses of all four slices of a bank arrive,
+    # so the band above them is the wider.
+    macro_y = snap_up(spine_low + band_below, M4_PITCH)
     bank_width = 4 * macro_width + 2 * bank_channel + pair_gap
     bank_centres = [
         (column_x[0] + slice_width + column_x[1]) // 2,
@@ -341,7 +343,8 @@ def main():
     top_parser.add_argument("--blocks", required=True)
     top_parser.add_argument("--channel", type=float, default=6.0)
     top_parser.add_argument("--edge", type=float, default=6.0)
-    top_parser.add_argument("--band", type=float, default=18.0)
+    top_parser.add_argument("--band-below", type=float, default=20.0)
+    top_parser.add_argument("--band-above", type=float, default=28.0)
     top_parser.add_argument("--bank-channel", type=float, default=12.0)
     top_parser.add_argument("--pair-gap", type=float, default=4.0)
     top_parser.add_argument("--bump-pitch", type=float, default=50.0)

@@ -77,9 +77,9 @@ if {[info exists ::env(BLOCKS_TCL)]} {
   puts "floorplan: removed $removed rows outside the spine"
 
   # Keep cells off the macros' edges
+  set halo [expr {round($MACRO_HALO * $dbu)}]
   foreach inst [get_cells -filter "ref_name == [join $MACRO_NAMES]"] {
     set box [[$block findInst [get_full_name $inst]] getBBox]
-    set halo [expr {round($MACRO_HALO * $dbu)}]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
   }

@@ -32,6 +32,7 @@ if {$unconstrained > 0} {
 
 # Report
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_design_area

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -18,19 +19,27 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
-    # Leave out the rails, which would hide the cells at this scale. The
-    # batch viewer takes no display settings, so they go from a copy.
+    # Leave out the rails and lower straps, which would hide the cells at
+    # this scale. The batch viewer takes no display settings, so they go
+    # from a copy.
     lines = []
     in_special = False
+    first_wire = False
     for line in Path(args.def_file).read_text().splitlines():
         if line.startswith("SPECIALNETS"):
             in_special = True
         elif line.startswith("END SPECIALNETS"):
             in_special = False
-        if in_special and "FOLLOWPIN" in line:
+        if in_special and line.lstrip().startswith("- "):
+            first_wire = True
+        elif in_special and re.search(r"\b(M[1-6]|via[1-5]_\w*)\b", line):
             if line.rstrip().endswith(";"):
                 lines.append("      ;")
             continue
+        elif in_special and first_wire and line.lstrip().startswith(("NEW", "+ ROUTED")):
+            # The first wire kept opens the net's routing.
+            line = re.sub(r"^(\s*)(NEW|\+ ROUTED)", r"\1+ ROUTED", line)
+            first_wire = False
         lines.append(line)
     work = Path(tempfile.mkdtemp(prefix="picture_"))
     (work / "layout.def").write_text("\n".join(lines) + "\n")

@@ -13,6 +13,10 @@ unset_case_analysis [get_ports $SCAN_ENABLE]
 repair_design
 set_case_analysis 0 [get_ports $SCAN_ENABLE]
 
+# Mend setup on paths that the slew repair lengthened
+estimate_parasitics -placement
+repair_timing -setup
+
 # Legalize
 detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
 improve_placement
@@ -20,6 +24,7 @@ check_placement -verbose
 
 # Report timing at the slow corner
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
 report_wns -digits 1
 report_tns -digits 1
 report_design_area
