@@ -1,6 +1,6 @@
 # Merlin-OIT block top: implementation settings
 
-include = "signoff/merlin_oit.limits.toml"
+include = ["signoff/merlin_oit.limits.toml", "signoff/merlin_oit.bumps.toml"]
 design = "designs/merlin_oit.json"
 patience = 4
 

@@ -18,9 +18,10 @@ set MACRO_ROW_HALO 2.7
 set TRACK_OFFSETS [dict create M5 $SLICE_M5_OFFSET]
 
 # Pins, fragments and control on the west edge and results on the east
-# edge, both within the spine
+# edge, both within the spine. They stay off M6, whose power straps run out
+# to the die edge between them, which left end-of-line and short violations.
 set PIN_EDGE sides
-set PIN_HOR_LAYERS {M4 M6}
+set PIN_HOR_LAYERS {M4}
 set PIN_VER_LAYERS {M5}
 set PIN_GROUPS {
   fragments {frag_*}

@@ -1,0 +1,113 @@
+# Finishing stage
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings backend_$level.tcl]
+
+# Read the slow and fast corners
+define_corners {*}$CORNERS
+foreach corner $CORNERS {
+  foreach vt $VT_LIST {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $MACRO_NAMES {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+  if {[dict exists $BLOCK_VIEWS $corner]} {
+    read_liberty -corner $corner [dict get $BLOCK_VIEWS $corner]
+  }
+}
+set stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "06_route"}]
+read_db $results/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Options that only some tools take come from their hook
+set extract_tool_args {}
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}
+
+# Fill the rows
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+# Check that no row has a gap left
+set spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set gaps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set used 0
+  foreach span [expr {[dict exists $spans [$box yMin]] ? [dict get $spans [$box yMin]] : {}}] {
+    set used [expr {$used + max(0, min([lindex $span 1], [$box xMax]) - max([lindex $span 0], [$box xMin]))}]
+  }
+  if {$used < [$box dx]} {
+    incr gaps
+  }
+}
+puts "finish: [llength [$block getRows]] rows, $gaps with gaps"
+if {$gaps} {
+  error "finish: $gaps rows are not filled"
+}
+
+# Check the routes
+drt::check_drc -output_file $results/reports/07_final_check_drc.rpt
+check_antennas -report_file $results/reports/07_final_antenna.rpt
+
+# Extract
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tool_args
+file mkdir $results/final
+write_spef $results/final/$level.spef
+read_spef $results/final/$level.spef
+
+# Analyze the supply drop from the bumps
+if {[info exists BUMPS]} {
+  set_layer_rc -layer M8 -resistance $M8_RESISTANCE
+  set_layer_rc -layer M9 -resistance $M9_RESISTANCE
+  foreach net {VDD VSS} {
+    set sources [open $results/reports/07_final_$net.vsrc w]
+    foreach bump $BUMPS {
+      lassign $bump bump_net x y
+      if {$bump_net eq $net} {
+        puts $sources "$x, $y, $BUMP_SIZE, [dict get $SUPPLY_VOLTS $net]"
+      }
+    }
+    close $sources
+    analyze_power_grid -net $net -corner [lindex $CORNERS 0] -vsrc $results/reports/07_final_$net.vsrc \
+      -voltage_file $results/reports/07_final_$net.voltage.csv
+  }
+}
+
+# Report
+foreach corner $CORNERS {
+  report_clock_skew -scenes $corner
+  report_clock_latency -scenes $corner
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+foreach corner $CORNERS {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $results/reports/07_final_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/07_final_limits.rpt
+set scan_enable [get_nets -of_objects [get_ports $SCAN_ENABLE]]
+puts "finish: $SCAN_ENABLE drives [llength [get_pins -of_objects $scan_enable -filter direction==input]] pins"
+
+# Write the final views, the netlist without fill and taps
+write_stage 07_final
+write_def $results/final/$level.def
+write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/final/$level.v
+puts "finish: wrote $results/final/$level.def, $level.v and $level.spef"
