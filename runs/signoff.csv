@@ -1,0 +1,24 @@
+name,figure,value
+merlin_slice,bench_cycles,3130
+merlin_slice,bench_fragment_rate,3.498
+merlin_slice,bench_full_load_end_ns,2704
+merlin_slice,bench_full_load_slice_rate,0.439
+merlin_slice,bench_full_load_start_ns,704
+merlin_slice,bench_idle_end_ns,2479
+merlin_slice,bench_idle_start_ns,479
+merlin_slice,bench_quarter_end_ns,5329
+merlin_slice,bench_quarter_slice_rate,0.439
+merlin_slice,bench_quarter_start_ns,3329
+merlin_slice,bench_resolve_cycles,253
+merlin_slice,cell_area_um2,3389.66
+merlin_slice,core_area_um2,4869.91
+merlin_slice,die_area_um2,5056.27
+merlin_slice,excepted_endpoints,0
+merlin_slice,exceptions,2
+merlin_slice,hold_slack_ns,0.010529
+merlin_slice,period_ns,1.25
+merlin_slice,power_mw,3.27559
+merlin_slice,setup_slack_ns,0.036881
+merlin_slice,synth_cells,17555
+merlin_slice,timed_endpoints,15078
+merlin_slice,wire_length_um,132127
