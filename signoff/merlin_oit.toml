@@ -101,3 +101,40 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Crossings between the ring and core domains
+
+# The ring node's request, the core side's acknowledge and the core domain's
+# ready flag each cross through merlin_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_registers.access_ack", "u_ring_node.u_stop.access_request", "u_ring_node.u_registers.core_ready"]
+reason = "four-phase handshake between the ring stop and the core-domain registers, and the core domain's ready flag, each through a two-flop synchroniser"
+
+# The access is held in the ring domain from the request until the
+# acknowledge; the core domain takes it only after its synchronised request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_stop.access_data", "u_ring_node.u_stop.access_write", "u_ring_node.u_stop.access_register"]
+reason = "held stable by the ring stop from the request until the acknowledge, and read by the core domain only once the synchronised request is high"
+
+# The result is held in the core domain until the request falls; the ring
+# stop loads it only after its synchronised acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_registers.access_status", "u_ring_node.u_registers.access_result"]
+reason = "held stable by the core-domain registers from the acknowledge until the request falls, and loaded by the ring stop only once the synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset.first", "u_clock_reset.u_core_reset.second"]
+reason = "the core reset pin, synchronised in the core domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_clock_reset.u_ring_reset.first", "u_clock_reset.u_ring_reset.second"]
+reason = "the ring reset pin, synchronised in the ring domain"
