@@ -39,4 +39,4 @@ foreach vt {R L SL} {
 
 # Views
 set VIEW_CORNERS {SS slow FF fast TT typical}
-set VIEW_OBSTRUCTION_LAYERS {M1 M2 M3 M4 M5}
+set VIEW_OBSTRUCTION_LAYERS {M1 M2 M3 M4 M5 M6}
