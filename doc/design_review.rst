@@ -5,7 +5,8 @@ Each row is a fault in the plan that was shown with a concrete case, with its
 severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
-found while the plan was written out as the specification.
+found while the plan was written out as the specification, and rows F1 to
+F3 in the implementation.
 
 Testbench runs are those of the top testbench (``+test=NAME``). The fill and
 evict protocol model and the slice pipeline model run with ``make model``.
@@ -218,3 +219,29 @@ here.
        spaces pulses by the larger of that and 4. Settings 3 and 4 add area
        without shortening the resolve, so the choice is between 1 and 2.
      - ``workload`` at the chosen setting, settings 3 and 4 are not run
+   * - F1
+     - A tile whose touched slices all sit in one bank (one fragment at
+       pixel 511) let the other bank's quads of zeros leave at once, so
+       the beat count started one slice latency ahead of the first real
+       result and the tile took 266 cycles against 256.
+     - serious
+     - The collector holds a tile's first beat until its second beat is
+       complete too.
+     - ``tiles``
+   * - F2
+     - Synthesis merged the reset synchroniser's test-mode bypass into an
+       OA222, which the functional mode's case analysis on ``scan_mode``
+       does not cut, so a path from the raw ``rst_n`` pin to
+       ``result_valid`` and ``frag_ready`` stayed timed and missed by up to
+       316 ps after routing.
+     - serious
+     - The bypass is built from library cells that the case analysis cuts.
+     - sign-off ``slack`` at the top
+   * - F3
+     - The routed slice's abstract obstructed M1 to M5 only, so the top
+       routed M6 over the slices anywhere and its wires shorted into slice
+       wires.
+     - blocking
+     - The abstract blocks M6 but for the tracks the slice's floorplan
+       keeps free.
+     - sign-off ``lvs`` and ``routing`` at the top
