@@ -32,7 +32,10 @@ foreach slice $slices {
 }
 
 # Constrain the mode from the top's ports. The SDC derates the macro, which
-# has a typical view only, twice as much as the cells.
+# has a typical view only, twice as much as the cells. Mark the tree as
+# built, so that the port delays count from the registers' mean clock
+# arrival as they do at sign-off, not from the clock port.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
