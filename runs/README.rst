@@ -22,6 +22,8 @@ placement 2               merlin_oit   placement  +77.8  0       n/a   1,892    
 placement 2, rerun        merlin_oit   placement  -43.7  -78.7   n/a   299        n/a   6,429      first_placement.rst
 placement 3               merlin_oit   placement  +38.8  0       n/a   1,502      n/a   6,336      first_placement.rst
 sign-off 1                merlin_slice final      +36.9  0       +10.5 0          0     3,390      slice_signoff.rst
+routing 1                 merlin_oit   route      -308   -1,247  +11.9 0          32    n/r        top_signoff.rst
+sign-off 1                merlin_oit   final      +99.6  0       +11.1 0          0     7,657      top_signoff.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement

@@ -1,4 +1,28 @@
 name,figure,value
+merlin_oit,bench_cycles,3130
+merlin_oit,bench_fragment_rate,3.498
+merlin_oit,bench_full_load_end_ns,2704
+merlin_oit,bench_full_load_slice_rate,0.439
+merlin_oit,bench_full_load_start_ns,704
+merlin_oit,bench_idle_end_ns,2479
+merlin_oit,bench_idle_start_ns,479
+merlin_oit,bench_quarter_end_ns,5329
+merlin_oit,bench_quarter_slice_rate,0.439
+merlin_oit,bench_quarter_start_ns,3329
+merlin_oit,bench_resolve_cycles,253
+merlin_oit,cell_area_um2,7656.58
+merlin_oit,core_area_um2,49684.3
+merlin_oit,die_area_um2,98568.6
+merlin_oit,excepted_endpoints,1248
+merlin_oit,exceptions,14
+merlin_oit,hold_slack_ns,0.011057
+merlin_oit,max_delays_ns,11.25
+merlin_oit,period_ns,1.25
+merlin_oit,power_mw,74.9281
+merlin_oit,setup_slack_ns,0.099567
+merlin_oit,synth_cells,20399
+merlin_oit,timed_endpoints,34896
+merlin_oit,wire_length_um,961239
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704

@@ -21,7 +21,7 @@ step() {
 
 step "reference model" make model-test
 step "lock, design and bench of the block" \
-  signoff run signoff/merlin_oit.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_block
+  signoff run signoff/merlin_oit.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_block
 step "lock and design of the slice" \
   signoff run signoff/merlin_slice.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice
 step "slice through global placement" make gpl-slice
