@@ -464,7 +464,7 @@ def run(args):
             outline = read_tcl_settings(args.top_outline) if args.top_outline and Path(args.top_outline).exists() else {}
             spine = [float(v) for v in outline.get("SPINE_AREA", [])]
             check_top(report, read_def(args.top_def), macros, (spine[1], spine[3]) if spine else None)
-    print(f"check: {report.count - report.failures} passed, {report.failures} failed")
+    print(f"check: {report.count - report.failures} of {report.count} items met, {report.failures} missed")
     return report
 
 
@@ -487,7 +487,7 @@ def selftest(folder):
             failures += 1
         else:
             print(f"selftest: {base.name} failed as expected, on {len(failed)} checks")
-    print(f"{len(cases) - failures} passed, {failures} failed")
+    print(f"selftest: {len(cases) - failures} of {len(cases)} bad inputs caught")
     return 1 if failures or not cases else 0
 
 
