@@ -89,9 +89,11 @@ own because it includes the slices' paths through their ports.
 What was not run
 ----------------
 
-``make signoff`` itself did not run from an empty checkout: the slice's
-stages came from a clean build folder, and the top was rebuilt from its
-clock tree on after the abstract fix, with the slice's routed database kept
-(the fix changes only the slice's views). Two mutant survivors at the top
+The run above restarted the top at its clock tree after the abstract fix,
+with the slice's routed database kept. ``make signoff`` was then run from an
+empty checkout of commit 144ec5e: it rebuilt both levels to GDS, gave
+``SIGNOFF PASS merlin_slice: 27 passed`` and ``SIGNOFF PASS merlin_oit: 30
+passed`` (the record check now compares with ``runs/signoff.csv``), and all
+own checks passed with the same figures, in 42 minutes. Two mutant survivors at the top
 change only when a slice's clock gate closes or a read map that no output
 uses, as the bench's comments explain.
