@@ -84,3 +84,8 @@ macro_mw.fakeram_256x128 = 4.0
 [[goal]]
 figure = "bench_resolve_cycles"
 max = 256
+
+# block outline frozen at RTL freeze: two rows of four slices, channels of at most 10 um, and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 98600

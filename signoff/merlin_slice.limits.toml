@@ -32,3 +32,9 @@ top_supply_layer = "M6"
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# outline frozen at RTL freeze: the frozen netlist's cell area at 56% utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 5050
+max = 5060
