@@ -3,6 +3,7 @@
   "files": [
     "rtl/merlin_pkg.sv",
     "rtl/merlin_clock_gate.sv",
+    "rtl/merlin_check_arm.sv",
     "rtl/slice_scale.sv",
     "rtl/slice_insert.sv",
     "rtl/slice_merge.sv",

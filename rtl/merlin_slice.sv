@@ -460,20 +460,14 @@ module merlin_slice
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
-  // Arm the checks after eight cycles of reset in a row. From a random start
-  // the reset pipeline holds noise for its first cycles.
-  logic [3:0] reset_cycles = 4'd0;
+  // Arm the checks after eight cycles of reset
   logic checks_armed;
 
-  always @(posedge clk) begin
-    if (reset_n) begin
-      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
-    end else if (!checks_armed) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-  end
-
-  assign checks_armed = reset_cycles[3];
+  merlin_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .armed (checks_armed)
+  );
 
   // Check the fill latency without contention. The request is at the port in
   // cycle 1, the grant in cycle 3 and the beats in cycles 4 and 5, so the

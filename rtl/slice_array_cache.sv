@@ -268,20 +268,14 @@ module slice_array_cache
   end
 
 `ifndef SYNTHESIS
-  // Arm the checks after eight cycles of reset in a row. From a random start
-  // the reset pipeline holds noise for its first cycles.
-  logic [3:0] reset_cycles = 4'd0;
+  // Arm the checks after eight cycles of reset
   logic checks_armed;
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      reset_cycles <= checks_armed ? reset_cycles : 4'd0;
-    end else if (!checks_armed) begin
-      reset_cycles <= reset_cycles + 4'd1;
-    end
-  end
-
-  assign checks_armed = reset_cycles[3];
+  merlin_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
 
   // Check that writes to one slot never meet
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
