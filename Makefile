@@ -14,6 +14,7 @@ include flow/synth.mk
 include flow/physical.mk
 include flow/backend.mk
 -include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
 
@@ -36,9 +37,9 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then
-# the project's own checks
-signoff: finish-slice views-slice finish-top
+# Every level from a clean checkout to GDS and the hand-off package, the
+# sign-off command on each, then the project's own checks
+signoff: finish-slice views-slice finish-top handoff
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 || status=1; \
@@ -46,7 +47,7 @@ signoff: finish-slice views-slice finish-top
 	exit $$status
 
 clean:
-	rm -rf build/merlin_slice build/merlin_oit build/tb build/signoff
+	rm -rf build/merlin_slice build/merlin_oit build/tb build/signoff build/handoff build/handoff.work
 
 # Feed points of the top's grid for the drop analysis, from the floorplan
 bumps: $(TOP_BUILD)/outline.tcl

@@ -1,7 +1,6 @@
-# Back-end stages of the slice and the top, from placement to hand-off
+# Back-end stages of the slice and the top, from placement to views
 
 PNR_HOOK ?=
-HANDOFF := build/handoff
 LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -20,7 +19,7 @@ TOP_BACKEND_INPUTS := $(TOP_SDC) constraints/merlin_oit.shift.sdc flow/settings/
   flow/settings/backend_merlin_oit.tcl $(STAGE_SCRIPTS)
 
 .PHONY: cts-slice grt-slice route-slice finish-slice views-slice eco-slice picture-final-slice
-.PHONY: cts-top grt-top route-top finish-top views-top eco-top picture-final-top handoff
+.PHONY: cts-top grt-top route-top finish-top views-top eco-top picture-final-top
 
 # Slice stages
 $(SLICE_BUILD)/04_cts.odb: $(SLICE_BUILD)/03_place.odb flow/cts.tcl $(SLICE_BACKEND_INPUTS)
@@ -113,16 +112,3 @@ picture-final-top: $(TOP_BUILD)/07_final.odb flow/picture.py
 	$(PYTHON) flow/picture.py --openroad $(OPENROAD) --def $(TOP_BUILD)/final/merlin_oit.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(SLICE_VIEWS)/merlin_slice.lef --out $(TOP_BUILD)/final/layout.png
 
-# Collect the hand-off files of both levels
-handoff: $(SLICE_BUILD)/final/merlin_slice.gds $(SLICE_VIEWS)/merlin_slice.lef $(TOP_BUILD)/final/merlin_oit.gds \
-    $(TOP_VIEWS)/merlin_oit.lef
-	@mkdir -p $(HANDOFF)
-	@for level in merlin_slice merlin_oit; do \
-	  build=build/$$level; \
-	  cp $$build/final/$$level.gds $$build/final/$$level.v $$build/final/$$level.spef $(HANDOFF)/ || exit 1; \
-	  cp $$build/views/$$level.lef $$build/views/$${level}_slow.lib $$build/views/$${level}_fast.lib \
-	    $$build/views/$${level}_typical.lib $(HANDOFF)/ || exit 1; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
-	  echo "handoff: $$level"; \
-	done
-	@ls -l $(HANDOFF)
