@@ -123,6 +123,23 @@ target                   bad input
                          chain 3 has its scan enable tied low
 ``selftest-flat-timing`` small netlists whose slice SPEF puts 5 pF on a
                          register to register net
+``selftest-handoff``     a small package without GDS or bump picture,
+                         with an empty slice SPEF, a block LEF that is not
+                         closed and two power rows that cannot be read
 ======================== ================================================
 
-``make selftest-checks`` runs all six.
+``make selftest-checks`` runs all seven.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``scripts/check_handoff.py`` reads back every view of ``build/handoff/``
+(``make check-handoff``, and the last step of ``make handoff``). Each view
+must be present, not empty and readable in its format: the GDS header and
+end, with the slice's structure in the block's GDS, the LEF macro and its
+end, the Liberty library group with its braces closed, the Verilog module,
+the SPEF header and its last net, a clock in each SDC, the bump table, the
+picture and the pin table. Each power row must give its figures, seed and
+window, and its activity file must record that window. The manifest must list
+every file with its size and SHA-256. The check exits with status 1 when a
+view fails and 2 when there is no package at all.

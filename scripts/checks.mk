@@ -36,6 +36,7 @@ $(VT_COPIES): $(KIT_MODELS)
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing own-checks
 .PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
+.PHONY: selftest-handoff
 .PHONY: selftest-checks
 
 # Vt mix and clock gating of the final netlists
@@ -104,4 +105,8 @@ selftest-flat-timing:
 	  SLICE_SPEF=tests/cases/flat_timing/merlin_slice.spef TOP_SPEF=tests/cases/flat_timing/merlin_oit.spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" FLAT_BUILD=build/flat/selftest scripts/flat_timing.sh)
 
-selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
+selftest-handoff:
+	@$(call expect_miss,$(PYTHON) scripts/check_handoff.py tests/cases/handoff)
+
+selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
+  selftest-handoff

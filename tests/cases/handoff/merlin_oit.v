@@ -1,0 +1,3 @@
+module merlin_oit (clk);
+  input clk;
+endmodule

@@ -1,0 +1,3 @@
+module merlin_slice (clk);
+  input clk;
+endmodule
