@@ -138,3 +138,28 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_clock_reset.u_ring_reset.first", "u_clock_reset.u_ring_reset.second"]
 reason = "the ring reset pin, synchronised in the ring domain"
+
+# Committed views, renewed by make views, against the hand-off just built
+[[rebuilt]]
+committed = "views/merlin_oit.lef"
+built = "build/handoff/merlin_oit.lef"
+
+[[rebuilt]]
+committed = "views/merlin_oit_*.lib"
+built = "build/handoff/merlin_oit_*.lib"
+
+[[rebuilt]]
+committed = "views/merlin_oit.*.sdc"
+built = "build/handoff/merlin_oit.*.sdc"
+
+[[rebuilt]]
+committed = "views/merlin_oit.bumps.*"
+built = "build/handoff/merlin_oit.bumps.*"
+
+[[rebuilt]]
+committed = "views/merlin_oit.pins.rst"
+built = "build/handoff/merlin_oit.pins.rst"
+
+[[rebuilt]]
+committed = "views/merlin_oit.power.*"
+built = "build/handoff/merlin_oit.power.*"

@@ -40,3 +40,16 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Committed views, renewed by make views, against the hand-off just built
+[[rebuilt]]
+committed = "views/merlin_slice.lef"
+built = "build/handoff/merlin_slice.lef"
+
+[[rebuilt]]
+committed = "views/merlin_slice_*.lib"
+built = "build/handoff/merlin_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/merlin_slice.*.sdc"
+built = "build/handoff/merlin_slice.*.sdc"
