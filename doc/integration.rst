@@ -2,74 +2,350 @@ Merlin-OIT integration notes
 ============================
 
 Merlin-OIT is delivered as one hard block, ``merlin_oit``, that the GPU top
-places sixteen times, once for each render-backend cluster. This page lists
-what you receive and what the block expects of the chip around it. Port
-behaviour is in the interface specification and the design in the plan.
+places sixteen times, once for each render-backend cluster. The block is
+378.702 x 260.280 um and holds eight hardened slices (``merlin_slice``, 87.102
+x 58.050 um) in two rows and a spine with the layer store of eight
+``fakeram_256x128`` SRAMs. Fragments enter on the west edge, which faces the
+rasterizer, and results leave on the east edge, which faces the ROP cache.
+This page gives what you need to place, route, time, power and test the block.
+Port behaviour is in the interface specification and the design in the plan.
+
+Figures marked as measured come from the sign-off build of commit 144ec5e
+(``make signoff`` from an empty checkout, run record "Block sign-off"). The
+pin map, the bump map and the power tables are generated from the final
+layouts of that build.
 
 Deliverables
 ------------
 
-``make handoff`` collects the views into ``build/handoff/``. None of them is
-committed, since every one is rebuilt from the repository.
+``make handoff`` builds what is missing and collects the package in
+``build/handoff/``. It reads every view back before it ends, and ``make
+check-handoff`` repeats that reading. The text views that you need before you
+have a build are committed in ``views/``, and ``make views`` renews them from
+the package. Each committed view has a first line (a text chunk in the
+picture) that marks it as generated. The sign-off command compares them with
+the package just built.
 
-======================== ============================================================
-view                     contents
-======================== ============================================================
-GDS                      ``merlin_oit.gds`` with the slice's own GDS merged in, and
-                         ``merlin_slice.gds``
-LEF                      abstracts of the block and of the slice, with routing
-                         obstructions and the free M6 tracks of the slice
-Liberty                  timing views of the block at SS, TT and FF, each written in
-                         a session with only that corner loaded
-netlist                  the final Verilog netlists of both levels
-SPEF                     extracted parasitics of both levels
-SDC                      ``constraints/merlin_oit.func.sdc`` and ``.shift.sdc``
-bump map                 the VDD and VSS bump positions of the block's power grid
-power                    full-load, idle and quarter-load power with the activity
-                         of the three testbench runs
-======================== ============================================================
+=============================== ============ =================================================
+file                            committed    contents
+=============================== ============ =================================================
+``LEVEL.gds``                   no           layout; the block's GDS holds the slice's
+``LEVEL.lef``                   yes          abstract with pins and routing obstructions
+``LEVEL_slow.lib``              yes          timing view at SS (0.63 V, 100 C)
+``LEVEL_typical.lib``           yes          timing view at TT
+``LEVEL_fast.lib``              yes          timing view at FF
+``LEVEL.v``                     no           final netlist
+``LEVEL.spef``                  no           extracted parasitics
+``LEVEL.func.sdc``              yes          constraints of the functional mode
+``LEVEL.shift.sdc``             yes          constraints of the scan shift mode
+``merlin_oit.bumps.csv``        yes          supply bumps: net, position, layer, pad size
+``merlin_oit.bumps.png``        yes          the bumps over the block outline
+``merlin_oit.pins.rst``         yes          the pin map below
+``merlin_oit.power.csv``        yes          the power figures below, by run and level
+``merlin_oit.power.rst``        yes          the same as tables
+``power/RUN.saif``              no           activity of each power window
+``power/RUN.power.rpt``         no           power report of each window by cell group
+``power/RUN.bench.log``         no           testbench log of each power run
+``MANIFEST.csv``                no           size, SHA-256 and commit of every file
+=============================== ============ =================================================
 
-Figures that rest on the SRAM's typical-only Liberty are estimates, and the
-timing views derate the macro by 10%.
+``LEVEL`` is ``merlin_slice`` or ``merlin_oit``. You need the slice's views
+only to read the block's netlist, SPEF or GDS hierarchically. ASAP7 has one
+set of extraction rules, so each level has one SPEF, which serves every
+corner. The commit in the manifest is that of the checkout when make
+collected the file.
 
-Placement and routing over the block
-------------------------------------
+Pin map
+-------
 
-The block's outline is 378.7 x 260.3 um. Fragment ports, clocks, resets, the
-ring and scan ports are on the west edge, facing the rasterizer, and the
-result port is on the east edge, facing the ROP cache. The block routes
-signals up to M7. M8 and M9 carry the block's power straps and are fed from
-VDD and VSS bumps on a 50 um array over the whole block, so the chip should
-not route its own signals on M8 and M9 over the block. Inside each slice the
-block leaves one M6 track in three free; the chip's buses that cross the
-block use M7 and those tracks.
+Every signal pin is on M4 at the west or east edge, within the height of the
+spine. The supply nets have no signal pins and are fed through the bumps.
+
+.. include:: ../views/merlin_oit.pins.rst
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 800 MHz in the functional mode and 100 MHz in the scan shift
-mode. ``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. The block
-balances its own tree from each clock port, so the chip delivers each clock
-to its port with the skew budget of the surrounding blocks. ``rst_n`` and
-``ring_rst_n`` are asynchronous, active low, and synchronised inside; each
-must stay low for at least 16 ``ring_clk`` cycles with both clocks running.
+============== ============== ==================== ====================
+port           clock          functional mode      scan shift mode
+============== ============== ==================== ====================
+``clk``        ``core_clk``   1.25 ns (800 MHz)    10 ns (100 MHz)
+``ring_clk``   ``ring_clk``   10 ns (100 MHz)      10 ns (100 MHz)
+============== ============== ==================== ====================
+
+The two clocks are asynchronous in both modes, and the block needs no phase
+relation between them. Setup uncertainty is 35 ps and hold uncertainty 8 ps.
+The block builds its own trees from each clock port. The measured mean clock
+arrival at the block's registers, counted from the port, is this:
+
+============ ========= ========= =========
+clock        SS        TT        FF
+============ ========= ========= =========
+``core_clk`` 537 ps    378 ps    289 ps
+``ring_clk`` 137 ps    93 ps     69 ps
+============ ========= ========= =========
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous, and each is synchronised inside the block in its
+own domain. Each must stay low for at least 16 ``ring_clk`` cycles (160 ns),
+with both clocks running. Either may come alone, at any time, or together with
+the other.
+
+============== ================================================================
+reset          what you see at the ports
+============== ================================================================
+``rst_n``      From the second rising edge of ``clk`` after ``rst_n`` falls,
+               ``frag_ready``, ``frag_end_ready`` and ``result_valid`` are low.
+               The tile in progress and its results are lost, and ring
+               accesses end with status 1. After ``rst_n`` rises,
+               ``frag_ready`` rises within 8 ``clk`` cycles, and a transfer in
+               the first cycle in which it is high is taken. A ring access that
+               starts within 4 ``ring_clk`` cycles of the release may still end
+               with status 1.
+``ring_rst_n`` From the second rising edge of ``ring_clk`` after
+               ``ring_rst_n`` falls, ``ring_out_valid`` is low and arriving
+               flits are ignored. An access in progress is lost without a
+               response. If it had reached the core domain, a write may or may
+               not have taken effect. Flits are taken again from the third
+               rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+============== ================================================================
+
+With ``scan_mode`` high the synchronisers are bypassed and both resets act
+directly, as synchronous inputs of their domains.
 
 Timing budgets
 --------------
 
-The block assumes that the fragment inputs arrive 560 ps after the clock edge
-and that ``frag_ready`` and ``frag_end_ready`` are needed 560 ps before it,
-that the result outputs are needed 625 ps before the edge and
-``result_ready`` arrives 625 ps after it, and that the ring ports have 4 ns
-outside each way. Every port is driven and loaded as by a BUFx2 and 5 fF.
+Every budget below is the delay outside the block, counted from the mean
+clock arrival at the block's registers, as given in the SDC. The Liberty views
+already include the clock arrival, so you can time the block from its views
+alone. Every input is driven by a ``BUFx2_ASAP7_75t_R`` (the clocks too) and
+every output drives 5 fF.
 
-Test
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 14 13 12 13
+
+   * - ports
+     - direction
+     - clock
+     - functional, max
+     - functional, min
+     - shift, max
+   * - ``frag_valid``, ``frag_pixel``, ``frag_depth``, ``frag_color``, ``frag_coverage``, ``frag_end_valid``
+     - in
+     - ``core_clk``
+     - 560 ps
+     - 0
+     - 560 ps
+   * - ``frag_ready``, ``frag_end_ready``
+     - out
+     - ``core_clk``
+     - 560 ps
+     - 0
+     - 560 ps
+   * - ``result_ready``
+     - in
+     - ``core_clk``
+     - 625 ps
+     - 0
+     - 625 ps
+   * - ``result_valid``, ``result_last``, ``result_data``
+     - out
+     - ``core_clk``
+     - 625 ps
+     - 0
+     - 625 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - ``ring_clk``
+     - 4 ns
+     - 0
+     - 4 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - ``ring_clk``
+     - 4 ns
+     - 0
+     - 4 ns
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - in, out
+     - ``core_clk``
+     - 10 ps
+     - 0
+     - 4 ns
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - in, out
+     - ``ring_clk``
+     - 10 ps
+     - 0
+     - 4 ns
+   * - ``rst_n``
+     - in
+     - ``core_clk``
+     - asynchronous
+     - none
+     - 4 ns
+   * - ``ring_rst_n``
+     - in
+     - ``ring_clk``
+     - asynchronous
+     - none
+     - 4 ns
+
+Inside the block the fragment ports have 655 ps, the result ports 590 ps and
+the ring ports 5,965 ps, the period less the outside delay and the setup
+uncertainty. The scan ports are used only in the shift mode, so in the
+functional mode they keep the whole period less 10 ps inside. In the
+functional mode each reset is an asynchronous input with no hold check, and
+its path to the first flop of its synchroniser is bounded to one period of its
+own clock (1.25 ns for ``rst_n``, 10 ns for ``ring_rst_n``). Minimum delays
+are 0 in the shift mode as well. ``scan_en`` and
+``scan_mode`` are held at 0 in the functional mode and at 1 in the shift mode.
+
+Routing over the block
+----------------------
+
+The block routes its own signals on M2 to M7. M8 and M9 carry its supply
+straps and must never be used for the chip's signals over the block. The
+specification leaves M7 and one M6 track in three over each slice to the
+chip's buses that cross the block. Note that the abstract of this version
+obstructs M1 to M9 over the whole outline, so your router sees no free track
+over the block, and the block's own router has used M7 (86,817 um of signal
+wire, measured) and the free M6 tracks over the slices as it needed. See the
+open items.
+
+Power grid and bumps
+--------------------
+
+Each slice has M1 and M2 rails and a grid of M5 and M6 straps, fed on its M6
+supply pins. The block adds the same M5 and M6 grid over the spine, M7 straps
+(0.544 um at a 10.8 um pitch) down onto the slices' M6 pins, and M8 and M9
+straps of 1.6 um at a 50 um pitch on each rail, centred on the bumps. The
+banks of SRAMs get extra M5 straps at a 2.7 um pitch.
+
+The bumps form a 50 um array on each rail, 40 for VDD and 35 for VSS, with
+the VSS array offset by 25 um in both directions. Each bump lands on the M9
+strap of its net. ``views/merlin_oit.bumps.csv`` lists every bump with its
+net, centre, layer and pad size (16 um square, the size that the block's own
+drop analysis assumes). In the picture VDD is red and VSS blue, the slices are
+light grey and the SRAMs dark grey.
+
+.. image:: ../views/merlin_oit.bumps.png
+   :width: 480
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% on each rail at 1.25 times full-load power, and
+the two levels' drops add. The sign-off command analyses each level at the
+power of its own full-load window at TT (0.7 V), with ideal supplies at the
+feed points: the block at one point on M9 for each bump, and the slice at its
+M6 supply pins. The block counts each slice at the 3.276 mW of the slice's own
+run and each SRAM with 4 mW added to its Liberty power. Static drop scales
+with current, so the figure at 1.25 times full load is 1.25 times the one
+measured.
+
+============================= ========== ========== =====================
+level                         VDD        VSS        share at full load
+============================= ========== ========== =====================
+slice, measured               0.142%     0.148%     0.4%
+block, measured               1.541%     1.886%     2.0%
+sum at full load              1.684%     2.034%     2.4%
+sum at 1.25 times full load   2.104%     2.543%     3%
+============================= ========== ========== =====================
+
+Both rails are within 3%. In the block's full-load window the busiest slice
+draws 3.394 mW, 3.6% more than in its own run. If both drops rise by that
+share, the VSS sum at 1.25 times full load is 2.634%.
+
+Power
+-----
+
+The three figures come from separate runs of the block testbench on the final
+netlists of both levels, with the activity of their windows. The full-load
+window has every slice inserting, with merges, fills and evicts. Idle has no
+fragments, with ring accesses running and all eight slice clocks stopped.
+Quarter load sends fragments to two slices at the full-load rate of a slice.
+Glitches are not counted, since the activity comes from a run without cell
+delays.
+
+.. include:: ../views/merlin_oit.power.rst
+
+Standard-cell power at idle is 6.1% and at quarter load 31.1% of full load,
+within the specification's 15% and 40%.
+
+Scan
 ----
 
-The block has 40 scan chains: four through each slice (chains 0 to 31),
-seven in the top's core domain (32 to 38) and one in the ring domain (39).
-Each chain runs from ``scan_in[n]`` to ``scan_out[n]``, holds at most 1,000
-flops and shifts at 100 MHz with ``scan_en`` and ``scan_mode`` high. The
-chains of the core domain shift on ``clk`` and chain 39 on ``ring_clk``.
-Since the scan flops of the library have only an inverted output, a chain
-inverts its data once for each flop, and the test program must allow for it.
+The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. Shift
+with ``scan_en`` and ``scan_mode`` high and both clocks at 100 MHz. The
+lengths are those that the scan check traced in the final netlists:
+
+======================== ===================== ============ ======= =======
+chains                   domain                clock        flops   inverts
+======================== ===================== ============ ======= =======
+``4s``                   slice ``s`` (0 to 7)  ``clk``      899     yes
+``4s+1`` to ``4s+3``     slice ``s``           ``clk``      900     no
+32                       top, core domain      ``clk``      936     no
+33 to 38                 top, core domain      ``clk``      937     yes
+39                       top, ring domain      ``ring_clk`` 107     yes
+======================== ===================== ============ ======= =======
+
+The scan flops of the library have only an inverted output, so a chain
+inverts its data once for each flop. A chain with an odd number of flops
+delivers at ``scan_out`` the complement of the bit that entered, and the test
+program must allow for it. No chain has a lockup latch, since each stays in
+one clock domain.
+
+SRAM view
+---------
+
+``fakeram_256x128`` has a timing view at the typical corner only and no
+layout. The block's SS and FF views time the SRAM paths from that view, with a
+10% derate on the SRAM's delays. The power tables count its Liberty power
+(1.345 pJ for each clock edge that accesses it and 129 uW of leakage), and
+the drop analysis adds 4 mW for each SRAM. Every timing, power and drop figure
+that involves the SRAMs is therefore an estimate. The block's GDS leaves the
+eight SRAMs as empty outlines, and DRC and LVS took them as black boxes, so
+the chip's GDS must supply their layout.
+
+Open items
+----------
+
+* The SRAMs have a typical-only timing view and no layout (see SRAM view).
+* No routing track over the block is kept free for the chip. The abstract
+  obstructs M1 to M9 whole, and the block's own routes use M7 and the free M6
+  tracks over the slices. The specification's M7 and M6 allowance needs
+  reserved tracks in the block's layout and openings in its abstract.
+* With 16 um pads, the five VDD bumps of the east column (x = 376.851 um)
+  reach 6.149 um past the block outline, as the ``overhang_um`` column of
+  the bump table shows. The chip's bump plan must allow for them.
+* The SDC sources the sign-off command's helper (``/opt/signoff/sdc.tcl``)
+  for the mean clock arrival. To read it in the chip's timing you need that
+  helper, or the budgets above written against the clock.
+* The drop analysis feeds each bump at one point and takes each slice at the
+  power of its own run. The first makes it pessimistic and the second
+  optimistic by up to 3.6% (see Static IR drop).
+* The timing views leave out path exceptions given with ``-through`` or
+  ``-to``, which can only make them tighter than the block.
+* The block's global route is close to capacity where the slices' buses
+  reach the spine (149 routing cells over capacity in the estimate), although
+  detailed routing closes clean.
+* Seven mutant survivors remain over both levels, within the specification's
+  bars.
+
+Figures not found
+~~~~~~~~~~~~~~~~~
+
+These figures are not given by any document or run of the project, and none
+is assumed here:
+
+* the skew and latency budget of the chip's clock distribution at ``clk``
+  and ``ring_clk``,
+* a current or electromigration limit for each bump and strap (the ASAP7
+  technology has none),
+* power and leakage at SS and FF (power was run at TT only),
+* a drop analysis run at 1.25 times full load (the figure above is scaled),
+* how much of M7 and of the slices' free M6 tracks the block's own routes
+  leave unused.
