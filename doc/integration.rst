@@ -321,9 +321,9 @@ Open items
 * With 16 um pads, the five VDD bumps of the east column (x = 376.851 um)
   reach 6.149 um past the block outline, as the ``overhang_um`` column of
   the bump table shows. The chip's bump plan must allow for them.
-* The SDC sources the sign-off command's helper (``/opt/signoff/sdc.tcl``)
-  for the mean clock arrival. To read it in the chip's timing you need that
-  helper, or the budgets above written against the clock.
+* The SDC sources the sign-off command's procedures (``/opt/signoff/sdc.tcl``)
+  for the mean clock arrival. To read it in the chip's timing you need those
+  procedures, or the budgets above written against the clock.
 * The drop analysis feeds each bump at one point and takes each slice at the
   power of its own run. The first makes it pessimistic and the second
   optimistic by up to 3.6% (see Static IR drop).
