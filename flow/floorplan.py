@@ -233,19 +233,20 @@ def top_layout(args):
                 orient = "R180" if mirror_x else "MX"
             slice_sites.append((row * 4 + column, column_x[column], y, orient))
 
-    # Bumps, 50 um apart on each rail, VSS midway between VDD bumps
+    # Bumps, 50 um apart on each rail, VSS midway between VDD bumps. The
+    # array is centred on the die with every pad inside the outline.
     pitch = nm(args.bump_pitch)
-    origin_x = (die_width % pitch) // 2 + pitch // 4
-    origin_y = (die_height % pitch) // 2 + pitch // 4
+    half = pitch // 2
+    pad = nm(args.bump_size)
+    columns = (die_width - pad) // half + 1
+    rows = (die_height - pad) // half + 1
+    origin_x = (die_width - (columns - 1) * half) // 2
+    origin_y = (die_height - (rows - 1) * half) // 2
     bumps = []
-    for net, dx in (("VDD", 0), ("VSS", pitch // 2)):
-        x = origin_x + dx
-        while x < die_width:
-            y = origin_y + dx
-            while y < die_height:
-                bumps.append((net, x, y))
-                y += pitch
-            x += pitch
+    for net, first in (("VDD", 0), ("VSS", 1)):
+        for column in range(first, columns, 2):
+            for row in range(first, rows, 2):
+                bumps.append((net, origin_x + column * half, origin_y + row * half))
 
     return {
         "die": (0, 0, die_width, die_height),
@@ -348,6 +349,7 @@ def main():
     top_parser.add_argument("--bank-channel", type=float, default=12.0)
     top_parser.add_argument("--pair-gap", type=float, default=4.0)
     top_parser.add_argument("--bump-pitch", type=float, default=50.0)
+    top_parser.add_argument("--bump-size", type=float, default=16.0)
     args = parser.parse_args()
     if args.level == "slice":
         return write_slice_outline(args)
