@@ -264,6 +264,13 @@ The two clocks are asynchronous in both modes. Setup uncertainty is 35 ps and
 hold uncertainty 8 ps. Setup is checked at SS (0.63 V, 100 C) and hold at SS
 and FF.
 
+The clock transition must stay within 60 ps at every pin of both clock
+trees, at SS, TT and FF and in both modes. This covers the clock ports, the
+buffers and inverters, both sides of every clock gate, the clock pins of the
+slices and the macros, and the register clock pins. The constraints of both
+levels state the limit with ``set_max_transition -clock_path``, and the trees
+are built to it at SS, where the edges are slowest.
+
 ``core_clk`` enters on the west edge and runs on a trunk down the spine. Each
 slice's ``clk`` pin is driven by a root gate (``merlin_clock_gate``) in
 the spine, next to the slice's clock pin. The top holds a root gate open in
