@@ -63,6 +63,13 @@ specification.
      - no negative slack
      - final netlists and SPEF
      - ``make check-flat-timing``
+   * - ``scripts/clock_slew.sh``
+     - Slew at every pin that a clock reaches, of the slice, of the top with
+       the slice's timing view and of the top linked over the slice netlist,
+       in both modes at SS, TT and FF
+     - the clock path transition that the constraints set
+     - final netlists and SPEF, the slice's timing views
+     - ``make check-clock-slew``
 
 ``make own-checks`` runs them all. By default they read
 ``build/LEVEL/final/LEVEL.v`` and ``build/LEVEL/final/LEVEL.spef``, and you
@@ -70,6 +77,21 @@ can point them elsewhere with ``SLICE_FINAL``, ``TOP_FINAL``, ``SLICE_SPEF``
 and ``TOP_SPEF`` (for example the synthesized netlists for an early Vt
 count). ``make check-xprop XCHECK_VIEWS=rtl`` runs the reset check on the RTL
 alone.
+
+Clock tree slew
+~~~~~~~~~~~~~~~
+
+The clock tree is what the timer reaches from each clock's source: the
+clock ports, buffers and inverters, both sides of each clock gate, any mux,
+the clock pins of the macros and, at the top, of the slices, and the
+register clock pins. Each pin is held to the tightest limit among the clocks
+that reach it, read from the constraints as the timer holds them. The check
+fails with status 2 when a clock has no limit, when a register clock pin is
+reached by no clock, or when a clock net has no parasitics. The flow extracts
+one set of parasitics a level, because the PDK has one set of extraction
+rules, so the same SPEF serves all three corners. Each level, mode and
+corner writes ``build/clock_slew/RUN.rpt`` with the pins over the limit and
+the 20 worst pins.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -126,9 +148,11 @@ target                   bad input
 ``selftest-handoff``     a small package without GDS or bump picture,
                          with an empty slice SPEF, a block LEF that is not
                          closed and two power rows that cannot be read
+``selftest-clock-slew``  small netlists whose slice SPEF puts 12 fF on the
+                         net from a clock gate to two registers
 ======================== ================================================
 
-``make selftest-checks`` runs all seven.
+``make selftest-checks`` runs all eight.
 
 Hand-off check
 ~~~~~~~~~~~~~~

@@ -34,9 +34,9 @@ $(VT_COPIES): $(KIT_MODELS)
 	done > $@.part
 	mv $@.part $@
 
-.PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing own-checks
+.PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew own-checks
 .PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
-.PHONY: selftest-handoff
+.PHONY: selftest-handoff selftest-clock-slew
 .PHONY: selftest-checks
 
 # Vt mix and clock gating of the final netlists
@@ -74,7 +74,12 @@ check-flat-timing:
 	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLAT_STA="$(FLAT_STA)" scripts/flat_timing.sh
 
-own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-power-ratio
+# Clock tree slew of each level and of both as one
+check-clock-slew:
+	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" scripts/clock_slew.sh
+
+own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio
 
 # Each check must fail on its own bad input, with status 1 for a missed
 # target rather than 2 for a check that could not run.
@@ -108,5 +113,14 @@ selftest-flat-timing:
 selftest-handoff:
 	@$(call expect_miss,$(PYTHON) scripts/check_handoff.py tests/cases/handoff)
 
+SLEW_CASE := tests/cases/clock_slew
+
+selftest-clock-slew:
+	@$(call expect_miss,SLICE_FINAL=$(SLEW_CASE)/merlin_slice.v TOP_FINAL=$(SLEW_CASE)/merlin_oit.v \
+	  SLICE_SPEF=$(SLEW_CASE)/merlin_slice.spef TOP_SPEF=$(SLEW_CASE)/merlin_oit.spef \
+	  SLICE_LIB_SS=$(SLEW_CASE)/merlin_slice.lib SLICE_LIB_TT=$(SLEW_CASE)/merlin_slice.lib \
+	  SLICE_LIB_FF=$(SLEW_CASE)/merlin_slice.lib PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" \
+	  SLEW_BUILD=build/clock_slew/selftest scripts/clock_slew.sh)
+
 selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
-  selftest-handoff
+  selftest-handoff selftest-clock-slew
