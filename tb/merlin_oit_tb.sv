@@ -347,6 +347,26 @@ module merlin_oit_tb;
   int unsigned count_tiles = 0;
   int unsigned count_stalls = 0;
   bit stalls_known = 1'b0;
+  int unsigned count_fills = 0;
+  int unsigned count_evicts = 0;
+
+  // Macro accesses of the tile in progress, one letter an access for each
+  // bank address: W for an evict, R for a fill or resolve read. A tile's
+  // accesses end before the next tile's first transfer, because the port
+  // stays closed until every slice has resolved.
+  localparam int MACRO_ERROR_LIMIT = 20;
+  bit accounting_open = 1'b0;
+  oit_tile accounting_tile = null;
+  string address_history [2][256];
+  bit pair0_valid [2];
+  bit pair0_write [2];
+  bit [7:0] pair0_address [2];
+  int macro_errors = 0;
+  int unsigned tile_fills = 0;
+  int unsigned tile_evicts = 0;
+  int unsigned tile_resolve_reads = 0;
+  int unsigned total_macro_accesses = 0;
+  int unsigned total_accounted_tiles = 0;
 
   int unsigned total_fragments = 0;
   int unsigned total_tiles_ended = 0;
@@ -384,6 +404,7 @@ module merlin_oit_tb;
   function automatic void commit_fragment(fragment_t fragment);
     bit merged;
     if (!tile_open) begin
+      start_accounting();
       tile_model.greater_nearer = config_greater_nearer;
       tile_open = 1'b1;
     end
@@ -405,8 +426,11 @@ module merlin_oit_tb;
   endfunction
 
   function automatic void commit_end();
-    if (!tile_open)
+    if (!tile_open) begin
+      start_accounting();
       tile_model.greater_nearer = config_greater_nearer;
+    end
+    accounting_tile = tile_model;
     if (tile_touched)
       port_closed_tile = int'(tiles_in_flight.size());
     else
@@ -639,6 +663,190 @@ module merlin_oit_tb;
     end
     else begin
       holding = 1'b0;
+    end
+  end
+
+  // macro accesses
+
+  function automatic void macro_fail(string message);
+    macro_errors++;
+    if (macro_errors <= MACRO_ERROR_LIMIT)
+      fail(message);
+    else
+      errors++;
+  endfunction
+
+  function automatic int bank_slice(int bank, bit [7:0] address);
+    return {address[7], 1'(bank), address[6]};
+  endfunction
+
+  function automatic void clear_accounting();
+    foreach (address_history[bank, address])
+      address_history[bank][address] = "";
+    foreach (pair0_valid[bank])
+      pair0_valid[bank] = 1'b0;
+    accounting_open = 1'b0;
+    accounting_tile = null;
+  endfunction
+
+  // Judge the closed tile's accesses. Every pixel that a slice could not keep
+  // in its slots ends the tile in the bank and is read there once by the
+  // resolve, and a pixel read back by a fill and kept to the end is read by
+  // the resolve too.
+  function automatic void close_accounting();
+    int single_reads [8];
+    int double_reads [8];
+    int touched [8];
+    int pixel;
+    int slice;
+    string history;
+    int length;
+
+    if (!accounting_open)
+      return;
+    foreach (single_reads[index]) begin
+      single_reads[index] = 0;
+      double_reads[index] = 0;
+      touched[index] = 0;
+    end
+    tile_fills = 0;
+    tile_evicts = 0;
+    tile_resolve_reads = 0;
+    for (int bank = 0; bank < 2; bank++)
+      for (int address = 0; address < 256; address++) begin
+        history = address_history[bank][address];
+        length = history.len();
+        if (length == 0)
+          continue;
+        slice = bank_slice(bank, 8'(address));
+        pixel = pixel_of(slice, address % 64);
+        if (accounting_tile == null) begin
+          macro_fail($sformatf("macros: bank %0d accessed pixel %0d in a tile that never ended", bank, pixel));
+          continue;
+        end
+        if (accounting_tile.counts[pixel] == 0)
+          macro_fail($sformatf("macros: bank %0d holds untouched pixel %0d (slice %0d, local %0d), accesses %s",
+                               bank, pixel, slice, address % 64, history));
+        if (history.getc(length - 1) != "R") begin
+          macro_fail($sformatf("macros: pixel %0d was evicted to bank %0d and never read back (accesses %s)",
+                               pixel, bank, history));
+          continue;
+        end
+        if (length >= 3 && history.substr(length - 2, length - 1) == "RR")
+          double_reads[slice]++;
+        else
+          single_reads[slice]++;
+        for (int index = 0; index < length; index++)
+          if (history.getc(index) == "W")
+            tile_evicts++;
+          else
+            tile_fills++;
+        tile_fills--;
+        tile_resolve_reads++;
+      end
+
+    if (accounting_tile != null)
+      for (int slice_index = 0; slice_index < 8; slice_index++) begin
+        touched[slice_index] = int'(accounting_tile.touched_pixels(slice_index));
+        if (single_reads[slice_index] != ((touched[slice_index] > SLOTS) ? touched[slice_index] - SLOTS : 0))
+          macro_fail($sformatf("macros: slice %0d left %0d pixels in its bank, expected %0d of %0d touched with %0d slots",
+                               slice_index, single_reads[slice_index],
+                               (touched[slice_index] > SLOTS) ? touched[slice_index] - SLOTS : 0,
+                               touched[slice_index], SLOTS));
+        if (double_reads[slice_index] > SLOTS || (double_reads[slice_index] > 0 && touched[slice_index] <= SLOTS))
+          macro_fail($sformatf("macros: slice %0d kept %0d pixels read back from its bank, with %0d touched",
+                               slice_index, double_reads[slice_index], touched[slice_index]));
+      end
+
+    count_fills += tile_fills;
+    count_evicts += tile_evicts;
+    total_accounted_tiles++;
+    foreach (address_history[bank, address])
+      address_history[bank][address] = "";
+    accounting_open = 1'b0;
+    accounting_tile = null;
+  endfunction
+
+  function automatic void start_accounting();
+    close_accounting();
+    accounting_open = 1'b1;
+  endfunction
+
+  // Take the macro edges of the last rising edge. Both macros of a pair act
+  // together, and pair 1 repeats pair 0's access one cycle later.
+  always @(negedge clk) begin
+    fakeram_monitor::access_t access;
+    bit seen [2][4];
+    bit write [2][4];
+    bit [7:0] address [2][4];
+    string history;
+
+    foreach (seen[bank, macro]) begin
+      seen[bank][macro] = 1'b0;
+      write[bank][macro] = 1'b0;
+      address[bank][macro] = '0;
+    end
+    while (fakeram_monitor::accesses.size() > 0) begin
+      access = fakeram_monitor::accesses.pop_front();
+      if (core_reset_active || access.bank < 0 || access.macro < 0)
+        continue;
+      if (!access.enabled)
+        macro_fail($sformatf("macros: macro %0d of bank %0d clocked in a cycle without an access",
+                             access.macro, access.bank));
+      else if (seen[access.bank][access.macro])
+        macro_fail($sformatf("macros: macro %0d of bank %0d clocked twice in one cycle", access.macro, access.bank));
+      else begin
+        seen[access.bank][access.macro] = 1'b1;
+        write[access.bank][access.macro] = access.write;
+        address[access.bank][access.macro] = access.address;
+        total_macro_accesses++;
+      end
+    end
+
+    if (core_reset_active) begin
+      foreach (pair0_valid[bank])
+        pair0_valid[bank] = 1'b0;
+    end
+    else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int pair = 0; pair < 2; pair++)
+          if (seen[bank][2*pair] != seen[bank][2*pair+1] ||
+              (seen[bank][2*pair] && (write[bank][2*pair] != write[bank][2*pair+1] ||
+                                      address[bank][2*pair] != address[bank][2*pair+1])))
+            macro_fail($sformatf("macros: the two macros of pair %0d of bank %0d differ (%b %b %02h, %b %b %02h)",
+                                 pair, bank, seen[bank][2*pair], write[bank][2*pair], address[bank][2*pair],
+                                 seen[bank][2*pair+1], write[bank][2*pair+1], address[bank][2*pair+1]));
+        if (seen[bank][2] != pair0_valid[bank] ||
+            (seen[bank][2] && (write[bank][2] != pair0_write[bank] || address[bank][2] != pair0_address[bank])))
+          macro_fail($sformatf("macros: pair 1 of bank %0d does not repeat pair 0 (%b %b %02h after %b %b %02h)",
+                               bank, seen[bank][2], write[bank][2], address[bank][2],
+                               pair0_valid[bank], pair0_write[bank], pair0_address[bank]));
+        pair0_valid[bank] = seen[bank][0];
+        pair0_write[bank] = write[bank][0];
+        pair0_address[bank] = address[bank][0];
+
+        // keep the access and judge its order at once
+        if (seen[bank][0]) begin
+          history = address_history[bank][address[bank][0]];
+          if (!accounting_open) begin
+            if (write[bank][0])
+              macro_fail($sformatf("macros: bank %0d writes address %02h between tiles", bank, address[bank][0]));
+            else
+              macro_fail($sformatf("macros: bank %0d reads address %02h between tiles", bank, address[bank][0]));
+          end
+          else if (!write[bank][0] && history.len() == 0)
+            macro_fail($sformatf("macros: bank %0d reads address %02h (pixel %0d), which no evict of this tile wrote",
+                                 bank, address[bank][0],
+                                 pixel_of(bank_slice(bank, address[bank][0]), address[bank][0] % 64)));
+          else if (write[bank][0] && history.len() > 0 && history.getc(history.len() - 1) == "W")
+            macro_fail($sformatf("macros: bank %0d writes address %02h twice with no read between", bank,
+                                 address[bank][0]));
+          else if (!write[bank][0] && history.len() >= 2 && history.substr(history.len() - 2, history.len() - 1) == "RR")
+            macro_fail($sformatf("macros: bank %0d reads address %02h a third time after its evict", bank,
+                                 address[bank][0]));
+          address_history[bank][address[bank][0]] = {history, write[bank][0] ? "W" : "R"};
+        end
+      end
     end
   end
 
@@ -957,16 +1165,17 @@ module merlin_oit_tb;
       ring_write(REGISTER_CONFIG, {31'd0, greater_nearer}, {31'd0, greater_nearer});
     endtask
 
-    task check_nonzero(bit [7:0] number, string name);
-      bit [31:0] value;
-      ring_read(number, value);
-      if (value == 0)
-        fail($sformatf("ring: %s is 0 after traffic that must cause it", name));
-      else
-        note($sformatf("%s = %0d", name, value));
+    // traffic that must have filled and evicted, once check_counters has read both
+    task expect_fills_evicts();
+      if (tile_open || tiles_in_flight.size() != 0 || accounting_open)
+        fail("testbench: FILLS and EVICTS not compared yet");
+      if (count_fills == 0 || count_evicts == 0)
+        fail($sformatf("fills and evicts: %0d and %0d after traffic that must cause both", count_fills, count_evicts));
     endtask
 
-    // counters against the testbench's own counts, on a quiet block
+    // Counters against the testbench's own counts, on a quiet block. FILLS
+    // and EVICTS are compared with the macro accesses once every tile is
+    // closed.
     task check_counters(bit with_stalls = 1'b1);
       ring_check(REGISTER_FRAGMENTS, count_fragments, "FRAGMENTS");
       ring_check(REGISTER_DROPPED, count_dropped, "DROPPED");
@@ -974,6 +1183,22 @@ module merlin_oit_tb;
       ring_check(REGISTER_TILES, count_tiles, "TILES");
       if (with_stalls && stalls_known)
         ring_check(REGISTER_STALLS, count_stalls, "STALLS");
+      if (!tile_open && tiles_in_flight.size() == 0) begin
+        close_accounting();
+        ring_check(REGISTER_FILLS, count_fills, "FILLS");
+        ring_check(REGISTER_EVICTS, count_evicts, "EVICTS");
+      end
+    endtask
+
+    // set FILLS and EVICTS on a quiet block, once the last tile's accesses are counted
+    task write_fills_evicts(bit [31:0] fills, bit [31:0] evicts);
+      if (tile_open || tiles_in_flight.size() != 0)
+        fail("testbench: FILLS and EVICTS written with a tile in flight");
+      close_accounting();
+      ring_write(REGISTER_FILLS, fills, fills);
+      ring_write(REGISTER_EVICTS, evicts, evicts);
+      count_fills = fills;
+      count_evicts = evicts;
     endtask
 
     task clear_stalls();
@@ -1006,6 +1231,9 @@ module merlin_oit_tb;
       count_tiles = 0;
       count_stalls = 0;
       stalls_known = 1'b0;
+      count_fills = 0;
+      count_evicts = 0;
+      clear_accounting();
     endtask
 
     task release_core_reset();
@@ -1170,8 +1398,7 @@ module merlin_oit_tb;
       else
         $display("FIGURE resolve_cycles %0d", last_resolve_cycles);
       check_counters();
-      check_nonzero(REGISTER_FILLS, "FILLS");
-      check_nonzero(REGISTER_EVICTS, "EVICTS");
+      expect_fills_evicts();
     endtask
 
     task test_idle();
@@ -1265,8 +1492,7 @@ module merlin_oit_tb;
       stage_end();
       wait_tiles_done();
       check_counters();
-      check_nonzero(REGISTER_FILLS, "FILLS");
-      check_nonzero(REGISTER_EVICTS, "EVICTS");
+      expect_fills_evicts();
     endtask
 
     task test_backpressure();
@@ -1643,13 +1869,12 @@ module merlin_oit_tb;
       wait_tiles_done();
 
       check_counters();
-      check_nonzero(REGISTER_FILLS, "FILLS");
-      check_nonzero(REGISTER_EVICTS, "EVICTS");
+      expect_fills_evicts();
 
       // Touch six pixels of slice 0 twice, one fragment at a time. With three
       // slots replaced in LRU order, each second touch reads the pixel back, so
       // FILLS counts exactly six.
-      ring_write(REGISTER_FILLS, 32'd0, 32'd0);
+      write_fills_evicts(32'd0, count_evicts);
       for (int pass = 0; pass < 2; pass++)
         for (int local_index = 0; local_index < 6; local_index++) begin
           stage(make_fragment(pixel_of(0, 9 * local_index), 24'(next_random()),
@@ -2034,9 +2259,8 @@ module merlin_oit_tb;
       count_merges = 32'h0000_0007;
       ring_write(REGISTER_TILES, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
       count_tiles = 32'hFFFF_FFFF;
-      ring_write(REGISTER_FILLS, 32'h0000_0005, 32'h0000_0005);
+      write_fills_evicts(32'h0000_0005, 32'h8000_0000);
       ring_check(REGISTER_FILLS, 32'h0000_0005, "FILLS");
-      ring_write(REGISTER_EVICTS, 32'h8000_0000, 32'h8000_0000);
       ring_check(REGISTER_EVICTS, 32'h8000_0000, "EVICTS");
       clear_stalls();
       check_counters();
@@ -2081,8 +2305,7 @@ module merlin_oit_tb;
       ring_check(REGISTER_CONFIG, 32'd0, "CONFIG");
 
       // cause evicts and fills, then read every counter
-      ring_write(REGISTER_FILLS, 32'd0, 32'd0);
-      ring_write(REGISTER_EVICTS, 32'd0, 32'd0);
+      write_fills_evicts(32'd0, 32'd0);
       for (int pass = 0; pass < 3; pass++)
         for (int local_index = 0; local_index < 8; local_index++)
           for (int slice = 0; slice < 8; slice++)
@@ -2090,8 +2313,7 @@ module merlin_oit_tb;
       stage_end();
       wait_tiles_done();
       check_counters();
-      check_nonzero(REGISTER_FILLS, "FILLS");
-      check_nonzero(REGISTER_EVICTS, "EVICTS");
+      expect_fills_evicts();
     endtask
 
     task finish_run();
@@ -2099,6 +2321,15 @@ module merlin_oit_tb;
         fail($sformatf("end of run: %0d offers not taken", offers.size() + offer_on_port));
       if (tiles_in_flight.size() != 0)
         fail($sformatf("end of run: %0d tiles without results", tiles_in_flight.size()));
+      if (!tile_open && tiles_in_flight.size() == 0)
+        close_accounting();
+
+      // A macro model that cannot place itself leaves its accesses unjudged.
+      if (fakeram_monitor::instances != 8 || fakeram_monitor::unknown_places != 0)
+        fail($sformatf("macros: %0d macro models, %0d of them without a bank and macro number",
+                       fakeram_monitor::instances, fakeram_monitor::unknown_places));
+      note($sformatf("macros: %0d macro accesses in %0d tiles, %0d fills and %0d evicts counted",
+                     total_macro_accesses, total_accounted_tiles, count_fills, count_evicts));
       $display("FIGURE cycles %0d", core_cycle);
       note($sformatf("%0d fragments, %0d merges, %0d tiles ended, %0d tiles checked, %0d forwarded packets",
                      total_fragments, total_merges, total_tiles_ended, total_tiles_checked, forwarded_packets));

@@ -137,6 +137,16 @@ package oit_reference;
       return merged;
     endfunction
 
+    // pixels of one slice with at least one layer
+    function int unsigned touched_pixels(int slice);
+      int unsigned count;
+      count = 0;
+      for (int local_index = 0; local_index < TILE_PIXELS / 8; local_index++)
+        if (counts[pixel_of(slice, local_index)] != 0)
+          count++;
+      return count;
+    endfunction
+
     // composite front to back
     function bit [31:0] resolve_pixel(int pixel);
       bit [31:0] front;

@@ -10,13 +10,19 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload idle quarter backpressure ordering tiles dirty_quads pinned
         reset_core reset_ring reset_both ring)
 fi
-build=build/tb
+build="${BENCH_BUILD:-build/tb}"
 mkdir -p "$build/logs"
 
-# list the design's sources, then the models and the testbench
+# List the design's sources, then the models and the testbench. A file named
+# in BENCH_REPLACE stands in for the source of the same name.
 files="$build/files.f"
 {
-  python3 -c 'import json; print("\n".join(json.load(open("designs/merlin_oit.json"))["files"]))'
+  python3 -c 'import json, os, sys
+replace = {os.path.basename(path): path for path in sys.argv[1:]}
+for path in json.load(open("designs/merlin_oit.json"))["files"]:
+    print(replace.pop(os.path.basename(path), path))
+if replace:
+    sys.exit("no source to replace for " + " ".join(replace.values()))' ${BENCH_REPLACE:-} || exit 2
   echo tb/models/fakeram_256x128.sv
   echo tb/models/ICGx1_ASAP7_75t_R.sv
   echo tb/models/AND2x2_ASAP7_75t_R.sv
