@@ -424,3 +424,8 @@ fragment, a beat, a grant, a credit or a resolve pulse and for three cycles
 after each of these, and while the core domain is in reset and for three
 cycles after it ends. The three cycles cover the slice's input register and
 the reset register in the spine and at the slice port.
+The top takes ``status_busy`` through a register, so the gate follows it one
+cycle late. At every other edge the gate is closed, so a slice whose
+``status_busy`` is low takes no clock edge once three cycles have passed
+since the last send and since the end of the core reset.
+
