@@ -1887,6 +1887,63 @@ module merlin_oit_tb;
       wait_tiles_done();
       check_counters();
       ring_check(REGISTER_FILLS, 32'd6, "FILLS");
+
+      // sweep the arrival of a fragment for the oldest slot against a miss
+      for (int gap = 0; gap < 8; gap++)
+        waiting_victim_tile(gap % 8, 6, gap);
+      check_counters();
+    endtask
+
+    task paced_fragment(int pixel);
+      stage(make_fragment(pixel, 24'(next_random()), color_from(next_random(), 8'(1 + random_below(255))), 8'hFF));
+      stage_flush();
+      wait_offers_done();
+      wait_core_cycles(30);
+    endtask
+
+    task single_offer(int pixel);
+      offer_t offer;
+      offer = '0;
+      offer.valid[0] = 1'b1;
+      offer.lanes[0] = make_fragment(pixel, 24'(next_random()), color_from(next_random(), 8'(1 + random_below(255))),
+                                     8'hFF);
+      push_offer(offer);
+    endtask
+
+    // Slots hold A, B and C, used in the order B, A, C. A burst to a new pixel
+    // E evicts B, and while E's fragments issue, one fragment for A arrives and
+    // waits behind them, with a miss for D right after it. The victim of D
+    // must be C, since a fragment waits for A, so the tile reads nothing back.
+    task waiting_victim_tile(int slice, int burst, int gap);
+      int pixel_a;
+      int pixel_b;
+      int pixel_c;
+      int pixel_d;
+      int pixel_e;
+
+      pixel_a = pixel_of(slice, 10);
+      pixel_b = pixel_of(slice, 11);
+      pixel_c = pixel_of(slice, 12);
+      pixel_d = pixel_of(slice, 13);
+      pixel_e = pixel_of(slice, 14);
+      paced_fragment(pixel_a);
+      paced_fragment(pixel_b);
+      paced_fragment(pixel_c);
+      paced_fragment(pixel_a);
+      paced_fragment(pixel_c);
+      for (int index = 0; index < burst; index++)
+        single_offer(pixel_e);
+      repeat (gap)
+        push_offer('0);
+      single_offer(pixel_a);
+      single_offer(pixel_d);
+      stage_end();
+      wait_tiles_done();
+      close_accounting();
+      note($sformatf("waiting victim, slice %0d, gap %0d: %0d fills, %0d evicts", slice, gap, tile_fills, tile_evicts));
+      if (tile_fills != 0 || tile_evicts != 2)
+        fail($sformatf("waiting victim, slice %0d, gap %0d: %0d fills and %0d evicts, expected 0 and 2",
+                       slice, gap, tile_fills, tile_evicts));
     endtask
 
     task pinned_stream(bit [7:0] slices, int rounds);
