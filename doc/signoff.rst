@@ -150,9 +150,16 @@ target                   bad input
                          closed and two power rows that cannot be read
 ``selftest-clock-slew``  small netlists whose slice SPEF puts 12 fF on the
                          net from a clock gate to two registers
+``selftest-bench``       patches of the RTL in ``tests/cases/bench/``, one
+                         for each check of the testbench: evicted bits
+                         never cleared, macros enabled in every cycle, a
+                         root gate hold that never ends, a waiting flag
+                         that misses two window entries, fills never
+                         counted
 ======================== ================================================
 
-``make selftest-checks`` runs all eight.
+``make selftest-checks`` runs all nine. ``selftest-bench`` passes only when
+every patch fails its run with the message that its ``case.toml`` names.
 
 Hand-off check
 ~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ $(VT_COPIES): $(KIT_MODELS)
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew own-checks
 .PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
-.PHONY: selftest-handoff selftest-clock-slew
+.PHONY: selftest-handoff selftest-clock-slew selftest-bench
 .PHONY: selftest-checks
 
 # Vt mix and clock gating of the final netlists
@@ -122,5 +122,9 @@ selftest-clock-slew:
 	  SLICE_LIB_FF=$(SLEW_CASE)/merlin_slice.lib PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" \
 	  SLEW_BUILD=build/clock_slew/selftest scripts/clock_slew.sh)
 
+# The testbench's own checks, each on a patched copy of the RTL
+selftest-bench:
+	@$(call expect_miss,$(PYTHON) tests/bench_selftest.py $(sort $(wildcard tests/cases/bench/*/)))
+
 selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
-  selftest-handoff selftest-clock-slew
+  selftest-handoff selftest-clock-slew selftest-bench
