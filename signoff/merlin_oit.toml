@@ -163,3 +163,16 @@ built = "build/handoff/merlin_oit.pins.rst"
 [[rebuilt]]
 committed = "views/merlin_oit.power.*"
 built = "build/handoff/merlin_oit.power.*"
+
+# Faults of the block's own risks
+[[fault]]
+name = "macro_always_enabled"
+patch = "tests/faults/macro_always_enabled.patch"
+fails = "bench"
+
+# The crossings are judged on the resynthesized top, linked but not laid out.
+[[fault]]
+name = "one_flop_ack_sync"
+patch = "tests/faults/one_flop_ack_sync.patch"
+build = "bash tests/faults/top_netlist.sh"
+fails = "crossings"

@@ -53,3 +53,9 @@ built = "build/handoff/merlin_slice_*.lib"
 [[rebuilt]]
 committed = "views/merlin_slice.*.sdc"
 built = "build/handoff/merlin_slice.*.sdc"
+
+# Faults of the block's own risks
+[[fault]]
+name = "stale_insert_array"
+patch = "tests/faults/stale_insert_array.patch"
+fails = "bench"
