@@ -6,7 +6,10 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
 found while the plan was written out as the specification, and rows F1 to
-F3 in the implementation.
+F3 in the implementation. Rows M1 to M9 answer the mutants that the
+sign-off command's draws left uncaught (slice or top and the mutant's
+number), and rows K1 to K3 are faults of this block that the command plants
+in a copy of the project (sign-off ``faults``).
 
 Testbench runs are those of the top testbench (``+test=NAME``). The fill and
 evict protocol model and the slice pipeline model run with ``make model``.
@@ -245,3 +248,112 @@ here.
      - The abstract blocks M6 but for the tracks the slice's floorplan
        keeps free.
      - sign-off ``lvs`` and ``routing`` at the top
+   * - M1
+     - Slice 6: the waiting flag of slot 0 leaves out window entries 0 and
+       1. A fragment for the oldest slot waits in entry 0 behind a burst
+       that issues after a fill, and the next miss evicts that slot, so its
+       fragment reads it back. Results stay right, with one more fill and
+       evict.
+     - minor
+     - No change. The bench now predicts the fills of this case and
+       compares FILLS and EVICTS with the macro accesses exactly.
+     - ``dirty_quads`` (waiting victim sweep, no fill in any of its eight
+       tiles), ``selftest-bench``, sign-off ``mutants`` at the slice
+   * - M2
+     - Slice 8: bit 0 of the product inverted in a transmittance multiply
+       of the resolve. The sum is 257 (v f + 128) for 8-bit operands, whose
+       low 16 bits are never 0 or 65535, so a change of one never carries
+       into the result.
+     - none
+     - No change. The mutant is equal to the design for every input, which
+       all 65,536 operand pairs confirm, but the command's proof does not
+       finish within its minute.
+     - not observable
+   * - M3
+     - Slice 15: the stored bit of local pixel 34 is cleared when pixel 42
+       resolves instead of 34. Nothing reads that bit in between, since the
+       resolve has already taken pixel 34's source and no miss comes before
+       the next tile.
+     - none
+     - No change. The map holds the same bits once the resolve ends.
+     - not observable
+   * - M4
+     - Slice 98: the resolve unit's clock gate is open whenever the slice
+       is out of reset, and in reset only while the unit is active. It
+       costs power while the slice is clocked and not resolving. The
+       registers behind that gate hold their reset values after every
+       resolve, so a reset that the gate misses changes nothing.
+     - minor
+     - No change. No port, register or counter shows it, and the gating
+       checks judge only the root gates and the macros.
+     - not observable
+   * - M5
+     - Slice 103: a slot taken for a pixel that is read back is cleared as
+       if the pixel were untouched whenever its victim is free or clean.
+       No such request occurs: a read needs an evict earlier in the tile,
+       so all three slots are in use, and a used slot becomes a victim only
+       after its waiting fragment has written it.
+     - none
+     - No change.
+     - not observable
+   * - M6
+     - Top 17: the hold count of each root gate steps between 3 and 2 and
+       never ends, so every slice clock runs from its first send to the
+       next reset. Only power changes.
+     - minor
+     - The interface specification, Slice ports, Gating, now states that
+       the gate is closed at every other edge. The root gate checks test
+       both directions in every local run. The sign-off bench may not read
+       inside the block, so the command still counts the mutant as a
+       survivor.
+     - root gate checks of ``tb/run_bench.sh`` (``workload`` and ``tiles``
+       fail), ``selftest-bench``
+   * - M7
+     - Top 21: slice 3 never clears its touched map. The map is read only
+       where a tile's end finds it empty, and a slice that is sent an end
+       has been sent a fragment of that tile, which touched a pixel.
+     - none
+     - No change.
+     - not observable
+   * - M8
+     - Top 90: bank 1 never clears its evicted bits, so every later resolve
+       reads pixels of earlier tiles again and the slices drop the beats.
+       Only power changes.
+     - minor
+     - No change. The macro accesses of each tile are now judged in the
+       bench: no read before the tile's own evict of that pixel, and as
+       many single resolve reads for each slice as it has touched pixels
+       beyond its three slots.
+     - every run (the bank maps never cleared fail eight of twelve),
+       ``selftest-bench``, sign-off ``mutants`` at the top (``pinned``)
+   * - M9
+     - Top 97, set aside by the command: the clock gate of bank 1's evict
+       beat 1 register is always open, so the write data of macros 2 and 3
+       follow the evict bus while idle. Only power changes.
+     - minor
+     - No change. The macro checks judge enables, addresses and the order
+       of accesses, not data pins while a macro is idle.
+     - not observable
+   * - K1
+     - An insert that reads its slot as it was one cycle earlier loses the
+       layer of a fragment that reached the same pixel in the cycle before,
+       and misses a fill that has just ended.
+     - blocking
+     - None needed: the fault is planted.
+     - every run but ``idle``, sign-off ``faults`` at the slice
+       (``stale_insert_array``)
+   * - K2
+     - Macros enabled and clocked in every cycle read in cycles that access
+       nothing, at about 2.3 mW each by their Liberty view.
+     - minor
+     - None needed: the fault is planted.
+     - macro checks of every run, ``selftest-bench``, sign-off ``faults``
+       at the top (``macro_always_enabled``)
+   * - K3
+     - The acknowledge of the ring handshake crosses into the ring domain
+       through one flop, which also feeds the ring stop's logic, so a
+       metastable value can reach the response.
+     - serious
+     - None needed: the fault is planted.
+     - sign-off ``crossings``, in sign-off ``faults`` at the top
+       (``one_flop_ack_sync``) on the resynthesized top
