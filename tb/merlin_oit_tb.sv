@@ -366,6 +366,7 @@ module merlin_oit_tb;
   int unsigned tile_evicts = 0;
   int unsigned tile_resolve_reads = 0;
   int unsigned total_macro_accesses = 0;
+  int unsigned total_resolve_reads = 0;
   int unsigned total_accounted_tiles = 0;
 
   int unsigned total_fragments = 0;
@@ -760,6 +761,7 @@ module merlin_oit_tb;
 
     count_fills += tile_fills;
     count_evicts += tile_evicts;
+    total_resolve_reads += tile_resolve_reads;
     total_accounted_tiles++;
     foreach (address_history[bank, address])
       address_history[bank][address] = "";
@@ -2385,8 +2387,8 @@ module merlin_oit_tb;
       if (fakeram_monitor::instances != 8 || fakeram_monitor::unknown_places != 0)
         fail($sformatf("macros: %0d macro models, %0d of them without a bank and macro number",
                        fakeram_monitor::instances, fakeram_monitor::unknown_places));
-      note($sformatf("macros: %0d macro accesses in %0d tiles, %0d fills and %0d evicts counted",
-                     total_macro_accesses, total_accounted_tiles, count_fills, count_evicts));
+      note($sformatf("macros: %0d macro accesses in %0d tiles, %0d resolve reads; FILLS %0d and EVICTS %0d as counted",
+                     total_macro_accesses, total_accounted_tiles, total_resolve_reads, count_fills, count_evicts));
       $display("FIGURE cycles %0d", core_cycle);
       note($sformatf("%0d fragments, %0d merges, %0d tiles ended, %0d tiles checked, %0d forwarded packets",
                      total_fragments, total_merges, total_tiles_ended, total_tiles_checked, forwarded_packets));
