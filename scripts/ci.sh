@@ -5,11 +5,13 @@ cd "$(dirname "$0")/.."
 
 jobs=${CI_JOBS:-8}
 failed=()
+steps=0
 
 # Run one step, keep going, remember a failure
 step() {
   local name=$1
   shift
+  steps=$((steps + 1))
   echo "=== ci: $name"
   if "$@"; then
     echo "=== ci: $name passed"
@@ -20,6 +22,7 @@ step() {
 }
 
 step "reference model" make model-test
+step "testbench with the root gate checks" make bench
 step "lock, design and bench of the block" \
   signoff run signoff/merlin_oit.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_block
 step "lock and design of the slice" \
@@ -34,7 +37,7 @@ step "early sign-off of the top" \
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a bad input" make check-floorplan-selftest
 
-passed=$(( 10 - ${#failed[@]} ))
+passed=$(( steps - ${#failed[@]} ))
 echo "${passed} passed, ${#failed[@]} failed"
 if (( ${#failed[@]} )); then
   printf 'failed: %s\n' "${failed[@]}"
