@@ -12,39 +12,12 @@ set height [$die yMax]
 set out $results/abstract
 file mkdir $out
 
-proc lef_rect {box} {
-  global dbu
-  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
-}
-
 # Write the LEF once, from the slow session
 if {[info exists ::env(WRITE_LEF)]} {
   set lef [open $out/$level.lef w]
-  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-  puts $lef "MACRO $level"
-  puts $lef "  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $level 0 0 ;"
-  puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
-
-  # Pins, with their shapes
   set pin_boxes {}
-  foreach bterm [$block getBTerms] {
-    set use [$bterm getSigType]
-    if {$use ni {POWER GROUND CLOCK}} {
-      set use SIGNAL
-    }
-    puts $lef "  PIN [$bterm getName]"
-    puts $lef "    DIRECTION [$bterm getIoType] ;\n    USE $use ;"
-    foreach bpin [$bterm getBPins] {
-      puts $lef "    PORT"
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        dict lappend pin_boxes $layer $rect
-        puts $lef "      LAYER $layer ;\n        [lef_rect $rect]"
-      }
-      puts $lef "    END"
-    }
-    puts $lef "  END [$bterm getName]"
+  foreach shape [write_lef_pins $lef] {
+    dict lappend pin_boxes [lindex $shape 0] [lrange $shape 2 end]
   }
 
   # Block M1 to M5 whole, with notches that keep the pins open
@@ -108,17 +81,8 @@ if {[info exists ::env(WRITE_LEF)]} {
   puts "abstract: wrote $out/$level.lef, $free_tracks free M6 tracks"
 }
 
-# Time the block without the port drivers, which the timing model would
-# otherwise fold into every arc.
-set sdc_in [open $::env(SDC)]
-set sdc_out [open $out/$level.model.sdc w]
-foreach line [split [read $sdc_in] "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
+# Time the block without the port drivers
+write_model_sdc $out/$level.model.sdc
 read_sdc $out/$level.model.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement

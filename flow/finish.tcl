@@ -3,33 +3,15 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings backend_$level.tcl]
 
-# Read the slow and fast corners
-define_corners {*}$CORNERS
-foreach corner $CORNERS {
-  foreach vt $VT_LIST {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-    }
-  }
-  foreach macro $MACRO_NAMES {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-  if {[dict exists $BLOCK_VIEWS $corner]} {
-    read_liberty -corner $corner [dict get $BLOCK_VIEWS $corner]
-  }
-}
-set stage [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "06_route"}]
-read_db $results/$stage.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# Read the routed level, or its ECO, at the slow and fast corners
+read_corners
+read_design [expr {[info exists ::env(FROM_STAGE)] ? $::env(FROM_STAGE) : "06_route"}]
+read_constraints
 set block [ord::get_db_block]
 
-# Options that only some tools take come from their hook
+# Take the options that only some tools know from their hook
 set extract_tool_args {}
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
-}
+source_hook
 
 # Fill the rows
 filler_placement $FILL_CELLS
@@ -65,10 +47,8 @@ drt::check_drc -output_file $results/reports/07_final_check_drc.rpt
 check_antennas -report_file $results/reports/07_final_antenna.rpt
 
 # Extract
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tool_args
 file mkdir $results/final
-write_spef $results/final/$level.spef
-read_spef $results/final/$level.spef
+extract_to $results/final/$level.spef
 
 # Analyze the supply drop from the bumps
 if {[info exists BUMPS]} {
@@ -89,20 +69,7 @@ if {[info exists BUMPS]} {
 }
 
 # Report
-foreach corner $CORNERS {
-  report_clock_skew -scenes $corner
-  report_clock_latency -scenes $corner
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-foreach corner $CORNERS {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    -digits 1 > $results/reports/07_final_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/07_final_limits.rpt
+report_stage 07_final
 set scan_enable [get_nets -of_objects [get_ports $SCAN_ENABLE]]
 puts "finish: $SCAN_ENABLE drives [llength [get_pins -of_objects $scan_enable -filter direction==input]] pins"
 

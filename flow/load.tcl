@@ -1,7 +1,24 @@
 # Libraries and settings of one level
 
-set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
+
+# Read the standard cells of one corner
+proc read_cells {corner vt_list args} {
+  global platform
+  foreach vt $vt_list {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$args [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+}
+
+# The power analysis sources this file for read_cells alone, without a
+# level.
+if {![info exists ::env(LEVEL)]} {
+  return
+}
+
+set level $::env(LEVEL)
 set results $::env(RESULTS)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {[info exists ::env(OUTLINE_TCL)]} {
@@ -29,12 +46,7 @@ proc read_physical {} {
 
 proc read_libraries {} {
   global platform VT_LIST MACRO_NAMES corner
-  foreach vt $VT_LIST {
-    foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-    }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  }
+  read_cells $corner $VT_LIST
 
   # The macros have one typical view, which stands for every corner.
   foreach macro $MACRO_NAMES {
@@ -83,4 +95,169 @@ proc set_wire_values {} {
   source $platform/setRC.tcl
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
   set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+}
+
+# Back-end stages
+#
+# The stages from the clock tree on time the slow and fast corners of
+# backend_LEVEL.tcl together, and the top times its slices by their routed
+# views.
+
+proc read_corners {} {
+  global platform VT_LIST MACRO_NAMES CORNERS BLOCK_VIEWS
+  define_corners {*}$CORNERS
+  foreach corner $CORNERS {
+    read_cells $corner $VT_LIST -corner $corner
+    foreach macro $MACRO_NAMES {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+    if {[dict exists $BLOCK_VIEWS $corner]} {
+      read_liberty -corner $corner [dict get $BLOCK_VIEWS $corner]
+    }
+  }
+}
+
+# Read a stage's database. With -abstract, a level with blocks takes their
+# routed abstract in place of the placement's, which the database holds
+# under the same name, so the level is read again from the stage's DEF,
+# with its supply connections.
+proc read_design {stage {option ""}} {
+  global results BLOCK_ABSTRACT
+  if {$option eq "-abstract" && [info exists BLOCK_ABSTRACT]} {
+    set ::env(BLOCK_LEFS) $BLOCK_ABSTRACT
+    read_physical
+    read_def $results/$stage.def
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    puts "stage: blocks take the abstract of $BLOCK_ABSTRACT"
+  } else {
+    read_db $results/$stage.odb
+  }
+}
+
+# Read the functional constraints behind the built tree
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Read the functional and shift modes behind the built tree. The shift mode
+# is timed at the fast corner alone, so that hold repair sees the scan and
+# reset paths that the functional mode's case analysis and exceptions hide.
+# The flow's clock slew limit is set after the constraints, so that it
+# holds whether or not they give one.
+proc read_modes {} {
+  global CLOCK_MAX_SLEW SHIFT_LIBRARIES
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_max_transition $CLOCK_MAX_SLEW -clock_path [all_clocks]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  define_scene shift_FF -mode shift -liberty [lmap library [get_libs $SHIFT_LIBRARIES] {get_name $library}]
+  set_propagated_clock [all_clocks]
+}
+
+# Repair slew, load, setup and hold at both corners, and legalize. The scan
+# enable is freed for slew repair, which skips nets held by case analysis,
+# so that its tree is repaired too.
+proc repair_stage {} {
+  global SCAN_ENABLE SETUP_MARGIN HOLD_MARGIN
+  unset_case_analysis [get_ports $SCAN_ENABLE]
+  repair_design
+  set_case_analysis 0 [get_ports $SCAN_ENABLE]
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  detailed_placement
+  check_placement -verbose
+}
+
+# Options that only some tools take come from their hook
+proc source_hook {} {
+  if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(PNR_HOOK)]
+  }
+}
+
+# Extract the routed wires into a SPEF, and time with it
+proc extract_to {spef} {
+  global platform extract_tool_args
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tool_args
+  write_spef $spef
+  read_spef $spef
+}
+
+# Report the clocks, slack, area and limits of a stage
+proc report_stage {stage} {
+  global results CORNERS
+  foreach corner $CORNERS {
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_design_area
+  foreach corner $CORNERS {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+      -digits 1 > $results/reports/${stage}_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/${stage}_limits.rpt
+}
+
+# Views
+#
+# The abstract of the placed slice and the views of a routed level share
+# their head, pins and timing constraints.
+
+proc lef_rect {box} {
+  global dbu
+  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+}
+
+# Write the head of a level's LEF and its pins, and return each pin shape
+# as {layer use xmin ymin xmax ymax}
+proc write_lef_pins {lef} {
+  global level dbu
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+  puts $lef "MACRO $level\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $level 0 0 ;"
+  puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" [expr {[$die dx] / double($dbu)}] \
+    [expr {[$die dy] / double($dbu)}]]
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    set use [$bterm getSigType]
+    if {$use ni {POWER GROUND CLOCK}} {
+      set use SIGNAL
+    }
+    puts $lef "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $use ;"
+    foreach bpin [$bterm getBPins] {
+      puts $lef "    PORT"
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend shapes [list $layer $use {*}$rect]
+        puts $lef "      LAYER $layer ;\n        [lef_rect $rect]"
+      }
+      puts $lef "    END"
+    }
+    puts $lef "  END [$bterm getName]"
+  }
+  return $shapes
+}
+
+# Write the constraints of a timing view. The port drivers are left out,
+# because the timing model would otherwise fold them into every arc.
+proc write_model_sdc {path} {
+  set sdc_in [open $::env(SDC)]
+  set sdc_out [open $path w]
+  foreach line [split [read $sdc_in] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $sdc_out $line
+    }
+  }
+  close $sdc_in
+  close $sdc_out
 }

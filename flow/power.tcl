@@ -1,17 +1,12 @@
 # Power of one testbench window
 
-set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] load.tcl]
 set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
 set run $::env(RUN)
 puts "power: $run at $corner"
 
 # Read the cells of every Vt and the layer store macro
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
-  }
-  read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-}
+read_cells $corner {LVT RVT SLVT}
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Link the top with the slice netlist, so that the slices' cells count

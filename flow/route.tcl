@@ -3,34 +3,15 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings backend_$level.tcl]
 
-# Read the slow and fast corners
-define_corners {*}$CORNERS
-foreach corner $CORNERS {
-  foreach vt $VT_LIST {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
-    }
-  }
-  foreach macro $MACRO_NAMES {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-  if {[dict exists $BLOCK_VIEWS $corner]} {
-    read_liberty -corner $corner [dict get $BLOCK_VIEWS $corner]
-  }
-}
-read_db $results/05_grt.odb
-
-# Read the constraints behind the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# Read the global routes at the slow and fast corners
+read_corners
+read_design 05_grt
+read_constraints
 set_wire_values
 
-# Options that only some tools take come from their hook
+# Take the options that only some tools know from their hook
 set extract_tool_args {}
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-  source $::env(PNR_HOOK)
-}
+source_hook
 
 # Route
 set start [clock seconds]
@@ -45,20 +26,5 @@ check_antennas -report_file $results/reports/06_route_antenna.rpt
 write_stage 06_route
 
 # Extract and time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_tool_args
-write_spef $results/06_route.spef
-read_spef $results/06_route.spef
-foreach corner $CORNERS {
-  report_clock_skew -scenes $corner
-  report_clock_latency -scenes $corner
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-foreach corner $CORNERS {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    -digits 1 > $results/reports/06_route_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/06_route_limits.rpt
+extract_to $results/06_route.spef
+report_stage 06_route

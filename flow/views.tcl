@@ -11,39 +11,17 @@ set die [$block getDieArea]
 set out $results/views
 file mkdir $out
 
-proc lef_rect {box} {
-  global dbu
-  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($dbu)}}]]
-}
-
 # Write the LEF once, from the slow session
 if {[info exists ::env(WRITE_LEF)]} {
   set lef [open $out/$level.lef w]
-  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-  puts $lef "MACRO $level\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN $level 0 0 ;"
-  puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" [expr {[$die dx] / double($dbu)}] \
-    [expr {[$die dy] / double($dbu)}]]
 
-  # Pins, with their shapes
+  # Pins, each kept open by its layer's spacing
   set openings {}
-  foreach bterm [$block getBTerms] {
-    set use [$bterm getSigType]
-    if {$use ni {POWER GROUND CLOCK}} {
-      set use SIGNAL
-    }
-    puts $lef "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $use ;"
-    foreach bpin [$bterm getBPins] {
-      puts $lef "    PORT"
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set spacing [expr {$use in {POWER GROUND} ? 0 : [$layer getSpacing]}]
-        dict lappend openings [$layer getName] [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
-          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
-        puts $lef "      LAYER [$layer getName] ;\n        [lef_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
-      }
-      puts $lef "    END"
-    }
-    puts $lef "  END [$bterm getName]"
+  foreach shape [write_lef_pins $lef] {
+    lassign $shape name use x0 y0 x1 y1
+    set spacing [expr {$use in {POWER GROUND} ? 0 : [[$tech findLayer $name] getSpacing]}]
+    dict lappend openings $name [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] \
+      [expr {$y1 + $spacing}]]
   }
 
   # Keep the tracks that the floorplan left free open as well
@@ -103,18 +81,9 @@ if {[info exists ::env(WRITE_LEF)]} {
   puts "views: wrote $out/$level.lef, $free_tracks free tracks kept open"
 }
 
-# Time the level without the port drivers, which the timing model would
-# otherwise fold into every arc. The scan enable is left free, so that the
-# model keeps the shift paths.
-set sdc_in [open $::env(SDC)]
-set sdc_out [open $out/$level.model.sdc w]
-foreach line [split [read $sdc_in] "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
+# Time the level without the port drivers. The scan enable is left free, so
+# that the model keeps the shift paths.
+write_model_sdc $out/$level.model.sdc
 set ::clock_tree_built 1
 read_sdc $out/$level.model.sdc
 set_propagated_clock [all_clocks]
