@@ -1,0 +1,3 @@
+scene SS
+scene FF
+scene shift_FF
