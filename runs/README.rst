@@ -25,6 +25,7 @@ sign-off 1                merlin_slice final      +36.9  0       +10.5 0        
 routing 1                 merlin_oit   route      -308   -1,247  +11.9 0          32    n/r        top_signoff.rst
 sign-off 1                merlin_oit   final      +99.6  0       +11.1 0          0     7,657      top_signoff.rst
 make signoff, empty tree  both         final      +36.9  0       +10.5 0          0     n/r        top_signoff.rst
+ECO trial, 1,200 ps       merlin_slice eco        +3.5   0       +1.8  n/a        0     3,421      eco_trial.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
