@@ -726,6 +726,20 @@ def command_judge(options):
     return 0
 
 
+def match_buffers(names, buffers, what, faults):
+    """Give each new cell or net to the planned buffer whose name it carries, one each."""
+    found = {buffer["prefix"]: [] for buffer in buffers}
+    for name in sorted(names):
+        owners = [prefix for prefix in found if name.startswith(prefix) and name[len(prefix):].isdigit()]
+        if len(owners) == 1:
+            found[owners[0]].append(name)
+        else:
+            faults.append(f"{what} {name} was added outside the plans")
+    for prefix, matched in found.items():
+        if len(matched) != 1:
+            faults.append(f"buffer {prefix} brought {len(matched)} new {what}s where one was planned")
+
+
 def compare_design(before_def, after_def, plans, ignore_masters):
     faults = []
     _, old_components, old_nets = read_def(before_def)
@@ -750,17 +764,7 @@ def compare_design(before_def, after_def, plans, ignore_masters):
     removed = set(old_components) - set(new_components)
     for name in sorted(removed):
         faults.append(f"cell {name} was removed")
-    new_by_buffer = {}
-    for name in sorted(added):
-        owners = [buffer["prefix"] for buffer in buffers if name.startswith(buffer["prefix"])
-                  and name[len(buffer["prefix"]):].isdigit()]
-        if len(owners) != 1:
-            faults.append(f"cell {name} was added outside the plan")
-        else:
-            new_by_buffer.setdefault(owners[0], []).append(name)
-    for buffer in buffers:
-        if len(new_by_buffer.get(buffer["prefix"], [])) != 1:
-            faults.append(f"buffer {buffer['prefix']} was placed {len(new_by_buffer.get(buffer['prefix'], []))} times")
+    match_buffers(added, buffers, "cell", faults)
     for name in sorted(set(old_components) & set(new_components)):
         old, new = old_components[name], new_components[name]
         expected = replaced.get(name, old.master)
@@ -772,18 +776,11 @@ def compare_design(before_def, after_def, plans, ignore_masters):
              (old_components[name].x, old_components[name].y) != (new_components[name].x, new_components[name].y)]
 
     # Nets
-    new_net_names = {name for name in set(new_nets) - set(old_nets)}
+    new_net_names = set(new_nets) - set(old_nets)
     planned_connections = {buffer["net"] for buffer in buffers}
     for name in sorted(set(old_nets) - set(new_nets)):
         faults.append(f"net {name} was removed")
-    owned = {}
-    for name in sorted(new_net_names):
-        owners = [buffer["prefix"] for buffer in buffers if name.startswith(buffer["prefix"])
-                  and name[len(buffer["prefix"]):].isdigit()]
-        if len(owners) != 1:
-            faults.append(f"net {name} was added outside the plan")
-        else:
-            owned.setdefault(owners[0], []).append(name)
+    match_buffers(new_net_names, buffers, "net", faults)
     connected = set()
     rerouted = set()
     for name in sorted(set(old_nets) & set(new_nets)):
