@@ -36,6 +36,7 @@ step "early sign-off of the top" \
   signoff run signoff/merlin_oit.toml --early build/merlin_oit/synth/merlin_oit.v -j "$jobs" --out build/signoff/ci_top_early
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a bad input" make check-floorplan-selftest
+step "ECO planner on its bad inputs" make eco-selftest
 
 passed=$(( steps - ${#failed[@]} ))
 echo "${passed} passed, ${#failed[@]} failed"
