@@ -46,9 +46,17 @@ if {$gaps} {
 drt::check_drc -output_file $results/reports/07_final_check_drc.rpt
 check_antennas -report_file $results/reports/07_final_antenna.rpt
 
-# Extract
+# Write the final views ahead of extraction, which drops the router's
+# patches from the database. The netlist leaves out fill and taps.
+write_stage 07_final
 file mkdir $results/final
+write_def $results/final/$level.def
+write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/final/$level.v
+puts "finish: wrote $results/final/$level.def and $level.v"
+
+# Extract
 extract_to $results/final/$level.spef
+puts "finish: wrote $results/final/$level.spef"
 
 # Analyze the supply drop from the bumps
 if {[info exists BUMPS]} {
@@ -72,9 +80,3 @@ if {[info exists BUMPS]} {
 report_stage 07_final
 set scan_enable [get_nets -of_objects [get_ports $SCAN_ENABLE]]
 puts "finish: $SCAN_ENABLE drives [llength [get_pins -of_objects $scan_enable -filter direction==input]] pins"
-
-# Write the final views, the netlist without fill and taps
-write_stage 07_final
-write_def $results/final/$level.def
-write_verilog -remove_cells [concat $FILL_CELLS $TAP_CELL_NAME] $results/final/$level.v
-puts "finish: wrote $results/final/$level.def, $level.v and $level.spef"
