@@ -38,11 +38,14 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS and the hand-off package, the
-# sign-off command on each, then the project's own checks
+# sign-off command on each, then the project's own checks. A release run
+# passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff: finish-slice views-slice finish-top handoff
 	status=0; \
-	signoff run signoff/merlin_slice.toml -j 8 || status=1; \
-	signoff run signoff/merlin_oit.toml -j 8 || status=1; \
+	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
