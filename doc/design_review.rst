@@ -357,3 +357,52 @@ here.
      - None needed: the fault is planted.
      - sign-off ``crossings``, in sign-off ``faults`` at the top
        (``one_flop_ack_sync``) on the resynthesized top
+   * - F4
+     - The layout stages held clock paths to 60 ps of slew, but the
+       constraints handed to the chip stated no clock transition, and only
+       the registers' clock pins were measured, at TT. A tree that met the
+       limit at its leaves could exceed it at a clock gate's output at SS.
+     - serious
+     - Both levels' SDC of both modes set 60 ps on every clock path, and the
+       plan states it at every corner.
+     - own check ``check-clock-slew`` (every tree pin of each level and of
+       the flat block, at SS, TT and FF, in both modes), ``selftest-clock-slew``
+   * - F5
+     - The bump array began a quarter pitch in from the die edge's
+       remainder, so the east column of VDD pads reached 6.1 um past the
+       block outline.
+     - serious
+     - The floorplan centres the array on the positions at which a whole
+       pad fits the die.
+     - run record "Bump array centred", the bump table of ``make handoff``
+   * - F6
+     - The ECO stage read the parasitics for each corner only, so the shift
+       mode was timed without wires and showed hold misses of up to
+       -5.4 ps that did not exist, and it repaired without comparing the
+       result with the routed level.
+     - serious
+     - The ECO's decisions are planned from the routed reports, each plan is
+       timed again and kept only where it mends its own kind of miss and
+       makes none worse, and the nets before and after are compared.
+     - ``eco-selftest``, run record "ECO trial"
+   * - F7
+     - The finishing stage wrote the final database and DEF after
+       extraction, which may drop the router's patches from the database.
+     - minor
+     - The final database, DEF and netlist are written before extraction.
+     - sign-off ``routing``, ``drc`` and ``lvs`` of both levels
+   * - F8
+     - The chip routes its own buses over the block, but the block's
+       abstract obstructs M1 to M9 over its whole outline, and the top
+       itself routes on M7 and on the M6 tracks that the slices keep free.
+     - serious
+     - Open: no track over the block is kept for the chip in this release.
+     - none; listed in the integration notes
+   * - F9
+     - The top's drop analysis counts each slice at the power of the
+       slice's own full-load run, but in the block's full-load window the
+       busiest slice draws about 3.6% more.
+     - minor
+     - Open: both levels' drops are scaled by that ratio in the integration
+       notes and still sum to less than 3% a rail.
+     - integration notes, Static IR drop
