@@ -17,7 +17,7 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 STAGE_SCRIPTS := flow/load.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pins.py flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl
 
 SLICE_ENV := LEVEL=merlin_slice PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(SLICE_BUILD) THREADS=$(PNR_THREADS) \

@@ -18,11 +18,11 @@ set MACRO_ROW_HALO 2.7
 set TRACK_OFFSETS [dict create M5 $SLICE_M5_OFFSET]
 
 # Pins, fragments and control on the west edge and results on the east
-# edge, both within the spine. They stay off M6, whose power straps run out
-# to the die edge between them, which left end-of-line and short violations.
-set PIN_EDGE sides
-set PIN_HOR_LAYERS {M4}
-set PIN_VER_LAYERS {M5}
+# edge, both within the spine, packed two M4 tracks apart from south to
+# north. They stay off M6, whose power straps run out to the die edge
+# between them, which left end-of-line and short violations. Each edge's
+# block starts where the pin placer of the first routed top put it, which
+# that top's placement and timing were closed with.
 set PIN_GROUPS {
   fragments {frag_*}
   clocks    {clk rst_n}
@@ -30,13 +30,14 @@ set PIN_GROUPS {
   test      {scan_*}
   results   {result_*}
 }
-set PIN_GROUP_EDGES {
-  fragments left
-  clocks    left
-  ring      left
-  test      left
-  results   right
+set PIN_EDGES {
+  left  {test ring clocks fragments}
+  right {results}
 }
+set PIN_LAYERS {left M4 right M4}
+set PIN_EDGE_START {left 117.084 right 121.692}
+set PIN_PITCH_TRACKS 2
+set PIN_SPINE_EDGES {left right}
 
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R

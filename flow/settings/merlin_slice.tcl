@@ -19,9 +19,8 @@ set MIN_CLK_ROUTING_LAYER M4
 # width. The top uses the same M5 offset.
 set TRACK_OFFSETS [dict create M5 $SLICE_M5_OFFSET]
 
-# Pins, on the edge that faces the spine, in data-flow order
-set PIN_EDGE bottom
-set PIN_LAYERS {M3 M5}
+# Pins, spread over the edge that faces the spine in data-flow order, west
+# to east
 set PIN_GROUPS {
   fragments {frag_*}
   fill      {fill_*}
@@ -30,6 +29,8 @@ set PIN_GROUPS {
   control   {clk rst_n cfg_* event_* status_*}
   test      {scan_*}
 }
+set PIN_EDGES {bottom {fragments fill evict results control test}}
+set PIN_LAYERS {bottom {M3 M5}}
 set PIN_GROUP_GAP 1.0
 set PIN_EDGE_KEEPOUT 2.0
 
