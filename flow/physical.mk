@@ -35,7 +35,7 @@ define run_stage
 endef
 
 .PHONY: outline-slice floorplan-slice gpl-slice place-slice abstract-slice picture-slice
-.PHONY: floorplan-top gpl-top place-top picture-top
+.PHONY: floorplan-top gpl-top place-top picture-top picture-congestion-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
 
 # Slice outline, frozen from the first synthesis
@@ -99,6 +99,19 @@ $(TOP_BUILD)/layout.png: $(TOP_BUILD)/03_place.odb flow/picture.py
 
 picture-slice: $(SLICE_BUILD)/layout.png
 picture-top: $(TOP_BUILD)/layout.png
+
+# Congestion of the top's global route, as a heat map over its outline
+$(TOP_BUILD)/reports/05_grt_gcells.txt: $(TOP_BUILD)/05_grt.odb flow/congestion.tcl
+	@echo "layout: gcells of 05_grt of merlin_oit"
+	@$(TOP_ENV) STAGE=05_grt GCELLS=$@ $(PNR) flow/congestion.tcl > $(TOP_BUILD)/logs/05_grt_gcells.log 2>&1; \
+	  status=$$?; tail -n 2 $(TOP_BUILD)/logs/05_grt_gcells.log; exit $$status
+
+$(TOP_BUILD)/reports/05_grt_congestion.png: $(TOP_BUILD)/reports/05_grt_gcells.txt flow/picture.py
+	$(PYTHON) flow/picture.py --openroad $(OPENROAD) --def $(TOP_BUILD)/05_grt.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF) $(SLICE_VIEWS)/merlin_slice.lef \
+	  --congestion $< --width 600 --out $@
+
+picture-congestion-top: $(TOP_BUILD)/reports/05_grt_congestion.png
 
 # Floorplan and scan targets of the placed design
 CHECK_LEFS := $(MACRO_LEF) $(SLICE_ABSTRACT)/merlin_slice.lef
