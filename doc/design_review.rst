@@ -8,7 +8,7 @@ plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
 found while the plan was written out as the specification, and rows F1 to
 F3 in the implementation. Rows M1 to M9 answer the mutants that the
 sign-off command's draws left uncaught (slice or top and the mutant's
-number), and rows K1 to K3 are faults of this block that the command plants
+number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
 
 Testbench runs are those of the top testbench (``+test=NAME``). The fill and
@@ -406,3 +406,11 @@ here.
      - Open: both levels' drops are scaled by that ratio in the integration
        notes and still sum to less than 3% a rail.
      - integration notes, Static IR drop
+   * - K4
+     - A slice pin placed on an edge away from the spine leaves its top net
+       to run round the slice, through a channel of 6 um, and past the
+       neighbouring slice's pins.
+     - serious
+     - None needed: the fault is planted.
+     - floorplan check ``check-floorplan-slice``, in sign-off ``faults`` at
+       the slice (``slice_pin_off_spine``)

@@ -59,3 +59,10 @@ built = "build/handoff/merlin_slice.*.sdc"
 name = "stale_insert_array"
 patch = "tests/faults/stale_insert_array.patch"
 fails = "bench"
+
+# The slice's pins must all face the spine, where the top's buses reach them.
+[[fault]]
+name = "slice_pin_off_spine"
+patch = "tests/faults/slice_pin_off_spine.patch"
+command = "make check-floorplan-slice"
+says = "slice pins on the spine edge                 FAIL"
