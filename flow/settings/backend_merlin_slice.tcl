@@ -12,9 +12,8 @@ set CTS_CLUSTER_DIAMETER 25
 set CTS_CLOCK_LAYER M5
 set CTS_MAX_SKEW 30
 
-# The limit at the register pins is 60 ps at the typical corner. The tree is
-# built at the slow corner, where the same edges are slower, so 60 ps there
-# leaves margin at typical.
+# The constraints hold every clock tree pin to 60 ps at every corner. The
+# tree is built to that at the slow corner, where edges are slowest.
 set CLOCK_MAX_SLEW 60
 
 # Timing repair, with the shift mode timed for hold at the fast corner
