@@ -9,6 +9,11 @@ create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# Keep every clock edge within 60 ps, the slew that the tree is built for
+# at SS, because slower edges add clock-to-output delay and spread it
+# between corners. The top's root gate that drives clk is held to it too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
