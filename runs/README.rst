@@ -26,6 +26,7 @@ routing 1                 merlin_oit   route      -308   -1,247  +11.9 0        
 sign-off 1                merlin_oit   final      +99.6  0       +11.1 0          0     7,657      top_signoff.rst
 make signoff, empty tree  both         final      +36.9  0       +10.5 0          0     n/r        top_signoff.rst
 ECO trial, 1,200 ps       merlin_slice eco        +3.5   0       +1.8  n/a        0     3,421      eco_trial.rst
+channels by beat half     merlin_oit   final      +54.4  0       +11.2 100        0     7,288      top_congestion.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
