@@ -429,16 +429,12 @@ Slices 0 to 3 form the north row and 4 to 7 the south row, each numbered from
 west to east. The spine runs between the rows from the west edge to the east
 edge. Bank 0 serves columns 0 and 1 and its macros sit in the spine across the
 boundary between those columns. Bank 1 does the same for columns 2 and 3. The
-four macros of a bank stand mirrored on either side of two channels that face
-their pin edges and hold the bank controller's registers. Macros 0 and 2 face
-the west channel and macros 1 and 3 the east one, so each channel holds the
-same half of both beats (layers 0, 1, 4 and 5 in the west, 2, 3, 6 and 7 in
-the east). Bit i of a slice's fill and evict buses therefore runs to one
-channel alone, and only half of each bus crosses the bank to the far channel,
-half as much as when each access pair shared a channel (run record "Top
-congestion"). The distributor and ring node sit at the west end of the spine,
-the collector at the east end, and the clock root, the reset registers and the
-pipeline registers of the fragment trunk between the banks.
+four macros of a bank form two mirrored pairs, pair 0 (macros 0 and 1) on the
+west and pair 1 on the east, and the pin edges of each pair face a shared
+channel that holds the bank controller's registers. The distributor and ring
+node sit at the west end of the spine, the collector at the east end, and the
+clock root, the reset registers and the pipeline registers of the fragment
+trunk between the banks.
 
 All slice ports lie on the long edge that faces the spine, on M3 and M5. The
 fill and evict pins sit at the end of that edge nearest the slice's bank,

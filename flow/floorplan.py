@@ -213,19 +213,15 @@ def top_layout(args):
         (column_x[0] + slice_width + column_x[1]) // 2,
         (column_x[2] + slice_width + column_x[3]) // 2,
     ]
-    # Each channel holds the same half of both beats: macros k and k + 2
-    # face channel k, so that bit i of a slice's fill and evict buses needs
-    # one channel alone, and only half of each bus crosses to the other
-    # channel.
-    macro_sites = {}
+    macro_sites = []
     for bank, centre in enumerate(bank_centres):
         left = snap_up(centre - bank_width // 2, nm(SITE_WIDTH))
-        channel_left = [left, left + 2 * macro_width + bank_channel + pair_gap]
-        for half in range(2):
-            x0 = channel_left[half]
+        pair_left = [left, left + 2 * macro_width + bank_channel + pair_gap]
+        for pair in range(2):
+            x0 = pair_left[pair]
             # pins on the left edge: the left macro is mirrored to face right
-            macro_sites[(bank, half)] = (x0, macro_y, "MY")
-            macro_sites[(bank, half + 2)] = (x0 + macro_width + bank_channel, macro_y, "R0")
+            macro_sites.append((bank, 2 * pair, x0, macro_y, "MY"))
+            macro_sites.append((bank, 2 * pair + 1, x0 + macro_width + bank_channel, macro_y, "R0"))
 
     slice_sites = []
     for row, y in ((0, north_y), (1, south_y)):
@@ -269,12 +265,8 @@ def write_top(args):
     layout = top_layout(args)
     instances = read_instances(args.netlist)
     slices = sorted((name for master, name in instances if master == SLICE_MASTER), key=natural_key)
-    macros = {}
-    for master, name in instances:
-        found = re.search(r"g_bank\[(\d)\].*g_macro\[(\d)\]", name)
-        if master == MACRO_MASTER and found:
-            macros[(int(found.group(1)), int(found.group(2)))] = name
-    if len(slices) != 8 or set(macros) != set(layout["macros"]):
+    macros = sorted((name for master, name in instances if master == MACRO_MASTER), key=natural_key)
+    if len(slices) != 8 or len(macros) != 8:
         print(f"floorplan: expected 8 slices and 8 macros in {args.netlist}, found {len(slices)} and {len(macros)}")
         return 1
 
@@ -311,9 +303,8 @@ def write_top(args):
             print(f"floorplan: no instance {name} of {SLICE_MASTER}")
             return 1
         blocks.append(f"place_macro -macro_name {{{name}}} -location {{{um(x):.3f} {um(y):.3f}}} -orientation {orient}")
-    blocks += ["", "# Layer store macros, bank by bank, macros k and k + 2 facing channel k"]
-    for (bank, index), (x, y, orient) in sorted(layout["macros"].items()):
-        name = macros[(bank, index)]
+    blocks += ["", "# Layer store macros, bank by bank in name order, each pair facing its channel"]
+    for (bank, index, x, y, orient), name in zip(layout["macros"], macros):
         blocks.append(f"place_macro -macro_name {{{name}}} -location {{{um(x):.3f} {um(y):.3f}}} -orientation {orient}")
     blocks.append("")
     Path(args.blocks).write_text("\n".join(blocks))
@@ -331,8 +322,8 @@ def write_top(args):
           f" ({um(spine[3] - spine[1]):.3f} um), slice channel {um(layout['channel']):.3f} um")
     for index, x, y, orient in layout["slices"]:
         print(f"floorplan: u_slice{index} at {um(x):.3f} {um(y):.3f} {orient}")
-    for (bank, index), (x, y, orient) in sorted(layout["macros"].items()):
-        print(f"floorplan: bank {bank} macro {index} {macros[(bank, index)]} at {um(x):.3f} {um(y):.3f} {orient}")
+    for (bank, index, x, y, orient), name in zip(layout["macros"], macros):
+        print(f"floorplan: bank {bank} macro {index} {name} at {um(x):.3f} {um(y):.3f} {orient}")
     print(f"floorplan: {len(layout['bumps'])} bumps; wrote {args.out} and {args.blocks}")
     return 0
 

@@ -1,4 +1,0 @@
-# Top routing layers
-
-set MIN_ROUTING_LAYER M2
-set MAX_ROUTING_LAYER M7
