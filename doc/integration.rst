@@ -206,14 +206,12 @@ are 0 in the shift mode as well. ``scan_en`` and
 Routing over the block
 ----------------------
 
-The block routes its own signals on M2 to M7. M8 and M9 carry its supply
-straps and must never be used for the chip's signals over the block. The
-specification leaves M7 and one M6 track in three over each slice to the
-chip's buses that cross the block. Note that the abstract of this version
-obstructs M1 to M9 over the whole outline, so your router sees no free track
-over the block, and the block's own router has used M7 (86,817 um of signal
-wire, measured) and the free M6 tracks over the slices as it needed. See the
-open items.
+The block routes its own signals on M2 to M7, and the slices route M1 to M6
+with every third M6 track left to the block, which uses those tracks for the
+fill and evict buses to the far slices. M8 and M9 carry the supply straps.
+The abstract therefore obstructs M1 to M9 over the whole outline, and your
+router sees no free track over the block. Route the chip's buses round the
+block, or see the open items.
 
 Power grid and bumps
 --------------------
@@ -314,13 +312,10 @@ Open items
 ----------
 
 * The SRAMs have a typical-only timing view and no layout (see SRAM view).
-* No routing track over the block is kept free for the chip. The abstract
-  obstructs M1 to M9 whole, and the block's own routes use M7 and the free M6
-  tracks over the slices. The specification's M7 and M6 allowance needs
-  reserved tracks in the block's layout and openings in its abstract.
-* With 16 um pads, the five VDD bumps of the east column (x = 376.851 um)
-  reach 6.149 um past the block outline, as the ``overhang_um`` column of
-  the bump table shows. The chip's bump plan must allow for them.
+* No routing track over the block is kept free for the chip's own buses. The
+  abstract obstructs M1 to M9 whole, and the block's routes use M7 and the
+  free M6 tracks over the slices. Passing chip buses over the block needs
+  tracks reserved in the block's layout and openings in its abstract.
 * The SDC sources the sign-off command's procedures (``/opt/signoff/sdc.tcl``)
   for the mean clock arrival. To read it in the chip's timing you need those
   procedures, or the budgets above written against the clock.

@@ -104,3 +104,26 @@ came near zero on all three seeds:
 * a lower M2 adjustment of the router (0.25: 19 and 18 tracks over), lower
   M4 and M6 adjustments (no change), and more rounds of the router, which
   stops once every overflowed edge still has free tracks
+
+In the release build
+--------------------
+
+The figures above come from a top rebuilt on its own, with the signed-off
+slice and the other scripts as they were. Built together with every other
+change of this release (the clock transition limit in the constraints, the
+re-laid slice, the centred bump array and the shared stage preamble), the
+same pairing left 133 tracks over on the first pass, and the sign-off
+command's ``slack`` check read:
+
+================================== ===============
+figure                             pairing by beat half
+================================== ===============
+global route, tracks over          133
+setup slack, func SS               +37.6 ps
+hold slack, func FF                +7.8 ps
+================================== ===============
+
+The gain in overflow did not hold across builds, and the loss of 62 ps of
+setup and 3.3 ps of hold margin did, so the floorplan returns to the access
+pairs (commit "Return the bank channels to their access pairs"). The release
+keeps the overflow as an open item, with the cause named above.
