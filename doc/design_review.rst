@@ -401,7 +401,7 @@ here.
    * - F9
      - The top's drop analysis counts each slice at the power of the
        slice's own full-load run, but in the block's full-load window the
-       busiest slice draws about 3.6% more.
+       busiest slice draws about 3.7% more.
      - minor
      - Open: both levels' drops are scaled by that ratio in the integration
        notes and still sum to less than 3% a rail.
@@ -414,3 +414,13 @@ here.
      - None needed: the fault is planted.
      - floorplan check ``check-floorplan-slice``, in sign-off ``faults`` at
        the slice (``slice_pin_off_spine``)
+   * - F10
+     - The top's global route exceeds the capacity that the router plans
+       with where the slices' fill and evict buses cross the banks: each bank
+       channel faces one access pair, so every bus bit needs both channels.
+       An ECO or a derivative that adds wires there may not route.
+     - serious
+     - Open: pairing each channel with one half of both beats halved the
+       overflow in one build but not in the release build, where it cost
+       62 ps of setup, so it was left out.
+     - run record "Top congestion", the global route of every top build

@@ -10,10 +10,9 @@ rasterizer, and results leave on the east edge, which faces the ROP cache.
 This page gives what you need to place, route, time, power and test the block.
 Port behaviour is in the interface specification and the design in the plan.
 
-Figures marked as measured come from the sign-off build of commit 144ec5e
-(``make signoff`` from an empty checkout, run record "Block sign-off"). The
-pin map, the bump map and the power tables are generated from the final
-layouts of that build.
+Figures marked as measured come from the release run of commit f0d12cb
+(run record "Release 1.0"). The pin map, the bump map and the power tables
+are generated from the final layouts of that build.
 
 Deliverables
 ------------
@@ -81,8 +80,8 @@ arrival at the block's registers, counted from the port, is this:
 ============ ========= ========= =========
 clock        SS        TT        FF
 ============ ========= ========= =========
-``core_clk`` 537 ps    378 ps    289 ps
-``ring_clk`` 137 ps    93 ps     69 ps
+``core_clk`` 528 ps    374 ps    287 ps
+``ring_clk`` 141 ps    96 ps     72 ps
 ============ ========= ========= =========
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
@@ -239,7 +238,7 @@ The specification allows 3% on each rail at 1.25 times full-load power, and
 the two levels' drops add. The sign-off command analyses each level at the
 power of its own full-load window at TT (0.7 V), with ideal supplies at the
 feed points: the block at one point on M9 for each bump, and the slice at its
-M6 supply pins. The block counts each slice at the 3.276 mW of the slice's own
+M6 supply pins. The block counts each slice at the 3.315 mW of the slice's own
 run and each SRAM with 4 mW added to its Liberty power. Static drop scales
 with current, so the figure at 1.25 times full load is 1.25 times the one
 measured.
@@ -247,15 +246,15 @@ measured.
 ============================= ========== ========== =====================
 level                         VDD        VSS        share at full load
 ============================= ========== ========== =====================
-slice, measured               0.142%     0.148%     0.4%
-block, measured               1.541%     1.886%     2.0%
-sum at full load              1.684%     2.034%     2.4%
-sum at 1.25 times full load   2.104%     2.543%     3%
+slice, measured               0.123%     0.144%     0.4%
+block, measured               1.377%     1.460%     2.0%
+sum at full load              1.501%     1.605%     2.4%
+sum at 1.25 times full load   1.876%     2.006%     3%
 ============================= ========== ========== =====================
 
 Both rails are within 3%. In the block's full-load window the busiest slice
-draws 3.394 mW, 3.6% more than in its own run. If both drops rise by that
-share, the VSS sum at 1.25 times full load is 2.634%.
+draws 3.436 mW, 3.7% more than in its own run. If both drops rise by that
+share, the VSS sum at 1.25 times full load is 2.079%.
 
 Power
 -----
@@ -270,7 +269,7 @@ delays.
 
 .. include:: ../views/merlin_oit.power.rst
 
-Standard-cell power at idle is 6.1% and at quarter load 31.1% of full load,
+Standard-cell power at idle is 6.0% and at quarter load 31.0% of full load,
 within the specification's 15% and 40%.
 
 Scan
@@ -321,14 +320,14 @@ Open items
   procedures, or the budgets above written against the clock.
 * The drop analysis feeds each bump at one point and takes each slice at the
   power of its own run. The first makes it pessimistic and the second
-  optimistic by up to 3.6% (see Static IR drop).
+  optimistic by up to 3.7% (see Static IR drop).
 * The timing views leave out path exceptions given with ``-through`` or
   ``-to``, which can only make them tighter than the block.
-* The block's global route is close to capacity where the slices' buses
-  reach the spine (149 routing cells over capacity in the estimate), although
-  detailed routing closes clean.
-* Seven mutant survivors remain over both levels, within the specification's
-  bars.
+* The block's global route is over the capacity that the router plans with
+  where the slices' buses cross the banks (160 tracks on the first pass),
+  although detailed routing closes clean.
+* Six mutant survivors remain over both levels, within the specification's
+  bars (design review, rows M1 to M9).
 
 Figures not found
 ~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ blend unit as a hard block for the GPU top: the block ``merlin_oit``
 800 MHz. Both levels give SIGNOFF PASS at the release bars of the sign-off
 command, with nothing on a pending list, and the project's own checks pass on
 the final netlists. The figures below come from the release run of commit
-@RELEASE_COMMIT@, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+f0d12cb, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
 checkout (run record "Release 1.0").
 
 Contents of the hand-off
@@ -49,7 +49,34 @@ build.
 Figures
 -------
 
-@FIGURES@
+=================================== ============================== ====================
+figure                              measured                       limit
+=================================== ============================== ====================
+setup slack at SS                   +38.8 ps slice, +87.1 ps       0
+                                    block, +27.8 ps flat
+hold slack at FF                    +10.3 ps slice, +11.7 ps       0
+                                    block, +10.5 ps flat
+scan shift at 10 ns, flat setup     +348.7 ps                      0
+clock transition, every tree pin    49.9 ps slice, 57.0 ps block   60 ps
+at SS                               and flat
+static IR drop at full load         slice 0.123% VDD, 0.144% VSS;  0.4% slice, 2.0%
+                                    block 1.377% VDD, 1.460% VSS   block
+both levels at 1.25 times full load 1.876% VDD, 2.006% VSS         3% a rail
+power at full load (TT)             43.9 mW, of which 37.3 mW      none
+                                    standard cells; 75.9 mW with
+                                    4 mW added to each SRAM
+idle and quarter-load power         6.0% and 31.0% of full load    15% and 40%
+flops behind clock gates            94.1% slice, 93.4% block       90%
+tile resolve                        253 cycles                     256 cycles
+die area                            5,056.3 um2 slice,             5,050 to 5,060 and
+                                    98,568.6 um2 block             98,600 um2
+scan                                40 chains, longest 937 flops   none
+=================================== ============================== ====================
+
+The power figures are those of the hand-off package, from the testbench's
+``workload``, ``idle`` and ``quarter`` runs (seed 1) on the final netlists
+with extracted parasitics at TT. The drop analysis counts the SRAMs at 4 mW
+each, as the specification estimates.
 
 Known limitations
 -----------------
@@ -63,17 +90,21 @@ Known limitations
   block routes on M2 to M7 and on the M6 tracks that the slices leave free,
   and M8 and M9 carry the supply, so the abstract obstructs M1 to M9.
 * The block's global route still exceeds the capacity that the router plans
-  with at the north-west corner of each bank's east channel (@GRT_OVER@
+  with at the north-west corner of each bank's east channel (160
   tracks on the first pass). Detailed routing closes with no violation, but
   an ECO or a derivative that adds wires there may not.
 * The SDC sources the sign-off command's procedures for the mean clock
   arrival at the port registers. The chip's timer needs those procedures, or
   the budgets written against the clock.
 * The drop analysis takes each slice at the power of its own full-load run,
-  about 3.6% below the busiest slice's power in the block's window, and
+  about 3.7% below the busiest slice's power in the block's window, and
   feeds each bump at one point. The sum of both levels' drops at 1.25 times
   full load stays below 3% with that margin.
-* @MUTANT_LINE@
+* Six mutants of the sign-off command's draws survive, within its bars. Four
+  change nothing that any input can reach, one leaves a local clock gate
+  open, and one (the root gates held open) is caught only by the root gate
+  checks of the local testbench, which the sign-off bench may not run
+  (design review, rows M1 to M9).
 * ASAP7 has one set of extraction rules, so each level's single SPEF serves
   every corner, and the clock slew check reads the same parasitics at SS, TT
   and FF.

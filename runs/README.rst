@@ -27,6 +27,10 @@ sign-off 1                merlin_oit   final      +99.6  0       +11.1 0        
 make signoff, empty tree  both         final      +36.9  0       +10.5 0          0     n/r        top_signoff.rst
 ECO trial, 1,200 ps       merlin_slice eco        +3.5   0       +1.8  n/a        0     3,421      eco_trial.rst
 channels by beat half     merlin_oit   final      +54.4  0       +11.2 100        0     7,288      top_congestion.rst
+pairing in release build  merlin_oit   slack      +37.6  0       +7.8  n/r        n/r   n/r        top_congestion.rst
+bump array centred        merlin_oit   ir         n/r    n/r     n/r   n/a        n/r   n/r        bump_array.rst
+release 1.0               merlin_slice final      +38.8  0       +10.3 n/r        0     3,388      release_1_0.rst
+release 1.0               merlin_oit   final      +87.1  0       +11.7 n/r        0     7,394      release_1_0.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
