@@ -20,7 +20,9 @@ figures, and ``make signoff SIGNOFF_FLAGS=--release`` found every view built
 and ran the sign-off command at the release bars on both levels and the own
 checks::
 
-    @RELEASE_LINES@
+    SIGNOFF PASS merlin_slice: 30 passed; not applicable: frozen, macros,
+    antenna, levels
+    SIGNOFF PASS merlin_oit: 32 passed; not applicable: frozen, antenna
 
 .. image:: merlin_oit_routed.png
    :width: 480
