@@ -27,6 +27,26 @@ checks::
 .. image:: merlin_oit_routed.png
    :width: 480
 
+Excerpts of the block's report (the slice's groups read the same)::
+
+    PASS  rebuilt      11 of 11 items passed
+    PASS  slack        36 of 36 items passed
+          setup/func/SS 0.087088 ns, result_ready to u_collector.count[7]
+          hold/func/FF 0.011731 ns
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD 1.3773 % (at most 2), drop/VSS 1.4603 % (at most 2)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  faults       2 of 2 items passed
+    PASS  record       26 of 26 items passed
+
+The own checks printed ``vt_share: PASS``, ``gated_share: PASS``, ``xcheck:
+PASS``, ``scan: PASS, all 40 chains shift cleanly``, ``flat: PASS``,
+``clock_slew: PASS`` and ``power_ratio: PASS``, with the same figures as the
+recorded run.
+
 Figures
 -------
 
