@@ -57,6 +57,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep tie cells of the RTL, whose nets a metal-only change moves
+set ties [get_cells -quiet -hierarchical -filter "ref_name =~ TIE*" *]
+puts "synth: [llength $ties] tie cells in the RTL"
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # Read the constraints
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
