@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 # RTL by level
-COMMON_RTL := rtl/merlin_pkg.sv rtl/merlin_clock_gate.sv rtl/merlin_check_arm.sv rtl/merlin_sync.sv rtl/merlin_reset_sync.sv rtl/merlin_sram.sv
+COMMON_RTL := rtl/merlin_pkg.sv rtl/merlin_clock_gate.sv rtl/merlin_check_arm.sv rtl/merlin_sync.sv rtl/merlin_reset_sync.sv rtl/merlin_sram.sv rtl/merlin_revision.sv
 SLICE_RTL := rtl/merlin_pkg.sv rtl/merlin_clock_gate.sv rtl/merlin_check_arm.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/merlin_slice.sv
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/oit_*.sv)) rtl/merlin_slice.sv rtl/merlin_oit.sv
 

@@ -15,6 +15,7 @@
     "rtl/merlin_sync.sv",
     "rtl/merlin_reset_sync.sv",
     "rtl/merlin_sram.sv",
+    "rtl/merlin_revision.sv",
     "rtl/oit_clock_reset.sv",
     "rtl/oit_distributor.sv",
     "rtl/oit_bank.sv",

@@ -237,7 +237,7 @@ Registers are 32 bits wide and live in the core domain. They reset with
 ====== ============= ====== ========== ==========================================
 number name          access reset      meaning
 ====== ============= ====== ========== ==========================================
-0      ``ID``        read   0x4D4F0001 identifies the unit
+0      ``ID``        read   0x4D4F0011 identifies the unit and its revision
 1      ``CONFIG``    write  0          bit 0 ``greater_nearer``; other bits read 0
 2      ``STATUS``    read   0          bit 0 a tile is open (fragments taken,
                                        end not yet taken), bit 1 the block is
@@ -252,6 +252,22 @@ number name          access reset      meaning
                                        ``frag_ready`` low
 ====== ============= ====== ========== ==========================================
 
+
+``ID`` holds the unit code 0x4D4F00 in bits 31 to 8 and the revision field
+in bits 7 to 0. The field's high nibble is the release's major number and
+its low nibble the minor number:
+
+======= ============== =================================================
+release revision field change
+======= ============== =================================================
+1.0     0x01           none; the byte was part of a fixed code
+1.1     0x11           base layers, with spare cells, ready for metal-only
+                       changes
+======= ============== =================================================
+
+Each bit of the field is driven by a tie cell of its own, with a tie cell
+of the other value placed beside it, so that a release that changes metal
+layers only can give a new value.
 
 A write to a counter sets it to the written value. Counters wrap at 2^32. A
 write to ``ID`` or ``STATUS`` is ignored and answers with the register's

@@ -33,7 +33,9 @@ module oit_registers
   input  logic [SLICES-1:0] slice_event_evict
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D4F_0001;
+  // unit code and the revision of this release, which tie cells drive
+  localparam logic [23:0] ID_UNIT = 24'h4D4F_00;
+  localparam logic [7:0] REVISION = 8'h11;
 
   // register numbers
   localparam logic [7:0] REGISTER_ID = 8'd0;
@@ -60,6 +62,7 @@ module oit_registers
   logic                           counter_access;
   logic [2:0]                     counter_index;
   logic [31:0]                    status_value;
+  logic [7:0]                     revision;
   logic [31:0]                    counter_value;
 
   function automatic logic [3:0] count_ones(input logic [SLICES-1:0] bits);
@@ -168,6 +171,13 @@ module oit_registers
     end
   end
 
+  // Revision field
+  merlin_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
+
   // The answer stays unchanged until the next access, so the ring domain
   // can take it whenever its synchronised acknowledge arrives.
   logic result_clk;
@@ -184,7 +194,7 @@ module oit_registers
       access_status <= 2'd0;
       case (access_register)
         REGISTER_ID: begin
-          access_result <= ID_VALUE;
+          access_result <= {ID_UNIT, revision};
         end
         REGISTER_CONFIG: begin
           access_result <= {31'd0, access_write ? access_data[0] : config_greater_nearer};

@@ -50,7 +50,9 @@ module merlin_oit_tb;
   localparam bit [7:0] REGISTER_EVICTS = 8'd7;
   localparam bit [7:0] REGISTER_TILES = 8'd8;
   localparam bit [7:0] REGISTER_STALLS = 8'd9;
-  localparam bit [31:0] ID_VALUE = 32'h4D4F_0001;
+  // unit code, then the revision field of release 1.1
+  localparam bit [7:0] REVISION = 8'h11;
+  localparam bit [31:0] ID_VALUE = {24'h4D4F_00, REVISION};
 
   // ring status codes
   localparam bit [1:0] STATUS_DONE = 2'd0;

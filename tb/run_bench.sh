@@ -25,6 +25,8 @@ if replace:
     sys.exit("no source to replace for " + " ".join(replace.values()))' ${BENCH_REPLACE:-} || exit 2
   echo tb/models/fakeram_256x128.sv
   echo tb/models/ICGx1_ASAP7_75t_R.sv
+  echo tb/models/TIEHIx1_ASAP7_75t_R.sv
+  echo tb/models/TIELOx1_ASAP7_75t_R.sv
   echo tb/models/AND2x2_ASAP7_75t_R.sv
   echo tb/models/OR2x2_ASAP7_75t_R.sv
   echo tb/models/INVx1_ASAP7_75t_R.sv
