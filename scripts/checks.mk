@@ -36,7 +36,7 @@ $(VT_COPIES): $(KIT_MODELS)
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew own-checks
 .PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
-.PHONY: selftest-handoff selftest-clock-slew selftest-bench
+.PHONY: selftest-handoff selftest-clock-slew selftest-bench selftest-spares
 .PHONY: selftest-checks
 
 # Vt mix and clock gating of the final netlists
@@ -126,5 +126,14 @@ selftest-clock-slew:
 selftest-bench:
 	@$(call expect_miss,$(PYTHON) tests/bench_selftest.py $(sort $(wildcard tests/cases/bench/*/)))
 
+# A good level must pass before the same level without one group must fail
+SPARE_CASE := tests/cases/spares
+SPARE_CASE_FLAGS := --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --limit-um 15 \
+  --revision 'u_revision.*' --revision-bits 8
+
+selftest-spares:
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/good.def $(SPARE_CASE_FLAGS)
+	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/missing_group.def $(SPARE_CASE_FLAGS))
+
 selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
-  selftest-handoff selftest-clock-slew selftest-bench
+  selftest-handoff selftest-clock-slew selftest-bench selftest-spares
