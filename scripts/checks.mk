@@ -34,7 +34,8 @@ $(VT_COPIES): $(KIT_MODELS)
 	done > $@.part
 	mv $@.part $@
 
-.PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew own-checks
+.PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew check-spares
+.PHONY: own-checks
 .PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
 .PHONY: selftest-handoff selftest-clock-slew selftest-bench selftest-spares
 .PHONY: selftest-checks
@@ -79,7 +80,22 @@ check-clock-slew:
 	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" scripts/clock_slew.sh
 
-own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio
+# Spare groups of the final layouts. The top places the slice from its
+# built abstract when there is one, else from the committed view.
+SLICE_DEF ?= build/merlin_slice/final/merlin_slice.def
+TOP_DEF ?= build/merlin_oit/final/merlin_oit.def
+SPARE_SLICE_LEF ?= $(firstword $(wildcard $(SLICE_VIEWS)/merlin_slice.lef) views/merlin_slice.lef)
+REVISION_TIES ?= *u_revision*
+
+check-spares:
+	status=0; \
+	$(PYTHON) scripts/spare_check.py --def $(SLICE_DEF) --lef $(CELL_LEFS) --limit-um 15 || status=$$?; \
+	$(PYTHON) scripts/spare_check.py --def $(TOP_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(SPARE_SLICE_LEF) \
+	  --limit-um 30 --revision '$(REVISION_TIES)' --revision-bits 8 \
+	  || { top=$$?; [ $$top -gt $$status ] && status=$$top; }; \
+	exit $$status
+
+own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio check-spares
 
 # Each check must fail on its own bad input, with status 1 for a missed
 # target rather than 2 for a check that could not run.
