@@ -36,7 +36,7 @@ $(VT_COPIES): $(KIT_MODELS)
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew check-spares
 .PHONY: own-checks
-.PHONY: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
+.PHONY: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
 .PHONY: selftest-handoff selftest-clock-slew selftest-bench selftest-spares
 .PHONY: selftest-checks
 
@@ -109,6 +109,10 @@ selftest-vt:
 selftest-gating:
 	@$(call expect_miss,$(PYTHON) scripts/gated_share.py merlin_slice=tests/cases/gated_share/ungated.v)
 
+# Passes only if the spare flops are left out and the used lookalike is kept
+selftest-gating-spares:
+	@$(call expect_miss,$(PYTHON) scripts/gated_share.py merlin_slice=tests/cases/gated_share/spare_flops.v)
+
 selftest-power-ratio:
 	@$(call expect_miss,$(PYTHON) scripts/power_ratio.py --full tests/cases/power_ratio/workload.rpt \
 	  --idle tests/cases/power_ratio/idle.rpt --quarter tests/cases/power_ratio/quarter.rpt)
@@ -151,5 +155,5 @@ selftest-spares:
 	$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/good.def $(SPARE_CASE_FLAGS)
 	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/missing_group.def $(SPARE_CASE_FLAGS))
 
-selftest-checks: selftest-vt selftest-gating selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
+selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
   selftest-handoff selftest-clock-slew selftest-bench selftest-spares

@@ -255,6 +255,29 @@ def trace_clocks(module, black_boxes):
     return results
 
 
+def unloaded_flops(module, black_boxes=()):
+    """Flops whose every output bit reaches no input pin, assign or output port."""
+    loaded = set()
+    for port, direction in module.ports.items():
+        if direction != "input":
+            loaded.update(expand(module, [port]))
+    for _, source in module.assigns:
+        loaded.update(expand(module, source))
+    for cell, _, pins in module.instances:
+        standard = STANDARD_CELL.search(cell) and cell not in black_boxes
+        for pin, expression in pins.items():
+            if not standard or pin not in OUTPUT_PINS:
+                loaded.update(expand(module, expression))
+    spares = set()
+    for cell, name, pins in module.instances:
+        if cell in black_boxes or not (FLOP.match(cell) and STANDARD_CELL.search(cell)):
+            continue
+        outputs = [bit for pin, expression in pins.items() if pin in OUTPUT_PINS for bit in expand(module, expression)]
+        if not any(bit in loaded for bit in outputs):
+            spares.add(name)
+    return spares
+
+
 def group_of(name):
     register = re.sub(r"\$_\w+_$", "", name)
     register = re.sub(r"\[\d+\]", "[*]", register)
@@ -290,6 +313,7 @@ def main():
             if nested:
                 raise ValueError(f"not flat, instantiates {', '.join(sorted(nested))}")
             results = trace_clocks(module, set(options.black_box))
+            spares = unloaded_flops(module, set(options.black_box))
         except (OSError, ValueError, IndexError) as error:
             print(f"gated_share: {top}: cannot read the netlist: {error}")
             broken = True
@@ -299,6 +323,15 @@ def main():
             print(f"gated_share: {top}: left out {boxes} instances of {', '.join(options.black_box)}")
         if not results:
             print(f"gated_share: {top}: no flip-flops found")
+            broken = True
+            continue
+
+        # Leave the spare flops out, found by their unloaded outputs
+        print(f"gated_share: {top}: {len(spares)} spare flops with every output unloaded, left out of the share")
+        print(f"FIGURE spare_flops {top} {len(spares)}")
+        results = [(name, source) for name, source in results if name not in spares]
+        if not results:
+            print(f"gated_share: {top}: every flip-flop is a spare")
             broken = True
             continue
 
