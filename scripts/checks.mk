@@ -36,7 +36,8 @@ $(VT_COPIES): $(KIT_MODELS)
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew check-spares
 .PHONY: own-checks
-.PHONY: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing
+.PHONY: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan
+.PHONY: selftest-scan-spares selftest-flat-timing
 .PHONY: selftest-handoff selftest-clock-slew selftest-bench selftest-spares
 .PHONY: selftest-checks
 
@@ -125,6 +126,12 @@ selftest-scan: $(VT_COPIES)
 	@$(call expect_miss,SLICE_FINAL=tests/cases/scan_shift/merlin_slice.v TOP_FINAL=tests/cases/scan_shift/merlin_oit.v \
 	  SCAN_SIM=$(SCAN_SIM) CELL_MODELS="$(CELL_MODELS)" SCAN_BUILD=build/scan/selftest scripts/scan_shift.sh)
 
+# The spare flop beside the lookalike must not fail the trace
+selftest-scan-spares: $(VT_COPIES)
+	@$(call expect_miss,SLICE_FINAL=tests/cases/scan_shift/merlin_slice_used_spare.v \
+	  TOP_FINAL=tests/cases/scan_shift/merlin_oit.v SCAN_SIM=$(SCAN_SIM) CELL_MODELS="$(CELL_MODELS)" \
+	  SCAN_BUILD=build/scan/selftest_spares scripts/scan_shift.sh)
+
 selftest-flat-timing:
 	@$(call expect_miss,SLICE_FINAL=tests/cases/flat_timing/merlin_slice.v TOP_FINAL=tests/cases/flat_timing/merlin_oit.v \
 	  SLICE_SPEF=tests/cases/flat_timing/merlin_slice.spef TOP_SPEF=tests/cases/flat_timing/merlin_oit.spef \
@@ -155,5 +162,6 @@ selftest-spares:
 	$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/good.def $(SPARE_CASE_FLAGS)
 	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/missing_group.def $(SPARE_CASE_FLAGS))
 
-selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan selftest-flat-timing \
+selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan \
+  selftest-scan-spares selftest-flat-timing \
   selftest-handoff selftest-clock-slew selftest-bench selftest-spares

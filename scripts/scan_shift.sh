@@ -27,7 +27,8 @@ if ((missing)); then
 fi
 
 # Trace each chain from scan_in to scan_out. A chain that splits, ends
-# nowhere or leaves a flop out fails here, and the rest are shifted.
+# nowhere or leaves a used flop out fails here, and the rest are shifted.
+# A flop whose every output is unloaded is a spare and needs no chain.
 echo "scan: tracing chains in $top_netlist and $slice_netlist"
 "$python" - "$top_netlist" "$slice_netlist" "$build/scan_chains.svh" <<'EOF'
 import re
@@ -36,10 +37,11 @@ from collections import defaultdict
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, "scripts")
-from gated_share import BUFFER, FLOP, OUTPUT_PINS, STANDARD_CELL, expand, read_modules
+from gated_share import BUFFER, FLOP, OUTPUT_PINS, STANDARD_CELL, expand, read_modules, unloaded_flops
 
 CHAINS = 40
 SLICE_CHAINS = 4
+SHOW = 20
 INVERTER = re.compile(r"^(INV|CKINV)")
 top_path, slice_path, header_path = sys.argv[1:4]
 
@@ -74,7 +76,9 @@ class Level:
                         self.outputs[name][pin] = bits[0]
                     else:
                         self.loads[bits[0]].append(("cell", name, pin))
-        self.flops = {name for name, cell in self.cells.items() if FLOP.match(cell) and STANDARD_CELL.search(cell)}
+        flops = {name for name, cell in self.cells.items() if FLOP.match(cell) and STANDARD_CELL.search(cell)}
+        self.spares = unloaded_flops(module, blocks) & flops
+        self.flops = flops - self.spares
 
     def next_stops(self, bit):
         """Scan inputs reached from a net through buffers and inverters."""
@@ -143,6 +147,22 @@ def trace(level, chain, block_chain, visited):
             return None, f"ends at {name}, whose output is unconnected"
 
 
+def report(top, level, visited):
+    """List the spare flops apart and name each used flop that no chain reaches."""
+    left_out = sorted(level.flops - visited)
+    own = "own flops" if top == "merlin_oit" else "flops"
+    print(f"scan: {top}: {len(visited)} {own} on chains, {len(left_out)} used on none, "
+          f"{len(level.spares)} spares off the chains")
+    for name in sorted(level.spares)[:SHOW]:
+        print(f"scan: {top}:   spare {name}")
+    for name in left_out[:SHOW]:
+        print(f"scan: {top}:   {name} drives logic and is on no chain")
+    if len(left_out) > SHOW:
+        print(f"scan: {top}:   and {len(left_out) - SHOW} more used flops on no chain")
+    print(f"FIGURE scan_flops_unchained {top} {len(left_out)}")
+    print(f"FIGURE scan_spare_flops {top} {len(level.spares)}")
+
+
 broken = 0
 try:
     slice_module = read_modules(slice_path)["merlin_slice"]
@@ -163,9 +183,7 @@ for chain in range(SLICE_CHAINS):
         broken += 1
     else:
         print(f"scan: merlin_slice chain {chain}: {result[0]} flops, {'inverting' if result[1] else 'not inverting'}")
-left_out = len(slice_level.flops - slice_visited)
-print(f"scan: merlin_slice: {len(slice_visited)} flops on chains, {left_out} on none")
-print(f"FIGURE scan_flops_unchained merlin_slice {left_out}")
+report("merlin_slice", slice_level, slice_visited)
 
 # Trace the top chains through the slice instances
 top_level = Level(top_module, {"merlin_slice"})
@@ -182,9 +200,7 @@ for chain in range(CHAINS):
     traced.append(problem == "")
     lengths.append(result[0])
     inverts.append(result[1])
-left_out = len(top_level.flops - top_visited)
-print(f"scan: merlin_oit: {len(top_visited)} own flops on chains, {left_out} on none")
-print(f"FIGURE scan_flops_unchained merlin_oit {left_out}")
+report("merlin_oit", top_level, top_visited)
 print(f"FIGURE scan_longest_chain merlin_oit {max(lengths)}")
 if slice_level.flops - slice_visited or top_level.flops - top_visited:
     broken += 1
@@ -224,7 +240,11 @@ if [[ -z $verdict ]]; then
   tail -n 20 "$log" | sed 's/^/    /'
   exit 2
 fi
-if ((status != 0 || trace_status != 0 || failed_chains != 0)) || [[ $verdict != "SCAN PASS" ]]; then
+if ((trace_status != 0)); then
+  echo "scan: FAIL, the trace found a broken chain or a used flop on none ($passed_chains of 40 chains shift cleanly)"
+  exit 1
+fi
+if ((status != 0 || failed_chains != 0)) || [[ $verdict != "SCAN PASS" ]]; then
   echo "scan: FAIL, $passed_chains of 40 chains shift cleanly"
   exit 1
 fi
