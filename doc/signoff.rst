@@ -34,7 +34,7 @@ specification.
    * - ``scripts/gated_share.py``
      - Share of each level's flip-flops whose clock pin traces back through
        buffers and inverters to the level's own clock gate (``GCLK``) rather
-       than to a clock port
+       than to a clock port. Spare flops are counted apart and left out.
      - at least 90%
      - final netlist of each level
      - ``make check-gating``
@@ -53,7 +53,7 @@ specification.
    * - ``scripts/scan_shift.sh``
      - Traces the 40 chains through both netlists, then shifts a random
        pattern through each one in shift mode (``tb/scan_shift_tb.sv``) and
-       compares it at ``scan_out``
+       compares it at ``scan_out``. Every flop but a spare must be on a chain.
      - every chain
      - final netlists
      - ``make check-scan``
@@ -70,11 +70,19 @@ specification.
      - the clock path transition that the constraints set
      - final netlists and SPEF, the slice's timing views
      - ``make check-clock-slew``
+   * - ``scripts/spare_check.py``
+     - Spare-cell groups of each level, found by connectivity: every kind
+       present, the spare share, each cell's reach to a whole group and, at
+       the top, a spare partner for each revision tie
+     - 15 um slice, 30 um top
+     - final DEF of each level, the cell, SRAM and slice LEFs
+     - ``make check-spares``
 
 ``make own-checks`` runs them all. By default they read
-``build/LEVEL/final/LEVEL.v`` and ``build/LEVEL/final/LEVEL.spef``, and you
-can point them elsewhere with ``SLICE_FINAL``, ``TOP_FINAL``, ``SLICE_SPEF``
-and ``TOP_SPEF`` (for example the synthesized netlists for an early Vt
+``build/LEVEL/final/LEVEL.v``, ``build/LEVEL/final/LEVEL.spef`` and
+``build/LEVEL/final/LEVEL.def``, and you can point them elsewhere with
+``SLICE_FINAL``, ``TOP_FINAL``, ``SLICE_SPEF``, ``TOP_SPEF``, ``SLICE_DEF``
+and ``TOP_DEF`` (for example the synthesized netlists for an early Vt
 count). ``make check-xprop XCHECK_VIEWS=rtl`` runs the reset check on the RTL
 alone.
 
@@ -107,6 +115,80 @@ that parity. A chain that splits, ends at no port or leaves a flop out fails
 in the trace. The shift then finds a chain that is stitched but does not
 shift, such as a flop whose scan enable is not connected.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 both levels carry groups of spare cells, so that a later
+fix can be made in the metal layers alone. A spare keeps its instance name
+when such a fix puts it to use, so every check finds spares by connectivity
+and never by name. A spare is a standard cell with signal pins whose every
+output pin is either unconnected or on a net that reaches no input pin and
+no port. Cells without signal pins (fillers, taps and decaps) are neither
+spares nor used cells, and the SRAM macros and the slice instances are not
+standard cells.
+
+The kind of a spare comes from its master name:
+
+=========== ========================== ===========================================
+kind        masters                    use in a fix
+=========== ========================== ===========================================
+inverter    ``INV*``                   inversion, and with an ao22 a 2:1 mux
+buffer      ``BUF*``                   repowering, delay
+nand2       ``NAND2*``                 two-input logic
+nor2        ``NOR2*``                  two-input logic
+aoi         ``AOI*``                   and-or-invert logic
+oai         ``OAI*``                   or-and-invert logic
+xor         ``XOR2*``, ``XNOR2*``      comparison, parity
+ao22        ``AO22*``                  2:1 mux, since the library has no mux cell
+flop        ``SDF*``                   a register bit, the levels' own scan flop
+tiehi       ``TIEHI*``                 a constant 1
+tielo       ``TIELO*``                 a constant 0
+=========== ========================== ===========================================
+
+Two spares belong to the same group when their centres are within 5 um, and
+groups are the clusters that these links form. A group is whole when it
+holds at least one spare of every kind. The reach from a cell to a group is
+the largest centre-to-centre distance from the cell to any member of the
+group, so that the whole group is within reach, and a cell's reach is the
+smallest over the whole groups. The check measures it for every placed
+standard cell that is not a spare. A level misses when:
+
+* a cell's reach is over 15 um in the slice or 30 um at the top, or there is
+  no whole group,
+* a kind has no spare,
+* spares are under 0.5% or over 2% of the level's standard cells,
+* the revision pattern matches more or fewer than 8 tie cells, or one of
+  them has no spare tie of the other value within 5 um.
+
+The eight revision ties drive the low byte of the ID register. The top's
+check finds them by instance name (``REVISION_TIES``, by default
+``*u_revision*``), which a metal-only change keeps, and pairs each one with
+the nearest spare ``TIELO`` for a ``TIEHI`` and the reverse, so that a new
+revision can be set in metal. Two ties may share one partner.
+
+The report gives the count of each kind, the spare share, the groups that
+are not whole with the kinds they lack, the worst reach with the cell's name
+and centre, the cells over the limit, and each revision bit with its value
+and partner. You can run the check on any placed DEF, for example::
+
+    python3 scripts/spare_check.py --def build/merlin_slice/03_place.def \
+      --lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+      --limit-um 15
+
+Each line of the DEF's components, pins and nets must be read, and the
+counts must agree with the section headers, else the check exits with
+status 2. The top's DEF needs the SRAM LEF and the slice's LEF, which
+``make check-spares`` takes from ``build/merlin_slice/views/`` when it is
+built and from ``views/`` otherwise.
+
+Two of the netlist checks treat a flop whose every output is unloaded as a
+spare. ``gated_share.py`` leaves spare flops out of the gated share and
+prints their count for each level (``FIGURE spare_flops``), so gated spares
+cannot lift the share. The scan trace lists them apart
+(``FIGURE scan_spare_flops``) and needs no chain for them. Every other flop
+must be on a chain, and the trace names each one that is not. A flop that
+drives anything is counted and chained whatever its name.
+
 Power windows
 ~~~~~~~~~~~~~
 
@@ -132,33 +214,42 @@ Self-tests
 Each check is shown to fail on a small bad input of its own in
 ``tests/cases/``. The target passes only when the check exits with status 1.
 
-======================== ================================================
-target                   bad input
-======================== ================================================
-``selftest-vt``          a slice netlist with half of its cells SLVT
-``selftest-gating``      a slice netlist with three of five flops on the
-                         clock port
-``selftest-power-ratio`` reports with idle at 19% of full load
-``selftest-xprop``       the top RTL with a slice whose ``status_busy``
-                         register has no reset
-``selftest-scan``        small netlists in which one flop of each slice's
-                         chain 3 has its scan enable tied low
-``selftest-flat-timing`` small netlists whose slice SPEF puts 5 pF on a
-                         register to register net
-``selftest-handoff``     a small package without GDS or bump picture,
-                         with an empty slice SPEF, a block LEF that is not
-                         closed and two power rows that cannot be read
-``selftest-clock-slew``  small netlists whose slice SPEF puts 12 fF on the
-                         net from a clock gate to two registers
-``selftest-bench``       patches of the RTL in ``tests/cases/bench/``, one
-                         for each check of the testbench: evicted bits
-                         never cleared, macros enabled in every cycle, a
-                         root gate hold that never ends, a waiting flag
-                         that misses two window entries, fills never
-                         counted
-======================== ================================================
+========================== ================================================
+target                     bad input
+========================== ================================================
+``selftest-vt``            a slice netlist with half of its cells SLVT
+``selftest-gating``        a slice netlist with three of five flops on the
+                           clock port
+``selftest-gating-spares`` a slice netlist with eight gated flops, a used
+                           flop named like a spare on the clock port and
+                           three gated spare flops, which would pass if
+                           spares were counted or chosen by name
+``selftest-power-ratio``   reports with idle at 19% of full load
+``selftest-xprop``         the top RTL with a slice whose ``status_busy``
+                           register has no reset
+``selftest-scan``          small netlists in which one flop of each slice's
+                           chain 3 has its scan enable tied low
+``selftest-scan-spares``   the same netlists with every chain whole, a spare
+                           flop with its output open and a used flop named
+                           like a spare that drives an inverter but no chain
+``selftest-flat-timing``   small netlists whose slice SPEF puts 5 pF on a
+                           register to register net
+``selftest-handoff``       a small package without GDS or bump picture,
+                           with an empty slice SPEF, a block LEF that is not
+                           closed and two power rows that cannot be read
+``selftest-clock-slew``    small netlists whose slice SPEF puts 12 fF on the
+                           net from a clock gate to two registers
+``selftest-bench``         patches of the RTL in ``tests/cases/bench/``, one
+                           for each check of the testbench: evicted bits
+                           never cleared, macros enabled in every cycle, a
+                           root gate hold that never ends, a waiting flag
+                           that misses two window entries, fills never
+                           counted
+``selftest-spares``        a generated level with four whole groups, which
+                           must pass, and the same level without one group
+========================== ================================================
 
-``make selftest-checks`` runs all nine. ``selftest-bench`` passes only when
+``make selftest-checks`` runs all twelve. ``selftest-bench`` passes only when
 every patch fails its run with the message that its ``case.toml`` names.
 
 Hand-off check
