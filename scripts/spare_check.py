@@ -22,7 +22,6 @@ KINDS = [
     ("tiehi", re.compile(r"^TIEHI")),
     ("tielo", re.compile(r"^TIELO")),
 ]
-STANDARD_CELL = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 OPPOSITE_TIE = {"tiehi": "tielo", "tielo": "tiehi"}
 SWAPPED = {"E", "W", "FE", "FW"}
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
@@ -39,7 +38,7 @@ class Unreadable(Exception):
 class Macro:
     def __init__(self, name):
         self.name = name
-        self.kind_of_class = None
+        self.cell_class = None
         self.size = None
         self.pins = {}
         self.uses = {}
@@ -107,7 +106,7 @@ def read_lef(path, macros):
                 continue
 
             if words[0] == "END" and words[1:] == [macro.name]:
-                if macro.kind_of_class is None or macro.size is None:
+                if macro.cell_class is None or macro.size is None:
                     raise Unreadable(f"{path}:{number}: macro {macro.name} lacks CLASS or SIZE")
                 macro = None
             elif words[0] == "PIN" and len(words) == 2:
@@ -115,7 +114,7 @@ def read_lef(path, macros):
             elif words[0] == "OBS":
                 block = "OBS"
             elif words[0] == "CLASS":
-                macro.kind_of_class = words[1].rstrip(";")
+                macro.cell_class = words[1].rstrip(";")
             elif words[0] == "SIZE":
                 try:
                     macro.size = (float(words[1]), float(words[3]))
@@ -161,7 +160,7 @@ def read_def(path):
                     net_start = number
                     net_state = "head"
                 words = text.split()
-                ended = words[-1] == ";" or text.endswith(";")
+                ended = text.endswith(";")
                 if "+" in words:
                     words = words[:words.index("+")]
                     net_state = "next" if ended else "route"
@@ -293,7 +292,7 @@ def find_spares(design, macros):
                 continue
             master = masters.get(owner)
             if master is None:
-                problems.append(f"net {net} names instance {owner}, which is not placed")
+                problems.append(f"net {net} names {owner}, which is no component")
                 continue
             direction = macros[master].pins.get(pin)
             if direction is None:
@@ -309,7 +308,7 @@ def find_spares(design, macros):
     spares = set()
     for instance in design["instances"]:
         macro = macros[instance.master]
-        if macro.kind_of_class != "CORE" or not macro.outputs():
+        if macro.cell_class != "CORE" or not macro.outputs():
             continue
         if all(loads[net] == 0 for net in output_nets[instance.name]):
             spares.add(instance.name)
@@ -389,7 +388,7 @@ def main():
     unplaced = 0
     for instance in design["instances"]:
         macro = macros[instance.master]
-        if macro.kind_of_class != "CORE" or not macro.signal_pins():
+        if macro.cell_class != "CORE" or not macro.signal_pins():
             continue
         if not instance.placed:
             unplaced += 1
