@@ -495,6 +495,69 @@ straps, with M8 straps across them, M7 straps down onto the slices' M6
 supply pins and the slice grid on M5 and M6 down to the M1 rails. The
 banks get extra straps and feed points sized for the macros.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix found after the base layers are fixed is made in metal only, from
+spare cells that both levels carry. The spares are placed in groups after
+global placement, and every group holds the same cells, all RVT:
+
+=========================== ===== ==========================================
+kind                        cells use
+=========================== ===== ==========================================
+inverter ``INVx2``          2     one is the select inverter of a mux
+buffer ``BUFx2``            1
+``NAND2x1``, ``NOR2x1``     1 each
+``AOI21x1``, ``OAI21x1``    1 each
+``XOR2x1``                  1
+``AO22x1``                  1     with the second inverter, a 2:1 mux,
+                                  since the library has no mux cell
+scan flop ``SDFHx1``        1     the flop of the levels' registers
+``TIEHIx1``, ``TIELOx1``    1 each
+=========================== ===== ==========================================
+
+A thirteenth cell, a ``TIELOx1``, ties every input of the group, so each
+spare has its inputs tied and its outputs open. The combinational spares,
+the spare tie cells, the input tie cell and its net are kept from repair
+(``dont_touch``). The spare flop is not, since a kept flop stops the tree
+builder. Its clock pin is joined before the tree is built to the gated clock
+net of the nearest clock gate on the core clock, so the tree treats it as a
+sink of that leaf, and its D, SE and SI pins are tied. A metal-only change
+then never has to reach a clock net, and the flop is clocked only while that
+gate is open.
+
+The groups are placed so that every standard cell of a slice lies within
+15 um of a whole group and every standard cell of the top within 30 um, the
+distance being taken from the cell to the farthest cell of the group. The
+plan covers every row of the level, not only the cells that global
+placement has placed, because the tree and repair stages add cells later.
+In the bands above and below the banks, where the top's global route is
+busiest, a group sits above and below the mouth of each channel between a
+pair of macros, so that no fix there routes across a band. The remaining
+groups are set on the smallest rectangular lattice that covers the rows.
+This gives 20 groups (260 cells) in each slice, about 1.2% of its cells,
+and 43 groups (559 cells) in the top, about 0.9% of its cells.
+
+The ID register's revision field (see the interface specification,
+Registers) is driven by eight tie cells of the RTL, each kept and placed
+beside a spare tie cell of the other value.
+
+A metal-only change uses the spares as follows:
+
+* Break the spare's input from its group's tie net and connect the new
+  nets on the metal layers only. A mux is the ``AO22x1`` with the second
+  inverter on its select.
+* A used spare flop gets its D from the new logic, and its SE and SI must
+  be joined to the scan enable and into a chain, since every flop that
+  drives anything must be on a chain.
+* A revision bit is flipped by moving its net from its tie cell to the
+  partner beside it.
+* The own checks tell a spare from a used cell by its connections alone (a
+  spare's every output is unloaded), so a used spare is judged as a used
+  cell.
+* A change that needs a new slice port cannot be made in metal: the slices'
+  ports and pins stay as they are.
+
 Budgets
 -------
 

@@ -20,6 +20,12 @@ STAGE_SCRIPTS := flow/load.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pins.py flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 GPL_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl
 
+# Spare groups: a slice cell within 15 um of a whole group, a top cell
+# within 30 um, and a group above and below each channel between facing
+# SRAM pin edges
+SLICE_SPARE_OPTIONS := --limit-um 15
+TOP_SPARE_OPTIONS := --limit-um 30 --mouths 'fakeram.*' --revision '.*u_revision.*'
+
 SLICE_ENV := LEVEL=merlin_slice PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(SLICE_BUILD) THREADS=$(PNR_THREADS) \
   SDC=$(SLICE_SDC)
 TOP_ENV := LEVEL=merlin_oit PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(TOP_BUILD) THREADS=$(PNR_THREADS) \
@@ -34,8 +40,8 @@ define run_stage
 	  status=$$?; tail -n 12 $(dir $(2))logs/$(notdir $(basename $(2))).log; exit $$status
 endef
 
-.PHONY: outline-slice floorplan-slice gpl-slice place-slice abstract-slice picture-slice
-.PHONY: floorplan-top gpl-top place-top picture-top picture-congestion-top
+.PHONY: outline-slice floorplan-slice gpl-slice spares-slice place-slice abstract-slice picture-slice
+.PHONY: floorplan-top gpl-top spares-top place-top picture-top picture-congestion-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
 
 # Slice outline, frozen from the first synthesis
@@ -52,7 +58,13 @@ $(SLICE_BUILD)/01_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_OUTLINE) 
 $(SLICE_BUILD)/02_gpl.odb: $(SLICE_BUILD)/01_floorplan.odb $(GPL_SCRIPTS)
 	$(call run_stage,merlin_slice,$@,$(SLICE_ENV),flow/global_place.tcl)
 
-$(SLICE_BUILD)/03_place.odb: $(SLICE_BUILD)/02_gpl.odb flow/place.tcl
+$(SLICE_BUILD)/02_spares.plan.tcl: $(SLICE_BUILD)/02_gpl.odb flow/spares.py
+	$(PYTHON) flow/spares.py --def $(SLICE_BUILD)/02_gpl.def --lef $(CELL_LEFS) $(SLICE_SPARE_OPTIONS) --out $@
+
+$(SLICE_BUILD)/02_spares.odb: $(SLICE_BUILD)/02_spares.plan.tcl flow/spares.tcl
+	$(call run_stage,merlin_slice,$@,$(SLICE_ENV) SPARE_PLAN=$<,flow/spares.tcl)
+
+$(SLICE_BUILD)/03_place.odb: $(SLICE_BUILD)/02_spares.odb flow/place.tcl
 	$(call run_stage,merlin_slice,$@,$(SLICE_ENV),flow/place.tcl)
 
 # Slice abstract: the LEF, then one timing view for each corner, each in a
@@ -63,6 +75,7 @@ $(SLICE_ABSTRACT)/merlin_slice.lef: $(SLICE_BUILD)/03_place.odb flow/abstract.tc
 
 floorplan-slice: $(SLICE_BUILD)/01_floorplan.odb
 gpl-slice: $(SLICE_BUILD)/02_gpl.odb
+spares-slice: $(SLICE_BUILD)/02_spares.odb
 place-slice: $(SLICE_BUILD)/03_place.odb
 abstract-slice: $(SLICE_ABSTRACT)/merlin_slice.lef
 
@@ -80,11 +93,19 @@ $(TOP_BUILD)/01_floorplan.odb: $(TOP_BUILD)/outline.tcl $(TOP_NETLIST) $(TOP_SDC
 $(TOP_BUILD)/02_gpl.odb: $(TOP_BUILD)/01_floorplan.odb $(GPL_SCRIPTS)
 	$(call run_stage,merlin_oit,$@,$(TOP_ENV),flow/global_place.tcl)
 
-$(TOP_BUILD)/03_place.odb: $(TOP_BUILD)/02_gpl.odb flow/place.tcl
+$(TOP_BUILD)/02_spares.plan.tcl: $(TOP_BUILD)/02_gpl.odb flow/spares.py
+	$(PYTHON) flow/spares.py --def $(TOP_BUILD)/02_gpl.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  $(SLICE_ABSTRACT)/merlin_slice.lef $(TOP_SPARE_OPTIONS) --out $@
+
+$(TOP_BUILD)/02_spares.odb: $(TOP_BUILD)/02_spares.plan.tcl flow/spares.tcl
+	$(call run_stage,merlin_oit,$@,$(TOP_ENV) SPARE_PLAN=$<,flow/spares.tcl)
+
+$(TOP_BUILD)/03_place.odb: $(TOP_BUILD)/02_spares.odb flow/place.tcl
 	$(call run_stage,merlin_oit,$@,$(TOP_ENV),flow/place.tcl)
 
 floorplan-top: $(TOP_BUILD)/01_floorplan.odb
 gpl-top: $(TOP_BUILD)/02_gpl.odb
+spares-top: $(TOP_BUILD)/02_spares.odb
 place-top: $(TOP_BUILD)/03_place.odb
 
 # Pictures, from the DEF of the last stage

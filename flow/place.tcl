@@ -1,7 +1,7 @@
 # Detailed placement stage
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage 02_gpl
+read_stage 02_spares
 set_wire_values
 set_dont_use $DONT_USE_CELLS
 
