@@ -13,7 +13,12 @@ set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 25
 set CTS_CLOCK_LAYER M5
 set CTS_MAX_SKEW 30
-set CLOCK_MAX_SLEW 60
+
+# The constraints hold every clock tree pin to 60 ps. The top's trees are
+# built to 45 ps, because the wide leaves behind the bank and distributor
+# gates reached 57 ps when built to 60, and the slice keeps 10 ps of
+# margin.
+set CLOCK_MAX_SLEW 45
 
 # The layer store macros stay on the clock net through the build. This tree
 # builder balances their gated branches against the registers. Taken off
