@@ -130,9 +130,39 @@ proc read_design {stage {option ""}} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     puts "stage: blocks take the abstract of $BLOCK_ABSTRACT"
+    keep_spares
   } else {
     read_db $results/$stage.odb
   }
+}
+
+# Keep the spares again after a level is read from its DEF, which holds no
+# dont_touch: every spare but the flops, the groups' tie nets and the
+# revision field's tie cells with their partners
+proc keep_spares {} {
+  global results
+  set plan $results/02_spares.plan.tcl
+  if {![file exists $plan]} {
+    return
+  }
+  namespace eval ::spare_plan [list source $plan]
+  set block [ord::get_db_block]
+  set kept 0
+  foreach cell $::spare_plan::spare_cells {
+    lassign $cell name master_name x y orient group role
+    if {$role ne "flop"} {
+      [$block findInst $name] setDoNotTouch 1
+      incr kept
+    }
+    [$block findNet ${group}_inputs] setDoNotTouch 1
+  }
+  foreach entry $::spare_plan::revision_partners {
+    lassign $entry tie_name tie_x y name
+    [$block findInst $tie_name] setDoNotTouch 1
+    [$block findInst $name] setDoNotTouch 1
+    incr kept 2
+  }
+  puts "stage: $kept spare and revision cells kept"
 }
 
 # Read the functional constraints behind the built tree

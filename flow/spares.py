@@ -303,7 +303,7 @@ class Rows:
                         found = left
                         break
                 if found is not None:
-                    distance = rise + abs(found - (row_x + wanted * step))
+                    distance = rise + abs(found - x * dbu)
                     if best is None or distance < best[0]:
                         best = (distance, found, row_y, orient)
                     break
