@@ -35,7 +35,7 @@ $(VT_COPIES): $(KIT_MODELS)
 	mv $@.part $@
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew check-spares
-.PHONY: own-checks
+.PHONY: own-checks check-spares-placed
 .PHONY: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan
 .PHONY: selftest-scan-spares selftest-flat-timing
 .PHONY: selftest-handoff selftest-clock-slew selftest-bench selftest-spares
@@ -95,6 +95,10 @@ check-spares:
 	  --limit-um 30 --revision '$(REVISION_TIES)' --revision-bits 8 \
 	  || { top=$$?; [ $$top -gt $$status ] && status=$$top; }; \
 	exit $$status
+
+# Spare groups of the slice as placed, which continuous integration reaches
+check-spares-placed: build/merlin_slice/02_spares.odb
+	$(PYTHON) scripts/spare_check.py --def build/merlin_slice/02_spares.def --lef $(CELL_LEFS) --limit-um 15
 
 own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio check-spares
 

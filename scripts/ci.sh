@@ -28,6 +28,8 @@ step "lock, design and bench of the block" \
 step "lock and design of the slice" \
   signoff run signoff/merlin_slice.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice
 step "slice through global placement" make gpl-slice
+step "spare groups of the placed slice" make check-spares-placed
+step "spare check on a bad input" make selftest-spares
 step "equivalence of the placed slice" make equiv-slice
 step "early sign-off of the slice" \
   signoff run signoff/merlin_slice.toml --early build/merlin_slice/02_gpl.def -j "$jobs" --out build/signoff/ci_slice_early
