@@ -156,32 +156,31 @@ def row_points(rows, dbu, step_um):
     return np.array(points)
 
 
-def channel_mouths(components, lef, dbu, pattern, halo, clearance):
-    """Return points just above and below each channel between two macros
-    whose pin edges face each other."""
-    macros = []
-    for name, (master, x, y, orient) in components.items():
-        if not re.fullmatch(pattern, master):
-            continue
-        width, height, _, pins = lef[master]
-        rects = [rect for _, shapes in pins.values() for rect in shapes]
-        pin_x = sum((rect[0] + rect[2]) / 2 for rect in rects) / max(1, len(rects))
-        west_pins = pin_x < width / 2
-        if orient in ("FN", "MY", "S", "R180"):
-            west_pins = not west_pins
-        macros.append((x / dbu, y / dbu, width, height, west_pins))
+def channel_mouths(components, lef, dbu, pattern, halo, clearance, widest):
+    """Return points just above and below each gap between neighbouring
+    macros of a row, and each row of macros as an outline in um."""
+    rows = {}
+    for master, x, y, _ in components.values():
+        if re.fullmatch(pattern, master):
+            width, height = lef[master][:2]
+            rows.setdefault(round(y / dbu, 3), []).append((x / dbu, width, height))
     mouths = []
-    for left in macros:
-        for right in macros:
-            gap = right[0] - (left[0] + left[2])
-            if left[4] or not right[4] or not 0 < gap <= 4 * halo + 2 * clearance + 20:
+    banks = []
+    for y, macros in sorted(rows.items()):
+        macros.sort()
+        height = macros[0][2]
+        start = macros[0][0]
+        for left, right in zip(macros, macros[1:]):
+            gap = right[0] - (left[0] + left[1])
+            if gap > widest:
+                banks.append((start, y, left[0] + left[1], y + height))
+                start = right[0]
                 continue
-            if abs(left[1] - right[1]) > 0.01:
-                continue
-            centre = left[0] + left[2] + gap / 2
-            mouths.append((centre, left[1] + left[3] + halo + clearance))
-            mouths.append((centre, left[1] - halo - clearance))
-    return sorted(mouths)
+            centre = left[0] + left[1] + gap / 2
+            mouths.append((centre, y + height + halo + clearance))
+            mouths.append((centre, y - halo - clearance))
+        banks.append((start, y, macros[-1][0] + macros[-1][1], y + height))
+    return sorted(mouths), banks
 
 
 def group_layout(lef, vt_suffix, row_height):
@@ -225,13 +224,15 @@ def prune(points, centres, radius2, keep):
     return [centres[index] for index in kept]
 
 
-def cover(points, radius, forced):
-    """Choose group centres among the points so that every point lies within
-    the radius of one. The forced ones come first. Rectangular lattices of
-    several pitches and offsets are tried, each point snapped to the rows
-    and each miss mended by a centre at the first uncovered point, and the
-    smallest set that remains once needless centres are dropped is kept."""
+def cover(points, radius, forced, allowed):
+    """Choose group centres among the allowed points so that every point
+    lies within the radius of one. The forced ones come first. Rectangular
+    lattices of several pitches and offsets are tried, each lattice point
+    snapped to the nearest allowed point and each miss mended by a centre at
+    the allowed point nearest to the first uncovered one, and the smallest
+    set that remains once needless centres are dropped is kept."""
     radius2 = radius * radius
+    places = points[allowed]
     low = points.min(axis=0)
     high = points.max(axis=0)
     span = high - low
@@ -246,12 +247,14 @@ def cover(points, radius, forced):
             for row in range(rows):
                 for column in range(columns):
                     target = low + pitch * (np.array([column, row]) + 0.5)
-                    centres.append(nearest_point(points, target))
+                    centres.append(nearest_point(places, target))
             uncovered = np.ones(len(points), dtype=bool)
             for centre in centres:
                 uncovered &= ~covered_by(points, centre, radius2)
             while uncovered.any():
-                centre = tuple(points[int(np.nonzero(uncovered)[0][0])])
+                centre = nearest_point(places, points[int(np.nonzero(uncovered)[0][0])])
+                if not uncovered[covered_by(points, centre, radius2)].any():
+                    centre = tuple(points[int(np.nonzero(uncovered)[0][0])])
                 centres.append(centre)
                 uncovered &= ~covered_by(points, centre, radius2)
             centres = prune(points, list(dict.fromkeys(centres)), radius2, len(forced))
@@ -350,10 +353,17 @@ def main():
     points = row_points(rows, dbu, 1.0)
     print(f"spares: {len(points)} points on the rows to cover")
     forced = []
+    allowed = np.ones(len(points), dtype=bool)
     if options.mouths:
-        forced = channel_mouths(components, lef, dbu, options.mouths, options.halo_um, 2.0)
-        print(f"spares: {len(forced)} groups above and below the channel mouths")
-    centres = cover(points, radius, forced)
+        forced, banks = channel_mouths(components, lef, dbu, options.mouths, options.halo_um, 2.0, 20.0)
+        print(f"spares: {len(forced)} groups above and below the gaps between macros of {len(banks)} banks")
+
+        # Keep other groups out of the bands above and below the banks,
+        # where the global route is busiest
+        for left, bottom, right, top in banks:
+            over = (points[:, 0] >= left - options.halo_um) & (points[:, 0] <= right + options.halo_um)
+            allowed &= ~(over & ((points[:, 1] < bottom) | (points[:, 1] > top)))
+    centres = cover(points, radius, forced, allowed)
     print(f"spares: {len(centres)} groups")
 
     # Gated leaves of the clock: each clock gate on the clock port's net, by
@@ -365,14 +375,21 @@ def main():
     if clock_net is None:
         print(f"spares: FAIL, no net on port {options.clock_port}")
         return 2
+    # Gated leaves of the clock: the output of each clock gate on the clock
+    # port's net, with the placed clock pins of its registers
+    drivers = {}
+    for name, pins in nets.items():
+        for instance, pin in pins:
+            if pin == "GCLK":
+                drivers[instance] = name
     gates = []
     for instance, pin in nets[clock_net]:
         master = components.get(instance, ("",))[0]
-        if master.startswith("ICG") and pin == "CLK":
-            output = [name for name, pins in nets.items() if (instance, "GCLK") in pins]
-            if output:
-                _, x, y, _ = components[instance]
-                gates.append((x / dbu, y / dbu, output[0]))
+        if master.startswith("ICG") and pin == "CLK" and instance in drivers:
+            sinks = [components[sink][1:3] for sink, sink_pin in nets[drivers[instance]]
+                     if sink_pin == "CLK" and components.get(sink, ("",))[0].startswith(("SDF", "DFF"))]
+            if sinks:
+                gates.append((np.array(sinks) / dbu, drivers[instance]))
     if not gates:
         print(f"spares: FAIL, no clock gate on {clock_net}")
         return 2
@@ -391,8 +408,11 @@ def main():
             origins, site_y, orient = free.place(x - sum(widths) / 2, y + level * row_height, widths)
             for (role, master), site_x in zip(strip, origins):
                 lines.append(f"  {{{group}_{role} {master} {site_x} {site_y} {orient} {group} {role}}}")
-        gate = min(gates, key=lambda gate: (gate[0] - x) ** 2 + (gate[1] - y) ** 2)
-        clocks.append(f"  {{{group} {gate[2]}}}")
+
+        # Join the flop to the leaf with a register nearest to the group, so
+        # that it joins a cluster of the tree rather than stretching one
+        gate = min(gates, key=lambda gate: (((gate[0] - (x, y)) ** 2).sum(axis=1).min(), -len(gate[0])))
+        clocks.append(f"  {{{group} {gate[1]}}}")
     lines.append("}")
     lines.append("")
     lines.append("# {group gated clock net} of each spare flop")
