@@ -15,9 +15,10 @@ TOP_COPIES := $(addprefix $(HANDOFF)/merlin_oit,.gds .v .spef)
 SLICE_MARKED := $(addprefix $(HANDOFF)/,merlin_slice.lef $(foreach corner,$(HANDOFF_CORNERS),merlin_slice_$(corner).lib))
 TOP_MARKED := $(addprefix $(HANDOFF)/,merlin_oit.lef $(foreach corner,$(HANDOFF_CORNERS),merlin_oit_$(corner).lib))
 POWER_FILES := $(foreach run,$(HANDOFF_RUNS),$(addprefix $(HANDOFF)/power/$(run),.saif .power.rpt .bench.log))
-HANDOFF_FILES := $(SLICE_COPIES) $(TOP_COPIES) $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(POWER_FILES)
+HANDOFF_FILES := $(SLICE_COPIES) $(TOP_COPIES) $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(POWER_FILES) \
+  $(HANDOFF)/merlin_oit.slice_power.toml
 
-.PHONY: handoff check-handoff views
+.PHONY: handoff check-handoff views slice-power
 
 # Netlists and parasitics come out of the finishing stage with its database
 $(SLICE_BUILD)/final/merlin_slice.v $(SLICE_BUILD)/final/merlin_slice.spef: $(SLICE_BUILD)/07_final.odb ;
@@ -88,11 +89,13 @@ $(HANDOFF)/power/%.power.rpt: $(HANDOFF_WORK)/%.power.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Power summary by level
-$(HANDOFF)/merlin_oit.power.csv $(HANDOFF)/merlin_oit.power.rst &: \
+# Power summary by level, and the busiest slice's power of the full-load
+# window, which the top's drop analysis takes for every slice
+$(HANDOFF)/merlin_oit.power.csv $(HANDOFF)/merlin_oit.power.rst $(HANDOFF)/merlin_oit.slice_power.toml &: \
     $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(run).power.rpt $(HANDOFF)/power/$(run).saif) scripts/handoff_power.py
 	$(PYTHON) scripts/handoff_power.py --bench-logs $(POWER_BUILD) --reports $(HANDOFF_WORK) --package $(HANDOFF) \
-	  --csv $(HANDOFF)/merlin_oit.power.csv --rst $(HANDOFF)/merlin_oit.power.rst
+	  --csv $(HANDOFF)/merlin_oit.power.csv --rst $(HANDOFF)/merlin_oit.power.rst \
+	  --slice-power $(HANDOFF)/merlin_oit.slice_power.toml
 
 # Collect everything, list it and read it back
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py scripts/check_handoff.py
@@ -107,3 +110,8 @@ views: handoff
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) $(COMMITTED_VIEWS)/
 	@echo "views: $(words $(VIEW_FILES)) views copied to $(COMMITTED_VIEWS)/, commit them"
+
+# Renew the slices' power in the top's sign-off settings from the package
+slice-power: $(HANDOFF)/merlin_oit.slice_power.toml
+	cp $< signoff/merlin_oit.slice_power.toml
+	@echo "slice-power: signoff/merlin_oit.slice_power.toml renewed, commit it"

@@ -1,6 +1,6 @@
 # Merlin-OIT block top: implementation settings
 
-include = ["signoff/merlin_oit.limits.toml", "signoff/merlin_oit.bumps.toml"]
+include = ["signoff/merlin_oit.limits.toml", "signoff/merlin_oit.bumps.toml", "signoff/merlin_oit.slice_power.toml"]
 design = "designs/merlin_oit.json"
 patience = 4
 
@@ -163,6 +163,10 @@ built = "build/handoff/merlin_oit.pins.rst"
 [[rebuilt]]
 committed = "views/merlin_oit.power.*"
 built = "build/handoff/merlin_oit.power.*"
+
+[[rebuilt]]
+committed = "signoff/merlin_oit.slice_power.toml"
+built = "build/handoff/merlin_oit.slice_power.toml"
 
 # Faults of the block's own risks
 [[fault]]
