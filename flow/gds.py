@@ -84,9 +84,14 @@ def main():
                 copied += 1
     print(f"gds: {copied} pin shapes drawn on their metal")
 
-    # Write
+    # Write with zero time stamps. The writer stamps the library and every
+    # structure with the current time by default, so that two writes of one
+    # database would differ.
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(Path(args.out).resolve()))
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(str(Path(args.out).resolve()), save)
     print(f"gds: wrote {args.out}, {len(list(layout.each_cell()))} cells, "
           f"{Path(args.out).stat().st_size // 1024} kB")
     return 0
