@@ -38,14 +38,15 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS and the hand-off package, the
-# sign-off command on each, then the project's own checks. A release run
-# passes SIGNOFF_FLAGS=--release.
+# sign-off command on each, the package's port slacks against those runs,
+# then the project's own checks. A release run passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish-slice views-slice finish-top handoff
+signoff: finish-slice views-slice finish-top handoff-package
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff-timing || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
