@@ -16,8 +16,8 @@ level_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $
 BLOCK_VIEWS := merlin_oit.bumps.csv merlin_oit.bumps.png merlin_oit.pins.rst merlin_oit.power.csv merlin_oit.power.rst
 VIEW_FILES := $(call level_views,merlin_slice) $(call level_views,merlin_oit) $(BLOCK_VIEWS)
 
-SLICE_COPIES := $(addprefix $(HANDOFF)/merlin_slice,.gds .v .spef)
-TOP_COPIES := $(addprefix $(HANDOFF)/merlin_oit,.gds .v .spef)
+SLICE_COPIES := $(addprefix $(HANDOFF)/merlin_slice,.gds .def .v .spef)
+TOP_COPIES := $(addprefix $(HANDOFF)/merlin_oit,.gds .def .v .spef)
 SLICE_MARKED := $(addprefix $(HANDOFF)/,merlin_slice.lef $(foreach corner,$(HANDOFF_CORNERS),merlin_slice_$(corner).lib))
 TOP_MARKED := $(addprefix $(HANDOFF)/,merlin_oit.lef $(foreach corner,$(HANDOFF_CORNERS),merlin_oit_$(corner).lib))
 POWER_FILES := $(foreach run,$(HANDOFF_RUNS),$(addprefix $(HANDOFF)/power/$(run),.saif .power.rpt .bench.log))
@@ -27,9 +27,11 @@ HANDOFF_SLACKS := $(foreach level,merlin_slice merlin_oit,$(patsubst %.sdc,$(HAN
 
 .PHONY: handoff handoff-package handoff-timing selftest-handoff-timing check-handoff views slice-power
 
-# Netlists and parasitics come out of the finishing stage with its database
-$(SLICE_BUILD)/final/merlin_slice.v $(SLICE_BUILD)/final/merlin_slice.spef: $(SLICE_BUILD)/07_final.odb ;
-$(TOP_BUILD)/final/merlin_oit.v $(TOP_BUILD)/final/merlin_oit.spef: $(TOP_BUILD)/07_final.odb ;
+# Netlists, parasitics and DEF come out of the finishing stage with its database
+$(SLICE_BUILD)/final/merlin_slice.v $(SLICE_BUILD)/final/merlin_slice.spef $(SLICE_BUILD)/final/merlin_slice.def: \
+    $(SLICE_BUILD)/07_final.odb ;
+$(TOP_BUILD)/final/merlin_oit.v $(TOP_BUILD)/final/merlin_oit.spef $(TOP_BUILD)/final/merlin_oit.def: \
+    $(TOP_BUILD)/07_final.odb ;
 
 # GDS, netlists and SPEF as built. The top's GDS holds the slice's.
 $(SLICE_COPIES): $(HANDOFF)/%: $(SLICE_BUILD)/final/%
@@ -188,3 +190,17 @@ selftest-handoff-timing: $(HANDOFF_SELFTEST)/merlin_oit.func.slow.sdc $(HANDOFF)
 	@$(call expect_miss,$(PYTHON) scripts/handoff_timing.py --package $(HANDOFF) --slacks $(HANDOFF_SELFTEST) \
 	  merlin_oit.func.slow)
 
+# Checksums of the masks, the final GDS and DEF of both levels, as built
+MASK_FILES := $(foreach level,$(SLICE_BUILD)/final/merlin_slice $(TOP_BUILD)/final/merlin_oit,$(level).gds $(level).def)
+MASK_SUMS := $(COMMITTED_VIEWS)/masks.sha256
+
+.PHONY: mask-checksums check-masks selftest-masks
+
+mask-checksums:
+	$(PYTHON) scripts/mask_checksums.py write --out $(MASK_SUMS) --manifest $(HANDOFF)/MANIFEST.csv $(MASK_FILES)
+
+check-masks:
+	$(PYTHON) scripts/mask_checksums.py check $(MASK_SUMS)
+
+selftest-masks:
+	@$(call expect_miss,$(PYTHON) scripts/mask_checksums.py check tests/cases/masks/masks.sha256)

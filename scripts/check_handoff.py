@@ -132,6 +132,21 @@ def check_spef(path, level):
     return "SPEF header and last *END"
 
 
+def check_def(path, level):
+    with path.open("rb") as stream:
+        head = stream.read(4096).decode("ascii", "replace")
+        stream.seek(max(0, path.stat().st_size - 256))
+        tail = stream.read().decode("ascii", "replace")
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", head, re.M)
+    if not design or design.group(1) != level:
+        raise Bad(f"no DESIGN {level}")
+    if not re.search(r"^DIEAREA\b", head, re.M):
+        raise Bad("no DIEAREA")
+    if not re.search(r"^END DESIGN\s*$", tail, re.M):
+        raise Bad("no END DESIGN at the end")
+    return f"DESIGN {level}"
+
+
 def check_sdc(path):
     content = text(path)
     marked(path, content)
@@ -296,6 +311,7 @@ def views(folder):
     listed = []
     for level in LEVELS:
         listed.append((f"{level}.gds", lambda path, level=level: check_gds(path, level)))
+        listed.append((f"{level}.def", lambda path, level=level: check_def(path, level)))
         listed.append((f"{level}.lef", lambda path, level=level: check_lef(path, level)))
         for corner in CORNERS:
             listed.append((f"{level}_{corner}.lib",
