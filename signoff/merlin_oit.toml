@@ -149,8 +149,12 @@ committed = "views/merlin_oit_*.lib"
 built = "build/handoff/merlin_oit_*.lib"
 
 [[rebuilt]]
-committed = "views/merlin_oit.*.sdc"
-built = "build/handoff/merlin_oit.*.sdc"
+committed = "views/merlin_oit.*.slow.sdc"
+built = "build/handoff/merlin_oit.*.slow.sdc"
+
+[[rebuilt]]
+committed = "views/merlin_oit.*.fast.sdc"
+built = "build/handoff/merlin_oit.*.fast.sdc"
 
 [[rebuilt]]
 committed = "views/merlin_oit.bumps.*"

@@ -51,8 +51,12 @@ committed = "views/merlin_slice_*.lib"
 built = "build/handoff/merlin_slice_*.lib"
 
 [[rebuilt]]
-committed = "views/merlin_slice.*.sdc"
-built = "build/handoff/merlin_slice.*.sdc"
+committed = "views/merlin_slice.*.slow.sdc"
+built = "build/handoff/merlin_slice.*.slow.sdc"
+
+[[rebuilt]]
+committed = "views/merlin_slice.*.fast.sdc"
+built = "build/handoff/merlin_slice.*.fast.sdc"
 
 # Faults of the block's own risks
 [[fault]]
