@@ -12,6 +12,7 @@ HELPER = re.compile(r"^\s*source\s+\S*sdc\.tcl\s*$")
 MEAN = re.compile(r"^\s*set\s+\w+\s+\[\s*at_mean_arrival\s+\w+\s*\]\s*$")
 DELAY = re.compile(r"^(?P<indent>\s*)(?P<command>set_input_delay|set_output_delay)\s+\{\*\}\$\w+\s+"
                    r"(?:(?P<side>-max|-min)\s+)?(?P<value>\S+)\s+(?P<ports>\S.*?)\s*$")
+SETTING = re.compile(r"^\s*set\s+(\w+)\s")
 FORBIDDEN = ("reference_pin", "at_mean_arrival", "mean_clock_arrival", "/opt/", "get_pins")
 
 
@@ -70,7 +71,16 @@ def rewrite(sdc, calls):
     missed = sorted(set(calls) - done)
     if missed:
         raise Bad(f"{sdc}: lines {missed} were logged but not found")
-    return out
+
+    # Drop a variable that only the resolved budgets read
+    text = "\n".join(out)
+    kept = []
+    for line in out:
+        setting = SETTING.match(line)
+        if setting and not re.search(rf"\$\{{?{setting.group(1)}\b", text):
+            continue
+        kept.append(line)
+    return kept
 
 
 def header(options, calls):
