@@ -12,11 +12,11 @@ MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 # Sign-off extracts the layout again, and its parasitics differ from the
-# package's SPEF. Over the release build that moved port groups at SS by up
-# to 10.7 ps, all on the pessimistic side, and with sign-off's own
-# parasitics every group agreed within 1.2 ps. A budget resolved at the
-# other corner moves its group by at least 60 ps (ring_clk, early arrival).
-TOLERANCE_PS = 15.0
+# package's SPEF. Over the release build that lowered port groups at SS by up
+# to 13.2 ps. Timed on sign-off's own parasitics, every group of the slice at
+# SS agreed within 1.2 ps. A budget resolved at the other corner moves its
+# group by at least 60 ps (ring_clk, early arrival).
+TOLERANCE_PS = 20.0
 
 # Port groups by interface, direction and clock
 GROUPS = {
@@ -63,9 +63,14 @@ def is_port(name):
     return "/" not in name
 
 
+def matches(port, pattern):
+    """Match a port name, with * as the only wildcard, so that a bus bit is named as it is."""
+    return fnmatch.fnmatchcase(port, pattern.replace("[", "[[]")) if "*" in pattern else port == pattern
+
+
 def group_of(level, direction, port):
     for interface, way, clock, patterns in GROUPS[level]:
-        if way == direction and any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+        if way == direction and any(matches(port, pattern) for pattern in patterns):
             return (interface, way, clock)
     return None
 
