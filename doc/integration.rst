@@ -18,8 +18,9 @@ Deliverables
 ------------
 
 ``make handoff`` builds what is missing and collects the package in
-``build/handoff/``. It reads every view back before it ends, and ``make
-check-handoff`` repeats that reading. The text views that you need before you
+``build/handoff/``. It reads every view back, times each level under its
+hand-off constraints and compares the port slacks with the last sign-off run
+(see Timing budgets). ``make check-handoff`` repeats the reading. The text views that you need before you
 have a build are committed in ``views/``, and ``make views`` renews them from
 the package. Each committed view has a first line (a text chunk in the
 picture) that marks it as generated. The sign-off command compares them with
@@ -29,14 +30,17 @@ the package just built.
 file                            committed    contents
 =============================== ============ =================================================
 ``LEVEL.gds``                   no           layout; the block's GDS holds the slice's
+``LEVEL.def``                   no           final placed and routed design
 ``LEVEL.lef``                   yes          abstract with pins and routing obstructions
 ``LEVEL_slow.lib``              yes          timing view at SS (0.63 V, 100 C)
 ``LEVEL_typical.lib``           yes          timing view at TT
 ``LEVEL_fast.lib``              yes          timing view at FF
 ``LEVEL.v``                     no           final netlist
 ``LEVEL.spef``                  no           extracted parasitics
-``LEVEL.func.sdc``              yes          constraints of the functional mode
-``LEVEL.shift.sdc``             yes          constraints of the scan shift mode
+``LEVEL.func.slow.sdc``         yes          constraints of the functional mode at SS
+``LEVEL.func.fast.sdc``         yes          constraints of the functional mode at FF
+``LEVEL.shift.slow.sdc``        yes          constraints of the scan shift mode at SS
+``LEVEL.shift.fast.sdc``        yes          constraints of the scan shift mode at FF
 ``merlin_oit.bumps.csv``        yes          supply bumps: net, position, layer, pad size
 ``merlin_oit.bumps.png``        yes          the bumps over the block outline
 ``merlin_oit.pins.rst``         yes          the pin map below
@@ -49,7 +53,7 @@ file                            committed    contents
 =============================== ============ =================================================
 
 ``LEVEL`` is ``merlin_slice`` or ``merlin_oit``. You need the slice's views
-only to read the block's netlist, SPEF or GDS hierarchically. ASAP7 has one
+only to read the block's netlist, SPEF, DEF or GDS hierarchically. ASAP7 has one
 set of extraction rules, so each level has one SPEF, which serves every
 corner. The commit in the manifest is that of the checkout when make
 collected the file.
@@ -116,10 +120,11 @@ Timing budgets
 --------------
 
 Every budget below is the delay outside the block, counted from the mean
-clock arrival at the block's registers, as given in the SDC. The Liberty views
-already include the clock arrival, so you can time the block from its views
-alone. Every input is driven by a ``BUFx2_ASAP7_75t_R`` (the clocks too) and
-every output drives 5 fF.
+clock arrival at the block's registers. The Liberty views already include
+the clock arrival, so you can time the block from its views alone. Every
+input is driven by a ``BUFx2_ASAP7_75t_R`` (the clocks too) and every output
+drives 5 fF. The hand-off constraints give each budget as a plain number at
+one corner (see Constraints for each corner).
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +206,97 @@ its path to the first flop of its synchroniser is bounded to one period of its
 own clock (1.25 ns for ``rst_n``, 10 ns for ``ring_rst_n``). Minimum delays
 are 0 in the shift mode as well. ``scan_en`` and
 ``scan_mode`` are held at 0 in the functional mode and at 1 in the shift mode.
+
+Constraints for each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints (``constraints/``) count every port budget from
+the register whose clock arrives nearest the mean, through a procedure of the
+sign-off command. That arrival differs by corner, so the package carries one
+SDC for each level, mode and sign-off corner, in which each budget is already
+resolved to a plain number, as sign-off applies it at that corner. An input
+delay is the budget plus the register's clock arrival, and an output delay is
+the budget less it, with the late arrival for ``-max`` and the early one for
+``-min``. The files name only ports, clocks and library cells, source no other
+file, and end with ``set_propagated_clock``, since the numbers assume the
+block's own trees. Use the slow files with the SS Liberty and the fast files
+with the FF Liberty. There is none for TT, which sign-off does not time.
+
+``scripts/handoff_sdc.tcl`` reads the final netlist and SPEF of the level at
+the corner (the block with the slice's timing view and the SRAM's), sources
+the block's SDC with the tree built and logs the clock arrival at the
+register that each budget counts from. ``scripts/handoff_sdc.py`` then writes
+the block's SDC again with those numbers, and heads it with the arrivals it
+used. The arrivals, in ps, are these:
+
+============ ============ ============ ============ ============
+level        clock        corner       early        late
+============ ============ ============ ============ ============
+slice        ``core_clk`` SS           239.82       288.52
+slice        ``core_clk`` FF           131.33       153.07
+block        ``core_clk`` SS           486.50       573.10
+block        ``core_clk`` FF           264.77       308.45
+block        ``ring_clk`` SS           126.79       156.02
+block        ``ring_clk`` FF           65.93        77.68
+============ ============ ============ ============ ============
+
+So the fragment inputs of the block, with a 560 ps budget, get an input delay
+of 1,133.10 ps for ``-max`` at SS and 868.45 ps at FF, and the fragment
+outputs an output delay of -13.10 ps at SS.
+
+Port slacks against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times each hand-off SDC alone, in a fresh session on the
+package's netlist, SPEF and Liberty of its corner (the block with the
+package's slice views and the SRAM's Liberty), and writes the worst path of
+every endpoint to ``build/handoff.work/LEVEL.MODE.CORNER.slacks.tsv``. ``make
+handoff-timing`` then takes the worst setup and hold slack of each port group
+and compares it with the worst slack of the same group in the sign-off run
+of the same level, mode and corner, read from the endpoint lines of
+``build/signoff/LEVEL/timing/MODE/CORNER/sta.tsv``. A group is the inputs or
+the outputs of one interface on one clock:
+
+============ ==================================================================
+level        interfaces
+============ ==================================================================
+slice        fragments, fills, evicts, results (with ``resolve_valid``),
+             control (``cfg_*``, ``event_*``, ``status_*``), scan, reset
+block        fragments, results, ring, scan (``core_clk`` and ``ring_clk``),
+             resets (``rst_n`` and ``ring_rst_n``)
+============ ==================================================================
+
+A group passes within 20 ps. Sign-off extracts the layout again, and its
+parasitics are a little lighter than those of the package's SPEF, so the
+package's setup slacks at SS are up to 13.2 ps lower. When the slice was
+timed at SS on sign-off's own parasitics instead, every group agreed within
+1.2 ps. A budget resolved at the other corner moves its group by at least
+60 ps. A group that starts no endpoint's worst path on either side is left
+out, as are the resets' hold checks in the functional mode, which have none.
+The check exits with 1 when a
+group is outside the tolerance or is timed on one side only, and with 2 when
+the sign-off run is missing, older than the package's GDS or cannot be read.
+Since sign-off compares the committed views with the package, the package
+must come first. ``make signoff`` therefore builds the package with ``make
+handoff-package``, runs sign-off on both levels and only then ``make
+handoff-timing``. ``make selftest-handoff-timing`` gives the block's slow
+functional SDC the fast corner's fragment budget and sees the check fail.
+
+All 182 groups of the release build passed. The largest differences in the
+functional mode were these (setup, ps):
+
+============ ======= ================== =========== ===========
+level        corner  ports              sign-off    hand-off
+============ ======= ================== =========== ===========
+block        SS      scan in (core)     275.7       262.5
+slice        SS      evicts out         406.6       395.9
+block        SS      resets in (core)   314.7       306.2
+slice        SS      fills out          423.3       415.5
+block        SS      ring in            5,401.8     5,394.1
+block        SS      fragments in       98.8        91.8
+============ ======= ================== =========== ===========
+
+The whole table is written to ``build/handoff.work/timing.csv``.
 
 Routing over the block
 ----------------------
@@ -307,6 +403,25 @@ that involves the SRAMs is therefore an estimate. The block's GDS leaves the
 eight SRAMs as empty outlines, and DRC and LVS took them as black boxes, so
 the chip's GDS must supply their layout.
 
+Mask checksums
+--------------
+
+``views/masks.sha256`` records the SHA-256 of the final GDS and DEF of both
+levels in ``build/``, in the format of ``sha256sum``. ``make
+mask-checksums`` writes it after a build and names that build in its second
+line. ``make check-masks`` computes the checksums again and names every file
+that differs (exit 1) or is missing (exit 2). ``make selftest-masks`` shows it
+failing on a GDS written again with the date in its header.
+
+A rebuild from the same database gives the same bytes. The GDS is written
+with zero time stamps, since the writer otherwise stamps the library and
+every structure with the time, and two writes of the slice's released DEF
+then differed in 302 bytes. The DEF, written again from the released final
+database, was identical to the released one. A whole rerun of routing was not
+tried. The release 1.0 GDS files were written with the date, so the checksums
+in ``views/masks.sha256`` hold for those files alone, and a rebuild changes
+them once.
+
 Open items
 ----------
 
@@ -315,9 +430,9 @@ Open items
   abstract obstructs M1 to M9 whole, and the block's routes use M7 and the
   free M6 tracks over the slices. Passing chip buses over the block needs
   tracks reserved in the block's layout and openings in its abstract.
-* The SDC sources the sign-off command's procedures (``/opt/signoff/sdc.tcl``)
-  for the mean clock arrival. To read it in the chip's timing you need those
-  procedures, or the budgets above written against the clock.
+* The hand-off constraints take their clock arrivals from the package's
+  SPEF, whose port slacks at SS are up to 13.2 ps below sign-off's (see Port
+  slacks against sign-off).
 * The drop analysis feeds each bump at one point and takes each slice at the
   power of its own run. The first makes it pessimistic and the second
   optimistic by up to 3.7% (see Static IR drop).
