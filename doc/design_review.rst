@@ -6,8 +6,9 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
 found while the plan was written out as the specification, and rows F1 to
-F3 in the implementation. Rows M1 to M9 answer the mutants that the
-sign-off command's draws left uncaught (slice or top and the mutant's
+F13 in the implementation and in the reviews of release 1.0. Rows N1 to N5
+come from the review of the release 1.1 plan for metal-only changes. Rows
+M1 to M9 answer the mutants that the sign-off command's draws left uncaught (slice or top and the mutant's
 number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
 
@@ -396,16 +397,25 @@ here.
        abstract obstructs M1 to M9 over its whole outline, and the top
        itself routes on M7 and on the M6 tracks that the slices keep free.
      - serious
-     - Open: no track over the block is kept for the chip in this release.
-     - none; listed in the integration notes
+     - Closed against the layer plan of the specification: slices route M1
+       to M6 and leave one M6 track in three to the top, the top routes to
+       M7, and M8 and M9 carry power, so no track over the block is left to
+       the chip. An earlier sentence that offered the chip M7 and the
+       slices' free M6 tracks was wrong. The integration notes state the
+       plan, and the chip routes round the block.
+     - integration notes, Routing over the block; sign-off ``routing`` at
+       both levels (``routing.top_layer``)
    * - F9
      - The top's drop analysis counts each slice at the power of the
        slice's own full-load run, but in the block's full-load window the
        busiest slice draws about 3.7% more.
      - minor
-     - Open: both levels' drops are scaled by that ratio in the integration
-       notes and still sum to less than 3% a rail.
-     - integration notes, Static IR drop
+     - The top's analysis now takes every slice at the busiest slice's
+       power in the block's full-load window, through the sign-off
+       command's power setting for a hardened block. ``make handoff``
+       writes the setting from its power run, and sign-off compares the
+       committed copy with it.
+     - sign-off ``ir`` and ``rebuilt`` at the top
    * - K4
      - A slice pin placed on an edge away from the spine leaves its top net
        to run round the slice, through a channel of 6 um, and past the
@@ -424,3 +434,77 @@ here.
        overflow in one build but not in the release build, where it cost
        62 ps of setup, so it was left out.
      - run record "Top congestion", the global route of every top build
+   * - N1
+     - The mean core clock arrival is 528 ps at SS and 287 ps at FF, so a
+       hand-off budget written as one number is 241 ps off at the other
+       corner and hides hold misses at FF. A budget written against an
+       internal reference pin names a pin that the Liberty views lack.
+     - serious
+     - One hand-off SDC for each level, mode and corner, with every port
+       budget resolved as sign-off applied it at that corner and no path or
+       internal pin. ``make handoff`` times each with the package's netlist,
+       SPEF and Liberty and compares the worst slack of each port group
+       with sign-off's.
+     - ``handoff-timing``, ``selftest-handoff-timing``
+   * - N2
+     - A kept spare flop stops the tree builder, a spare flop with its
+       clock pin tied fails the clock slew check, and a metal-only change
+       that uses one must add a stub to a sized leaf net at 57 of 60 ps.
+     - serious
+     - Spare flops are not kept. Each is joined to the gated clock net of
+       the nearest clock gate before the tree is built, with D, SE and SI
+       tied, so the tree treats it as a sink. Only combinational spares and
+       tie cells are kept.
+     - ``check-clock-slew`` and sign-off ``clocks`` at both levels,
+       ``check-spares``
+   * - N3
+     - A spare flop keeps its name when a metal-only change uses it, so a
+       check that excuses spares by name passes a functional flop that is
+       on no chain.
+     - serious
+     - The own checks tell a spare by its connections alone (every output
+       unloaded), report spare flops apart, and fail a flop that drives
+       anything and is on no chain.
+     - ``check-scan``, ``check-gating``, ``check-spares``,
+       ``selftest-scan-spares``, ``selftest-gating-spares``
+   * - N4
+     - The top's layout moves with the placement seed, so a rebuild after a
+       tool or input change can differ from release 1.1, and a check
+       against that rebuild passes while the new masks no longer fit the
+       released base layers.
+     - serious
+     - The release records the SHA-256 of each level's final DEF and GDS,
+       the hand-off carries the DEF, and a rebuild is checked against the
+       record before any metal-only change.
+     - ``check-masks``, ``selftest-masks``
+   * - N5
+     - With no spares in the bands above and below the banks, a cell at the
+       slice edge above the gap between macro pairs is about 35 um from the
+       nearest site outside the band, and its fix would route through the
+       band that is already over capacity.
+     - serious
+     - A group sits above and below the mouth of each channel between a
+       macro pair, and the stage is held to no more global-route overflow
+       than release 1.0.
+     - ``check-spares`` at the top, the global route of every top build
+   * - F11
+     - The top's clock trees reached 57.0 ps of the 60 ps limit at SS,
+       behind the bank and distributor gates, where the slice keeps 10 ps.
+     - minor
+     - The top's trees are built to 45 ps.
+     - ``check-clock-slew`` at SS, TT and FF, sign-off ``clocks`` at the top
+   * - F12
+     - The ID register's value is folded into the read logic, so no
+       metal-only release can show itself to software.
+     - serious
+     - The ID register's low byte is a revision field, each bit driven by a
+       kept tie cell beside a tie cell of the other value. This is an RTL
+       change after freeze, made for this review.
+     - ``+test=ring`` and the reset runs, sign-off ``rtl`` and ``equiv`` at
+       the top, ``check-spares`` (revision pairs)
+   * - F13
+     - A change that needs a new slice port cannot be made in metal,
+       because the slices are one hardened layout with fixed pins.
+     - minor
+     - Stated in the integration notes.
+     - none; integration notes, Metal-only changes

@@ -301,12 +301,33 @@ The whole table is written to ``build/handoff.work/timing.csv``.
 Routing over the block
 ----------------------
 
-The block routes its own signals on M2 to M7, and the slices route M1 to M6
-with every third M6 track left to the block, which uses those tracks for the
-fill and evict buses to the far slices. M8 and M9 carry the supply straps.
-The abstract therefore obstructs M1 to M9 over the whole outline, and your
-router sees no free track over the block. Route the chip's buses round the
-block, or see the open items.
+The block keeps the layer plan of its specification (plan, Routing and
+power). The slices route M1 to M6 and leave every third M6 track to the
+block, and the block routes its own signals on M2 to M7, using those free
+M6 tracks for the fill and evict buses to the far slices. M8 and M9 carry
+the supply straps. No track over the block is left for the chip, so the
+abstract obstructs M1 to M9 over the whole outline. Route the chip's buses
+round the block.
+
+Metal-only changes
+------------------
+
+Release 1.1 fixed the base layers for the releases that follow it, which
+change metal layers only. Both levels carry groups of spare cells for such
+changes (plan, Spare cells): every standard cell of a slice lies within
+15 um of a whole group and every standard cell of the block within 30 um.
+A spare has its inputs tied and its outputs open, and the spare flops are
+already sinks of gated clock leaves. A used spare flop must be joined to the
+scan enable and into a chain.
+
+The ID register's low byte is a revision field (interface specification,
+Registers). Each of its bits is driven by a tie cell with a tie cell of the
+other value beside it, so a metal-only release can give a new value.
+
+A change that needs a new slice port cannot be made in metal: each slice is
+one hardened layout placed eight times, and its pins and ports stay as they
+are. Such a change needs a new base-layer release of the slice and of the
+block.
 
 Power grid and bumps
 --------------------
@@ -426,16 +447,11 @@ Open items
 ----------
 
 * The SRAMs have a typical-only timing view and no layout (see SRAM view).
-* No routing track over the block is kept free for the chip's own buses. The
-  abstract obstructs M1 to M9 whole, and the block's routes use M7 and the
-  free M6 tracks over the slices. Passing chip buses over the block needs
-  tracks reserved in the block's layout and openings in its abstract.
 * The hand-off constraints take their clock arrivals from the package's
   SPEF, whose port slacks at SS are up to 13.2 ps below sign-off's (see Port
   slacks against sign-off).
-* The drop analysis feeds each bump at one point and takes each slice at the
-  power of its own run. The first makes it pessimistic and the second
-  optimistic by up to 3.7% (see Static IR drop).
+* The drop analysis feeds each bump at one point, which makes it
+  pessimistic (see Static IR drop).
 * The timing views leave out path exceptions given with ``-through`` or
   ``-to``, which can only make them tighter than the block.
 * The block's global route is over the capacity that the router plans with
