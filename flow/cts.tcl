@@ -15,6 +15,22 @@ set_dont_use $DONT_USE_CELLS
 set cts_tool_args {}
 source_hook
 
+# Give the clock gates of large leaves a stronger cell, so that their edges
+# stay sharp on the way to the tree's root buffer
+set stronger [[ord::get_db] findMaster $CTS_LARGE_GATE_CELL]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {[llength [[$output getNet] getITerms]] > $CTS_LARGE_GATE_SINKS && [$inst getMaster] ne $stronger} {
+    $inst swapMaster $stronger
+    incr upsized
+  }
+}
+puts "cts: $upsized clock gates of more than $CTS_LARGE_GATE_SINKS registers take [$stronger getName]"
+
 # Buffer the ports, so that none meets logic directly
 buffer_ports -inputs -outputs
 detailed_placement

@@ -12,6 +12,11 @@ set CTS_CLUSTER_DIAMETER 25
 set CTS_CLOCK_LAYER M5
 set CTS_MAX_SKEW 30
 
+# Clock gates of more than 128 registers drive a root buffer of their own
+# tree, often from some way off, and an ICGx1 reached 56 ps there
+set CTS_LARGE_GATE_SINKS 128
+set CTS_LARGE_GATE_CELL ICGx2_ASAP7_75t_R
+
 # The constraints hold every clock tree pin to 60 ps at every corner. The
 # tree is built to that at the slow corner, where edges are slowest.
 set CLOCK_MAX_SLEW 60
