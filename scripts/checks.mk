@@ -100,7 +100,8 @@ check-spares:
 check-spares-placed: build/merlin_slice/02_spares.odb
 	$(PYTHON) scripts/spare_check.py --def build/merlin_slice/02_spares.def --lef $(CELL_LEFS) --limit-um 15
 
-own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio check-spares
+own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio check-spares \
+  check-masks
 
 # Each check must fail on its own bad input, with status 1 for a missed
 # target rather than 2 for a check that could not run.
