@@ -9,7 +9,7 @@
 # final netlist and SPEF of merlin_slice with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      131.33    153.07
+#   core_clk      125.03    149.47
 
 # Merlin-OIT slice, functional mode
 
@@ -47,48 +47,48 @@ set_load 5 [all_outputs]
 # which leaves 715 ps to the slice's own port register after uncertainty.
 
 # Reset, registered in the spine
-set_input_delay -clock core_clk -max 653.07 [get_ports rst_n]
-set_input_delay -clock core_clk -min 131.33 [get_ports rst_n]
+set_input_delay -clock core_clk -max 649.47 [get_ports rst_n]
+set_input_delay -clock core_clk -min 125.03 [get_ports rst_n]
 
 # Fragments
 set fragment_inputs [get_ports {frag_valid frag_pixel* frag_depth* frag_color* frag_coverage* frag_end}]
-set_input_delay -clock core_clk -max 653.07 $fragment_inputs
-set_input_delay -clock core_clk -min 131.33 $fragment_inputs
-set_output_delay -clock core_clk -max 346.93 [get_ports frag_credit]
-set_output_delay -clock core_clk -min -131.33 [get_ports frag_credit]
+set_input_delay -clock core_clk -max 649.47 $fragment_inputs
+set_input_delay -clock core_clk -min 125.03 $fragment_inputs
+set_output_delay -clock core_clk -max 350.53 [get_ports frag_credit]
+set_output_delay -clock core_clk -min -125.03 [get_ports frag_credit]
 
 # Fill requests and beats
 set fill_inputs [get_ports {fill_req_credit fill_valid fill_data*}]
 set fill_outputs [get_ports {fill_req_valid fill_req_pixel* fill_req_victim* fill_req_dirty fill_req_read}]
-set_input_delay -clock core_clk -max 653.07 $fill_inputs
-set_input_delay -clock core_clk -min 131.33 $fill_inputs
-set_output_delay -clock core_clk -max 346.93 $fill_outputs
-set_output_delay -clock core_clk -min -131.33 $fill_outputs
+set_input_delay -clock core_clk -max 649.47 $fill_inputs
+set_input_delay -clock core_clk -min 125.03 $fill_inputs
+set_output_delay -clock core_clk -max 350.53 $fill_outputs
+set_output_delay -clock core_clk -min -125.03 $fill_outputs
 
 # Evict beats
-set_input_delay -clock core_clk -max 653.07 [get_ports evict_grant]
-set_input_delay -clock core_clk -min 131.33 [get_ports evict_grant]
-set_output_delay -clock core_clk -max 346.93 [get_ports {evict_valid evict_data*}]
-set_output_delay -clock core_clk -min -131.33 [get_ports {evict_valid evict_data*}]
+set_input_delay -clock core_clk -max 649.47 [get_ports evict_grant]
+set_input_delay -clock core_clk -min 125.03 [get_ports evict_grant]
+set_output_delay -clock core_clk -max 350.53 [get_ports {evict_valid evict_data*}]
+set_output_delay -clock core_clk -min -125.03 [get_ports {evict_valid evict_data*}]
 
 # Resolve and results
-set_input_delay -clock core_clk -max 653.07 [get_ports resolve_valid]
-set_input_delay -clock core_clk -min 131.33 [get_ports resolve_valid]
-set_output_delay -clock core_clk -max 346.93 [get_ports {result_valid result_color*}]
-set_output_delay -clock core_clk -min -131.33 [get_ports {result_valid result_color*}]
+set_input_delay -clock core_clk -max 649.47 [get_ports resolve_valid]
+set_input_delay -clock core_clk -min 125.03 [get_ports resolve_valid]
+set_output_delay -clock core_clk -max 350.53 [get_ports {result_valid result_color*}]
+set_output_delay -clock core_clk -min -125.03 [get_ports {result_valid result_color*}]
 
 # Configuration, events and status
 set control_outputs [get_ports {event_* status_*}]
-set_input_delay -clock core_clk -max 653.07 [get_ports cfg_*]
-set_input_delay -clock core_clk -min 131.33 [get_ports cfg_*]
-set_output_delay -clock core_clk -max 346.93 $control_outputs
-set_output_delay -clock core_clk -min -131.33 $control_outputs
+set_input_delay -clock core_clk -max 649.47 [get_ports cfg_*]
+set_input_delay -clock core_clk -min 125.03 [get_ports cfg_*]
+set_output_delay -clock core_clk -max 350.53 $control_outputs
+set_output_delay -clock core_clk -min -125.03 $control_outputs
 
 # Scan chains
-set_input_delay -clock core_clk -max 653.07 [get_ports scan_in*]
-set_input_delay -clock core_clk -min 131.33 [get_ports scan_in*]
-set_output_delay -clock core_clk -max 346.93 [get_ports scan_out*]
-set_output_delay -clock core_clk -min -131.33 [get_ports scan_out*]
+set_input_delay -clock core_clk -max 649.47 [get_ports scan_in*]
+set_input_delay -clock core_clk -min 125.03 [get_ports scan_in*]
+set_output_delay -clock core_clk -max 350.53 [get_ports scan_out*]
+set_output_delay -clock core_clk -min -125.03 [get_ports scan_out*]
 
 # Propagate the clocks through the block's trees, from which the budgets
 # above were resolved

@@ -9,7 +9,7 @@
 # final netlist and SPEF of merlin_slice with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      239.82    288.52
+#   core_clk      231.26    279.01
 
 # Merlin-OIT slice, functional mode
 
@@ -47,48 +47,48 @@ set_load 5 [all_outputs]
 # which leaves 715 ps to the slice's own port register after uncertainty.
 
 # Reset, registered in the spine
-set_input_delay -clock core_clk -max 788.52 [get_ports rst_n]
-set_input_delay -clock core_clk -min 239.82 [get_ports rst_n]
+set_input_delay -clock core_clk -max 779.01 [get_ports rst_n]
+set_input_delay -clock core_clk -min 231.26 [get_ports rst_n]
 
 # Fragments
 set fragment_inputs [get_ports {frag_valid frag_pixel* frag_depth* frag_color* frag_coverage* frag_end}]
-set_input_delay -clock core_clk -max 788.52 $fragment_inputs
-set_input_delay -clock core_clk -min 239.82 $fragment_inputs
-set_output_delay -clock core_clk -max 211.48 [get_ports frag_credit]
-set_output_delay -clock core_clk -min -239.82 [get_ports frag_credit]
+set_input_delay -clock core_clk -max 779.01 $fragment_inputs
+set_input_delay -clock core_clk -min 231.26 $fragment_inputs
+set_output_delay -clock core_clk -max 220.99 [get_ports frag_credit]
+set_output_delay -clock core_clk -min -231.26 [get_ports frag_credit]
 
 # Fill requests and beats
 set fill_inputs [get_ports {fill_req_credit fill_valid fill_data*}]
 set fill_outputs [get_ports {fill_req_valid fill_req_pixel* fill_req_victim* fill_req_dirty fill_req_read}]
-set_input_delay -clock core_clk -max 788.52 $fill_inputs
-set_input_delay -clock core_clk -min 239.82 $fill_inputs
-set_output_delay -clock core_clk -max 211.48 $fill_outputs
-set_output_delay -clock core_clk -min -239.82 $fill_outputs
+set_input_delay -clock core_clk -max 779.01 $fill_inputs
+set_input_delay -clock core_clk -min 231.26 $fill_inputs
+set_output_delay -clock core_clk -max 220.99 $fill_outputs
+set_output_delay -clock core_clk -min -231.26 $fill_outputs
 
 # Evict beats
-set_input_delay -clock core_clk -max 788.52 [get_ports evict_grant]
-set_input_delay -clock core_clk -min 239.82 [get_ports evict_grant]
-set_output_delay -clock core_clk -max 211.48 [get_ports {evict_valid evict_data*}]
-set_output_delay -clock core_clk -min -239.82 [get_ports {evict_valid evict_data*}]
+set_input_delay -clock core_clk -max 779.01 [get_ports evict_grant]
+set_input_delay -clock core_clk -min 231.26 [get_ports evict_grant]
+set_output_delay -clock core_clk -max 220.99 [get_ports {evict_valid evict_data*}]
+set_output_delay -clock core_clk -min -231.26 [get_ports {evict_valid evict_data*}]
 
 # Resolve and results
-set_input_delay -clock core_clk -max 788.52 [get_ports resolve_valid]
-set_input_delay -clock core_clk -min 239.82 [get_ports resolve_valid]
-set_output_delay -clock core_clk -max 211.48 [get_ports {result_valid result_color*}]
-set_output_delay -clock core_clk -min -239.82 [get_ports {result_valid result_color*}]
+set_input_delay -clock core_clk -max 779.01 [get_ports resolve_valid]
+set_input_delay -clock core_clk -min 231.26 [get_ports resolve_valid]
+set_output_delay -clock core_clk -max 220.99 [get_ports {result_valid result_color*}]
+set_output_delay -clock core_clk -min -231.26 [get_ports {result_valid result_color*}]
 
 # Configuration, events and status
 set control_outputs [get_ports {event_* status_*}]
-set_input_delay -clock core_clk -max 788.52 [get_ports cfg_*]
-set_input_delay -clock core_clk -min 239.82 [get_ports cfg_*]
-set_output_delay -clock core_clk -max 211.48 $control_outputs
-set_output_delay -clock core_clk -min -239.82 $control_outputs
+set_input_delay -clock core_clk -max 779.01 [get_ports cfg_*]
+set_input_delay -clock core_clk -min 231.26 [get_ports cfg_*]
+set_output_delay -clock core_clk -max 220.99 $control_outputs
+set_output_delay -clock core_clk -min -231.26 $control_outputs
 
 # Scan chains
-set_input_delay -clock core_clk -max 788.52 [get_ports scan_in*]
-set_input_delay -clock core_clk -min 239.82 [get_ports scan_in*]
-set_output_delay -clock core_clk -max 211.48 [get_ports scan_out*]
-set_output_delay -clock core_clk -min -239.82 [get_ports scan_out*]
+set_input_delay -clock core_clk -max 779.01 [get_ports scan_in*]
+set_input_delay -clock core_clk -min 231.26 [get_ports scan_in*]
+set_output_delay -clock core_clk -max 220.99 [get_ports scan_out*]
+set_output_delay -clock core_clk -min -231.26 [get_ports scan_out*]
 
 # Propagate the clocks through the block's trees, from which the budgets
 # above were resolved
