@@ -31,7 +31,6 @@ pairing in release build  merlin_oit   slack      +37.6  0       +7.8  n/r      
 bump array centred        merlin_oit   ir         n/r    n/r     n/r   n/a        n/r   n/r        bump_array.rst
 release 1.0               merlin_slice final      +38.8  0       +10.3 n/r        0     3,388      release_1_0.rst
 release 1.0               merlin_oit   final      +87.1  0       +11.7 n/r        0     7,394      release_1_0.rst
-spare groups, build 1     merlin_oit   final      n/r    n/r     n/r   n/r        n/r   n/r        spare_groups.rst
 spare groups, build 7     merlin_slice final      +18.7  0       +11.0 n/r        n/r   n/r        spare_groups.rst
 spare groups, build 7     merlin_oit   final      +96.4  0       +11.7 n/r        n/r   n/r        spare_groups.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
