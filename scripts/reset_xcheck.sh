@@ -44,7 +44,8 @@ for view in "${views[@]}"; do
       esac
     done
     [[ -z $slice_source ]] || inputs+=("$slice_source")
-    inputs+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AND2x2_ASAP7_75t_R.sv tb/models/OR2x2_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv)
+    inputs+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
+      tb/models/AND2x2_ASAP7_75t_R.sv tb/models/OR2x2_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv)
   else
     inputs+=("$slice_netlist" "$top_netlist")
     libraries+=("${cells[@]}")
