@@ -10,19 +10,19 @@ merlin_oit,bench_quarter_end_ns,5329
 merlin_oit,bench_quarter_slice_rate,0.439
 merlin_oit,bench_quarter_start_ns,3329
 merlin_oit,bench_resolve_cycles,253
-merlin_oit,cell_area_um2,7393.62
+merlin_oit,cell_area_um2,7551.42
 merlin_oit,core_area_um2,49684.3
 merlin_oit,die_area_um2,98568.6
 merlin_oit,excepted_endpoints,1248
 merlin_oit,exceptions,14
-merlin_oit,hold_slack_ns,0.011731
+merlin_oit,hold_slack_ns,0.011538
 merlin_oit,max_delays_ns,11.25
 merlin_oit,period_ns,1.25
-merlin_oit,power_mw,75.0651
-merlin_oit,setup_slack_ns,0.087088
-merlin_oit,synth_cells,20399
+merlin_oit,power_mw,76.4766
+merlin_oit,setup_slack_ns,0.094761
+merlin_oit,synth_cells,20468
 merlin_oit,timed_endpoints,34896
-merlin_oit,wire_length_um,961277
+merlin_oit,wire_length_um,966230
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704
@@ -34,15 +34,15 @@ merlin_slice,bench_quarter_end_ns,5329
 merlin_slice,bench_quarter_slice_rate,0.439
 merlin_slice,bench_quarter_start_ns,3329
 merlin_slice,bench_resolve_cycles,253
-merlin_slice,cell_area_um2,3388.38
+merlin_slice,cell_area_um2,3385.46
 merlin_slice,core_area_um2,4869.91
 merlin_slice,die_area_um2,5056.27
 merlin_slice,excepted_endpoints,0
 merlin_slice,exceptions,2
-merlin_slice,hold_slack_ns,0.010346
+merlin_slice,hold_slack_ns,0.009667
 merlin_slice,period_ns,1.25
-merlin_slice,power_mw,3.31477
-merlin_slice,setup_slack_ns,0.038813
+merlin_slice,power_mw,3.29279
+merlin_slice,setup_slack_ns,0.034032
 merlin_slice,synth_cells,17555
 merlin_slice,timed_endpoints,15078
-merlin_slice,wire_length_um,132023
+merlin_slice,wire_length_um,131770
