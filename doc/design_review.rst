@@ -432,8 +432,10 @@ here.
      - serious
      - Open: pairing each channel with one half of both beats halved the
        overflow in one build but not in the release build, where it cost
-       62 ps of setup, so it was left out.
-     - run record "Top congestion", the global route of every top build
+       62 ps of setup, so it was left out. Release 1.1 is 129 tracks over
+       on the first pass (release 1.0: 160).
+     - run records "Top congestion" and "Spare groups", the global route of
+       every top build
    * - N1
      - The mean core clock arrival is 528 ps at SS and 287 ps at FF, so a
        hand-off budget written as one number is 241 ps off at the other
@@ -491,8 +493,12 @@ here.
      - The top's clock trees reached 57.0 ps of the 60 ps limit at SS,
        behind the bank and distributor gates, where the slice keeps 10 ps.
      - minor
-     - The top's trees are built to 45 ps.
-     - ``check-clock-slew`` at SS, TT and FF, sign-off ``clocks`` at the top
+     - The top's trees are built to 45 ps, and clock gates of more than 128
+       registers at both levels are ICGx2, which the spare flops made
+       necessary in the slice. The worst tree pins at SS now read 43.8 ps
+       in the top and 47.8 ps in the slice.
+     - ``check-clock-slew`` at SS, TT and FF, sign-off ``clocks`` at both
+       levels, run record "Spare groups"
    * - F12
      - The ID register's value is folded into the read logic, so no
        metal-only release can show itself to software.

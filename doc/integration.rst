@@ -84,8 +84,8 @@ arrival at the block's registers, counted from the port, is this:
 ============ ========= ========= =========
 clock        SS        TT        FF
 ============ ========= ========= =========
-``core_clk`` 528 ps    374 ps    287 ps
-``ring_clk`` 141 ps    96 ps     72 ps
+``core_clk`` 560 ps    397 ps    305 ps
+``ring_clk`` 162 ps    113 ps    85 ps
 ============ ========= ========= =========
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
@@ -232,17 +232,17 @@ used. The arrivals, in ps, are these:
 ============ ============ ============ ============ ============
 level        clock        corner       early        late
 ============ ============ ============ ============ ============
-slice        ``core_clk`` SS           239.82       288.52
-slice        ``core_clk`` FF           131.33       153.07
-block        ``core_clk`` SS           486.50       573.10
-block        ``core_clk`` FF           264.77       308.45
-block        ``ring_clk`` SS           126.79       156.02
-block        ``ring_clk`` FF           65.93        77.68
+slice        ``core_clk`` SS           231.26       279.01
+slice        ``core_clk`` FF           125.03       149.47
+block        ``core_clk`` SS           516.65       605.53
+block        ``core_clk`` FF           283.15       326.56
+block        ``ring_clk`` SS           146.75       179.81
+block        ``ring_clk`` FF           77.98        93.09
 ============ ============ ============ ============ ============
 
 So the fragment inputs of the block, with a 560 ps budget, get an input delay
-of 1,133.10 ps for ``-max`` at SS and 868.45 ps at FF, and the fragment
-outputs an output delay of -13.10 ps at SS.
+of 1,165.53 ps for ``-max`` at SS and 886.56 ps at FF, and the fragment
+outputs an output delay of -45.53 ps at SS.
 
 Port slacks against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,9 +268,9 @@ block        fragments, results, ring, scan (``core_clk`` and ``ring_clk``),
 
 A group passes within 20 ps. Sign-off extracts the layout again, and its
 parasitics are a little lighter than those of the package's SPEF, so the
-package's setup slacks at SS are up to 13.2 ps lower. When the slice was
-timed at SS on sign-off's own parasitics instead, every group agreed within
-1.2 ps. A budget resolved at the other corner moves its group by at least
+package's setup slacks at SS are up to 14.7 ps lower. When the slice of
+release 1.0 was timed at SS on sign-off's own parasitics instead, every
+group agreed within 1.2 ps. A budget resolved at the other corner moves its group by at least
 60 ps. A group that starts no endpoint's worst path on either side is left
 out, as are the resets' hold checks in the functional mode, which have none.
 The check exits with 1 when a
@@ -282,18 +282,18 @@ handoff-package``, runs sign-off on both levels and only then ``make
 handoff-timing``. ``make selftest-handoff-timing`` gives the block's slow
 functional SDC the fast corner's fragment budget and sees the check fail.
 
-All 182 groups of the release build passed. The largest differences in the
-functional mode were these (setup, ps):
+All 182 groups of the release 1.1 build passed. The largest differences in
+the functional mode were these (setup, ps):
 
 ============ ======= ================== =========== ===========
 level        corner  ports              sign-off    hand-off
 ============ ======= ================== =========== ===========
-block        SS      scan in (core)     275.7       262.5
-slice        SS      evicts out         406.6       395.9
-block        SS      resets in (core)   314.7       306.2
-slice        SS      fills out          423.3       415.5
-block        SS      ring in            5,401.8     5,394.1
-block        SS      fragments in       98.8        91.8
+block        SS      scan in (core)     308.1       293.4
+block        SS      ring in            5,459.1     5,449.4
+slice        SS      evicts out         404.2       395.0
+block        SS      fragments in       117.0       108.6
+slice        SS      fills in           483.5       476.3
+block        SS      resets in (core)   359.5       353.0
 ============ ======= ================== =========== ===========
 
 The whole table is written to ``build/handoff.work/timing.csv``.
@@ -355,23 +355,26 @@ The specification allows 3% on each rail at 1.25 times full-load power, and
 the two levels' drops add. The sign-off command analyses each level at the
 power of its own full-load window at TT (0.7 V), with ideal supplies at the
 feed points: the block at one point on M9 for each bump, and the slice at its
-M6 supply pins. The block counts each slice at the 3.315 mW of the slice's own
-run and each SRAM with 4 mW added to its Liberty power. Static drop scales
-with current, so the figure at 1.25 times full load is 1.25 times the one
+M6 supply pins. The block counts each slice at the busiest slice's power in
+the block's full-load window, 3.413 mW, 3.6% above the slice's own run, and
+each SRAM with 4 mW added to its Liberty power. ``make handoff`` writes that
+setting from its own power run, and sign-off compares the committed copy
+(``signoff/merlin_oit.slice_power.toml``) with it. Static drop scales with
+current, so the figure at 1.25 times full load is 1.25 times the one
 measured.
 
 ============================= ========== ========== =====================
 level                         VDD        VSS        share at full load
 ============================= ========== ========== =====================
-slice, measured               0.123%     0.144%     0.4%
-block, measured               1.377%     1.460%     2.0%
-sum at full load              1.501%     1.605%     2.4%
-sum at 1.25 times full load   1.876%     2.006%     3%
+slice, measured               0.153%     0.159%     0.4%
+block, measured               1.596%     1.724%     2.0%
+sum at full load              1.749%     1.883%     2.4%
+sum at 1.25 times full load   2.186%     2.354%     3%
 ============================= ========== ========== =====================
 
-Both rails are within 3%. In the block's full-load window the busiest slice
-draws 3.436 mW, 3.7% more than in its own run. If both drops rise by that
-share, the VSS sum at 1.25 times full load is 2.079%.
+Both rails are within 3%. The block's worst points lie at the west end of
+the spine, by the distributor's clock leaves, and the slice's at its clock
+leaf buffers.
 
 Power
 -----
@@ -386,7 +389,7 @@ delays.
 
 .. include:: ../views/merlin_oit.power.rst
 
-Standard-cell power at idle is 6.0% and at quarter load 31.0% of full load,
+Standard-cell power at idle is 6.3% and at quarter load 31.2% of full load,
 within the specification's 15% and 40%.
 
 Scan
@@ -410,7 +413,9 @@ The scan flops of the library have only an inverted output, so a chain
 inverts its data once for each flop. A chain with an odd number of flops
 delivers at ``scan_out`` the complement of the bit that entered, and the test
 program must allow for it. No chain has a lockup latch, since each stays in
-one clock domain.
+one clock domain. The spare flops (20 in each slice, 42 in the top) are on
+no chain. A metal-only change that uses one must join it to the scan enable
+and into a chain.
 
 SRAM view
 ---------
@@ -434,28 +439,26 @@ line. ``make check-masks`` computes the checksums again and names every file
 that differs (exit 1) or is missing (exit 2). ``make selftest-masks`` shows it
 failing on a GDS written again with the date in its header.
 
-A rebuild from the same database gives the same bytes. The GDS is written
-with zero time stamps, since the writer otherwise stamps the library and
-every structure with the time, and two writes of the slice's released DEF
-then differed in 302 bytes. The DEF, written again from the released final
-database, was identical to the released one. A whole rerun of routing was not
-tried. The release 1.0 GDS files were written with the date, so the checksums
-in ``views/masks.sha256`` hold for those files alone, and a rebuild changes
-them once.
+A rebuild gives the same bytes. The GDS is written with zero time stamps,
+since the writer otherwise stamps the library and every structure with the
+time, and two writes of one DEF then differed in 302 bytes. The release run
+of release 1.1 rebuilt both levels from RTL in an empty checkout, and
+``make check-masks`` found its four files equal to the recorded ones. The
+layout runs use a fixed thread count, on which this depends.
 
 Open items
 ----------
 
 * The SRAMs have a typical-only timing view and no layout (see SRAM view).
 * The hand-off constraints take their clock arrivals from the package's
-  SPEF, whose port slacks at SS are up to 13.2 ps below sign-off's (see Port
+  SPEF, whose port slacks at SS are up to 14.7 ps below sign-off's (see Port
   slacks against sign-off).
 * The drop analysis feeds each bump at one point, which makes it
   pessimistic (see Static IR drop).
 * The timing views leave out path exceptions given with ``-through`` or
   ``-to``, which can only make them tighter than the block.
 * The block's global route is over the capacity that the router plans with
-  where the slices' buses cross the banks (160 tracks on the first pass),
+  where the slices' buses cross the banks (129 tracks on the first pass),
   although detailed routing closes clean.
 * Six mutant survivors remain over both levels, within the specification's
   bars (design review, rows M1 to M9).

@@ -1,5 +1,105 @@
-Merlin-OIT 1.0 release notes
-============================
+Merlin-OIT release notes
+========================
+
+Release 1.1
+-----------
+
+Merlin-OIT 1.1 changes the base layers of release 1.0 once, so that the
+releases after it can be made in metal only. The block ``merlin_oit``
+(378.702 x 260.280 um) and its eight hardened slices ``merlin_slice``
+(87.102 x 58.050 um) keep their outlines, pins and ports. Both levels give
+SIGNOFF PASS at the release bars of the sign-off command, with nothing on a
+pending list, and the project's own checks pass on the final netlists. The
+figures below come from the release run of commit b6e7a7d, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty checkout (run record
+"Release 1.1").
+
+Changes
+~~~~~~~
+
+* Spare groups at both levels, placed after global placement: 20 in each
+  slice and 42 in the top, each of two inverters, a buffer, NAND2, NOR2,
+  AOI21, OAI21, XOR2, AO22, a scan flop and a tie cell of each value
+  (plan, Spare cells). Every standard cell lies within 15 um of a whole
+  group in a slice and 30 um in the top. The spare flops are sinks of gated
+  clock leaves, with D, SE and SI tied.
+* The ID register reads 0x4D4F0011: its low byte is now a revision field,
+  each bit driven by a kept tie cell beside a tie cell of the other value
+  (interface specification, Registers).
+* The package holds one SDC for each level, mode and corner
+  (``LEVEL.MODE.slow.sdc`` and ``LEVEL.MODE.fast.sdc``) in place of one for
+  each mode. Every port budget is resolved to a number at its corner, and
+  nothing is sourced. ``make handoff`` times each with the package's own
+  views and compares the slack of each port group with sign-off's.
+* The package holds each level's final DEF, and ``views/masks.sha256``
+  records the SHA-256 of each level's final DEF and GDS, against which
+  ``make check-masks`` checks a rebuild. The GDS is written without time
+  stamps, so a rebuild gives the same bytes.
+* The top's clock trees are built to 45 ps, and clock gates of more than 128
+  registers are ICGx2.
+* The top's drop analysis takes each slice at the busiest slice's power in
+  the block's full-load window (3.413 mW).
+
+A metal-only change uses the spare cells as the plan describes, flips a
+revision bit by moving its net to the partner tie cell, and must start from
+a rebuild that matches the recorded checksums. A change that needs a new
+slice port cannot be made in metal.
+
+Figures
+~~~~~~~
+
+=================================== ============================== ====================
+figure                              measured                       limit
+=================================== ============================== ====================
+setup slack at SS                   +34.0 ps slice, +94.8 ps       0
+                                    block, +18.7 ps flat
+hold slack at FF                    +9.7 ps slice, +11.5 ps        0
+                                    block, +11.0 ps flat
+scan shift at 10 ns, flat setup     +405.1 ps                      0
+clock transition, every tree pin    47.8 ps slice and flat,        60 ps
+at SS                               43.8 ps block
+static IR drop at full load         slice 0.153% VDD, 0.159% VSS;  0.4% slice, 2.0%
+                                    block 1.596% VDD, 1.724% VSS   block
+both levels at 1.25 times full load 2.186% VDD, 2.354% VSS         3% a rail
+power at full load (TT)             44.3 mW, of which 37.7 mW      none
+                                    standard cells; 76.5 mW with
+                                    4 mW added to each SRAM
+idle and quarter-load power         6.3% and 31.2% of full load    15% and 40%
+flops behind clock gates            94.1% slice, 93.4% block       90%
+spare groups, farthest cell         12.6 um slice, 28.2 um block   15 um and 30 um
+spare cells                         240 in a slice (1.09%), 512    about 1%
+                                    in the block's top (0.80%)
+tile resolve                        253 cycles                     256 cycles
+die area                            5,056.3 um2 slice,             5,050 to 5,060 and
+                                    98,568.6 um2 block             98,600 um2
+scan                                40 chains, longest 937 flops,  none
+                                    spare flops off the chains
+=================================== ============================== ====================
+
+Against release 1.0 the slice's setup and hold slack, the flat setup slack,
+the block's hold slack, the drop of both levels, and the idle and
+quarter-load shares are worse. The README gives each figure and its cause.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The SRAM macro ``fakeram_256x128`` has a timing view at the typical corner
+  only and no layout. Every timing, power and drop figure that involves it is
+  an estimate, and DRC and LVS take it as a black box.
+* No routing track over the block is left to the chip, as the
+  specification's layer plan has it: route the chip's buses round the block.
+* The block's global route exceeds the capacity that the router plans with
+  where the slices' buses cross the banks (129 tracks on the first pass).
+  Detailed routing closes with no violation.
+* The hand-off constraints' port slacks at SS are up to 14.7 ps below
+  sign-off's, since their clock arrivals come from the package's SPEF.
+* Six mutants of the sign-off command's draws survive, within its bars
+  (design review, rows M1 to M9).
+* ASAP7 has one set of extraction rules, so each level's single SPEF serves
+  every corner.
+
+Release 1.0
+-----------
 
 Merlin-OIT 1.0 is the first release of the order-independent transparency
 blend unit as a hard block for the GPU top: the block ``merlin_oit``
@@ -12,7 +112,7 @@ f0d12cb, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
 checkout (run record "Release 1.0").
 
 Contents of the hand-off
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds both levels and collects the package in
 ``build/handoff/``. The integration notes describe each file and how to use
@@ -47,7 +147,7 @@ Liberty, SDC, bump map, pin map and power summary) are also committed in
 build.
 
 Figures
--------
+~~~~~~~
 
 =================================== ============================== ====================
 figure                              measured                       limit
@@ -79,7 +179,7 @@ with extracted parasitics at TT. The drop analysis counts the SRAMs at 4 mW
 each, as the specification estimates.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The SRAM macro ``fakeram_256x128`` has a timing view at the typical corner
   only and no layout. Every timing, power and drop figure that involves it is
