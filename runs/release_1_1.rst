@@ -119,8 +119,8 @@ Cause of the figures that fell
 The slice's setup and hold slack and the flat setup slack fell with the
 slice's new placement and tree: its spare groups are fixed on the rows
 before legalisation, and its 11 largest clock gates are ICGx2. The worst
-path of the slice alone is still the merge unit's scaling adder, and that of
-the flat block the resolve unit of slice 1 (``picked`` to ``effective``).
+path of the slice alone and of the flat block runs in the resolve unit
+(``picked`` to ``effective``, in slice 1 in the flat block).
 The drops rose because the top now counts each slice at the busiest slice's
 power, 3.6% above the slice's own run, and because the top's own cells draw
 10.85 mW at full load (release 1.0: 10.22 mW), mostly clock power of trees

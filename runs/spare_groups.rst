@@ -90,9 +90,9 @@ levels of build 7:
 Against release 1.0 the top's setup rose from +87.1 to +94.8 ps and its
 port skew fell from 35 to 17.4 ps, but the slice's setup fell from +38.8 to
 +34.0 ps, the slice's hold from +10.3 to +9.7 ps and the top's hold from
-+11.7 to +11.5 ps. The slice's worst path is still the merge unit's scaling
-adder, and its placement and tree changed with the groups and the larger
-gates. No further build was tried for these few picoseconds.
++11.7 to +11.5 ps. The slice's worst path runs in the resolve unit
+(``picked`` to ``effective``), and its placement and tree changed with the
+groups and the larger gates. No further build was tried for these few picoseconds.
 
 Not checked here: the spare check and the slew of builds 1 to 6 were read
 only where the table gives them, and builds 1 to 6 were not timed by the
