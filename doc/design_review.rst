@@ -453,10 +453,10 @@ here.
        clock pin tied fails the clock slew check, and a metal-only change
        that uses one must add a stub to a sized leaf net at 57 of 60 ps.
      - serious
-     - Spare flops are not kept. Each is joined to the gated clock net of
-       the nearest clock gate before the tree is built, with D, SE and SI
-       tied, so the tree treats it as a sink. Only combinational spares and
-       tie cells are kept.
+     - Spare flops are not kept. Each is joined before the tree is built
+       to the gated clock net that has a register nearest to its group, with
+       D, SE and SI tied, so the tree treats it as a sink. Only
+       combinational spares and tie cells are kept.
      - ``check-clock-slew`` and sign-off ``clocks`` at both levels,
        ``check-spares``
    * - N3
@@ -485,9 +485,10 @@ here.
        nearest site outside the band, and its fix would route through the
        band that is already over capacity.
      - serious
-     - A group sits above and below the mouth of each channel between a
-       macro pair, and the stage is held to no more global-route overflow
-       than release 1.0.
+     - A group sits above and below each gap between neighbouring macros
+       of a bank (both channels and the gap between the pairs), no other
+       group sits in the bands, and the top's first global route is held to
+       no more overflow than release 1.0 (129 against 160 tracks).
      - ``check-spares`` at the top, the global route of every top build
    * - F11
      - The top's clock trees reached 57.0 ps of the 60 ps limit at SS,

@@ -268,8 +268,12 @@ The clock transition must stay within 60 ps at every pin of both clock
 trees, at SS, TT and FF and in both modes. This covers the clock ports, the
 buffers and inverters, both sides of every clock gate, the clock pins of the
 slices and the macros, and the register clock pins. The constraints of both
-levels state the limit with ``set_max_transition -clock_path``, and the trees
-are built to it at SS, where the edges are slowest.
+levels state the limit with ``set_max_transition -clock_path``. The slice's
+trees are built to it at SS, where the edges are slowest, and the top's to
+45 ps, which keeps 10 ps of margin behind its wide bank and distributor
+gates. Clock gates of more than 128 registers are ICGx2 at both levels,
+since an ICGx1 drives its own tree's root buffer too slowly from some way
+off.
 
 ``core_clk`` enters on the west edge and runs on a trunk down the spine. Each
 slice's ``clk`` pin is driven by a root gate (``merlin_clock_gate``) in
@@ -521,8 +525,9 @@ spare has its inputs tied and its outputs open. The combinational spares,
 the spare tie cells, the input tie cell and its net are kept from repair
 (``dont_touch``). The spare flop is not, since a kept flop stops the tree
 builder. Its clock pin is joined before the tree is built to the gated clock
-net of the nearest clock gate on the core clock, so the tree treats it as a
-sink of that leaf, and its D, SE and SI pins are tied. A metal-only change
+net, behind a clock gate on the core clock, that has a register nearest to
+the group, so the tree treats it as one more sink of a cluster it builds
+anyway, and its D, SE and SI pins are tied. A metal-only change
 then never has to reach a clock net, and the flop is clocked only while that
 gate is open.
 
@@ -532,11 +537,14 @@ distance being taken from the cell to the farthest cell of the group. The
 plan covers every row of the level, not only the cells that global
 placement has placed, because the tree and repair stages add cells later.
 In the bands above and below the banks, where the top's global route is
-busiest, a group sits above and below the mouth of each channel between a
-pair of macros, so that no fix there routes across a band. The remaining
-groups are set on the smallest rectangular lattice that covers the rows.
-This gives 20 groups (260 cells) in each slice, about 1.2% of its cells,
-and 43 groups (559 cells) in the top, about 0.9% of its cells.
+busiest, a group sits above and below each gap between neighbouring macros
+of a bank (the mouths of both channels and of the gap between the pairs),
+so that no fix there routes across a band, and no other group sits in
+those bands. The remaining groups are set on the smallest rectangular
+lattice that covers the rows. This gives 20 groups in each slice, with 240
+spares (1.1% of its cells), and 42 groups in the top, with 504 spares and
+the 8 partners of the revision field (0.8% of its cells). In the top the
+distance rule, not the share, sets the count.
 
 The ID register's revision field (see the interface specification,
 Registers) is driven by eight tie cells of the RTL, each kept and placed
