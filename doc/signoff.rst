@@ -77,8 +77,21 @@ specification.
      - 15 um slice, 30 um top
      - final DEF of each level, the cell, SRAM and slice LEFs
      - ``make check-spares``
+   * - ``scripts/mask_checksums.py``
+     - SHA-256 of each level's final GDS and DEF against the release's
+       record, ``views/masks.sha256``
+     - every file equal
+     - final GDS and DEF of each level
+     - ``make check-masks``
+   * - ``scripts/handoff_timing.py``
+     - Worst setup and hold slack of each port group under the hand-off
+       SDC of each level, mode and corner, against the sign-off run's
+     - within 20 ps
+     - the package, ``build/signoff/LEVEL/``
+     - ``make handoff-timing``, after sign-off
 
-``make own-checks`` runs them all. By default they read
+``make own-checks`` runs them all but the hand-off timing, which ``make
+signoff`` runs after the sign-off command, since it needs that run. By default they read
 ``build/LEVEL/final/LEVEL.v``, ``build/LEVEL/final/LEVEL.spef`` and
 ``build/LEVEL/final/LEVEL.def``, and you can point them elsewhere with
 ``SLICE_FINAL``, ``TOP_FINAL``, ``SLICE_SPEF``, ``TOP_SPEF``, ``SLICE_DEF``
