@@ -46,10 +46,14 @@ file                            committed    contents
 ``merlin_oit.pins.rst``         yes          the pin map below
 ``merlin_oit.power.csv``        yes          the power figures below, by run and level
 ``merlin_oit.power.rst``        yes          the same as tables
+``merlin_oit.slice_power.toml`` in signoff/  the busiest slice's power at full load, which
+                                             the block's drop analysis takes for each slice
 ``power/RUN.saif``              no           activity of each power window
 ``power/RUN.power.rpt``         no           power report of each window by cell group
 ``power/RUN.bench.log``         no           testbench log of each power run
 ``MANIFEST.csv``                no           size, SHA-256 and commit of every file
+``masks.sha256``                views/ only  SHA-256 of each level's final GDS and DEF at
+                                             the release (see Mask checksums)
 =============================== ============ =================================================
 
 ``LEVEL`` is ``merlin_slice`` or ``merlin_oit``. You need the slice's views

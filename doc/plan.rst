@@ -506,19 +506,19 @@ A fix found after the base layers are fixed is made in metal only, from
 spare cells that both levels carry. The spares are placed in groups after
 global placement, and every group holds the same cells, all RVT:
 
-=========================== ===== ==========================================
-kind                        cells use
-=========================== ===== ==========================================
-inverter ``INVx2``          2     one is the select inverter of a mux
+=========================== ====== ==========================================
+kind                        cells  use
+=========================== ====== ==========================================
+inverter ``INVx2``          2      one is the select inverter of a mux
 buffer ``BUFx2``            1
 ``NAND2x1``, ``NOR2x1``     1 each
 ``AOI21x1``, ``OAI21x1``    1 each
 ``XOR2x1``                  1
-``AO22x1``                  1     with the second inverter, a 2:1 mux,
-                                  since the library has no mux cell
-scan flop ``SDFHx1``        1     the flop of the levels' registers
+``AO22x1``                  1      with the second inverter, a 2:1 mux,
+                                   since the library has no mux cell
+scan flop ``SDFHx1``        1      the flop of the levels' registers
 ``TIEHIx1``, ``TIELOx1``    1 each
-=========================== ===== ==========================================
+=========================== ====== ==========================================
 
 A thirteenth cell, a ``TIELOx1``, ties every input of the group, so each
 spare has its inputs tied and its outputs open. The combinational spares,
