@@ -33,6 +33,7 @@ if replace:
   echo tb/oit_reference.sv
   echo tb/merlin_oit_tb.sv
   echo tb/root_gate_checks.sv
+  echo tb/resolve_gate_checks.sv
 } > "$files"
 
 # build once, unless SIMULATOR=fourstate picks the four-state simulator
@@ -70,11 +71,13 @@ for run in "${runs[@]}"; do
     status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # the root gate checks must have run to the end
+  # the root gate checks must have run to the end, and each resolve gate
+  # check must have judged idle cycles
   verdict=FAIL
   if [ $status -eq 0 ] && [ "$(grep '^BENCH ' "$log" | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q 'BENCH FAIL' "$log" && ! grep -qE '%Error|^ERROR' "$log" \
-     && grep -qE '^root gates: [1-9][0-9]* slice cycles checked' "$log"; then
+     && grep -qE '^root gates: [1-9][0-9]* slice cycles checked' "$log" \
+     && grep -q '^resolve gate ' "$log" && ! grep -qE '^resolve gate .*: 0 idle cycles' "$log"; then
     verdict=PASS
   fi
   printf '%-14s %s  %6.1f s\n' "$run" "$verdict" "$seconds"
