@@ -88,10 +88,19 @@ TOP_DEF ?= build/merlin_oit/final/merlin_oit.def
 SPARE_SLICE_LEF ?= $(firstword $(wildcard $(SLICE_VIEWS)/merlin_slice.lef) views/merlin_slice.lef)
 REVISION_TIES ?= *u_revision*
 
+# A metal-only change is checked against the released DEF of its level and
+# must use exactly the number of spares given here.
+SLICE_SPARE_BASE ?=
+TOP_SPARE_BASE ?=
+SLICE_SPARES_USED ?= 0
+TOP_SPARES_USED ?= 0
+
 check-spares:
 	status=0; \
-	$(PYTHON) scripts/spare_check.py --def $(SLICE_DEF) --lef $(CELL_LEFS) --limit-um 15 || status=$$?; \
-	$(PYTHON) scripts/spare_check.py --def $(TOP_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(SPARE_SLICE_LEF) \
+	$(PYTHON) scripts/spare_check.py --def $(SLICE_DEF) $(if $(SLICE_SPARE_BASE),--base $(SLICE_SPARE_BASE)) \
+	  --spares-used $(SLICE_SPARES_USED) --lef $(CELL_LEFS) --limit-um 15 || status=$$?; \
+	$(PYTHON) scripts/spare_check.py --def $(TOP_DEF) $(if $(TOP_SPARE_BASE),--base $(TOP_SPARE_BASE)) \
+	  --spares-used $(TOP_SPARES_USED) --lef $(CELL_LEFS) $(MACRO_LEF) $(SPARE_SLICE_LEF) \
 	  --limit-um 30 --revision '$(REVISION_TIES)' --revision-bits 8 \
 	  || { top=$$?; [ $$top -gt $$status ] && status=$$top; }; \
 	exit $$status
@@ -158,14 +167,21 @@ selftest-clock-slew:
 selftest-bench:
 	@$(call expect_miss,$(PYTHON) tests/bench_selftest.py $(sort $(wildcard tests/cases/bench/*/)))
 
-# A good level must pass before the same level without one group must fail
+# A good level and a good metal-only change of it must pass before each bad
+# input must fail
 SPARE_CASE := tests/cases/spares
 SPARE_CASE_FLAGS := --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef --limit-um 15 \
   --revision 'u_revision.*' --revision-bits 8
+SPARE_CHANGE_FLAGS := $(SPARE_CASE_FLAGS) --base $(SPARE_CASE)/good.def --spares-used 4
 
 selftest-spares:
 	$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/good.def $(SPARE_CASE_FLAGS)
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/eco_good.def $(SPARE_CHANGE_FLAGS)
 	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/missing_group.def $(SPARE_CASE_FLAGS))
+	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/shared_partner.def $(SPARE_CASE_FLAGS))
+	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/no_partner.def $(SPARE_CASE_FLAGS))
+	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/eco_extra_used.def $(SPARE_CHANGE_FLAGS))
+	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/eco_flop_off_chain.def $(SPARE_CHANGE_FLAGS))
 
 selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan \
   selftest-scan-spares selftest-flat-timing \
