@@ -198,7 +198,9 @@ with ``hops`` of 0 is for this unit. It is not forwarded. Its response,
 with ``response`` set, the same ``write`` and register number, the status and
 the data (the register's value after a write, the value read after a read,
 0 after an error) leaves as a packet of three flits with ``hops`` of 0 once
-the access is done, which takes at most 12 ``ring_clk`` cycles.
+the access is done, which takes at most 12 ``ring_clk`` cycles. From release
+1.2 a write to ``STATUS`` is the exception: its data is the value before the
+write (see Registers).
 
 The ring carries one access at a time: the master sends a request only after
 the response to the previous one, write or read, has come back. A flit that
@@ -237,11 +239,12 @@ Registers are 32 bits wide and live in the core domain. They reset with
 ====== ============= ====== ========== ==========================================
 number name          access reset      meaning
 ====== ============= ====== ========== ==========================================
-0      ``ID``        read   0x4D4F0011 identifies the unit and its revision
+0      ``ID``        read   0x4D4F0012 identifies the unit and its revision
 1      ``CONFIG``    write  0          bit 0 ``greater_nearer``; other bits read 0
-2      ``STATUS``    read   0          bit 0 a tile is open (fragments taken,
+2      ``STATUS``    write  0          bit 0 a tile is open (fragments taken,
                                        end not yet taken), bit 1 the block is
-                                       draining or resolving
+                                       draining or resolving, bit 2 ``merged``
+                                       (from release 1.2), write one to clear
 3      ``FRAGMENTS`` write  0          fragments taken, coverage 0 included
 4      ``DROPPED``   write  0          fragments dropped for coverage 0
 5      ``MERGES``    write  0          merges
@@ -263,6 +266,8 @@ release revision field change
 1.0     0x01           none; the byte was part of a fixed code
 1.1     0x11           base layers, with spare cells, ready for metal-only
                        changes
+1.2     0x12           ``STATUS`` bit 2 ``merged``, in metal and via
+                       layers only
 ======= ============== =================================================
 
 Each bit of the field is driven by a tie cell of its own, with a tie cell
@@ -270,9 +275,25 @@ of the other value placed beside it, so that a release that changes metal
 layers only can give a new value.
 
 A write to a counter sets it to the written value. Counters wrap at 2^32. A
-write to ``ID`` or ``STATUS`` is ignored and answers with the register's
-value and status 0. Any other register number answers with status 2 and data
-0. An event that happens in the cycle of a write to its counter is lost.
+write to ``ID`` is ignored and answers with the register's value and status 0.
+A write to ``STATUS`` changes only the ``merged`` flag, as below, and answers
+with status 0. Any other register number answers with status 2 and data 0. An
+event that happens in the cycle of a write to its counter is lost.
+
+From release 1.2, ``STATUS`` bit 2 ``merged`` tells that a result since the
+last clear may be an approximation. It is set in the cycle in which
+``MERGES`` counts a merge of any slice, also when a write to ``MERGES`` in
+that cycle loses the count, and stays set until a write to
+``STATUS`` with data bit 2 high clears it. The clear acts once, in the core
+cycle in which the core domain serves that write. A merge that ``MERGES``
+counts in that same cycle wins, so the flag stays set. A read, or a write
+with data bit 2 low, leaves the flag as it is. ``rst_n`` clears it.
+
+A write to ``STATUS`` answers with the value before the write, so its
+response shows the flag as it stood when the clear took effect. One write
+with bit 2 high therefore reads and clears the flag, and no merge is lost
+between the two. A driver reads the flag of a tile this way, after the tile's
+last result beat.
 
 ``CONFIG`` is read back as written. The value in force for a tile is the one
 held when its first fragment or its end is taken, so a write in the middle of
