@@ -14,6 +14,7 @@ include flow/synth.mk
 include flow/physical.mk
 include flow/backend.mk
 -include scripts/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
@@ -37,21 +38,25 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS and the hand-off package, the
-# sign-off command on each, the package's port slacks against those runs,
-# then the project's own checks. A release run passes SIGNOFF_FLAGS=--release.
+# Every level from a clean checkout to GDS, the release 1.2 ECO on the
+# release 1.1 top and the hand-off package, the sign-off command on the
+# slice, the release 1.1 top and the ECO, the package's port slacks against
+# those runs, then the project's own checks on both tops. A release run
+# passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish-slice views-slice finish-top handoff-package
+signoff: finish-slice views-slice finish-top eco-top handoff-package
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_oit_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) handoff-timing || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/merlin_slice build/merlin_oit build/tb build/signoff build/handoff build/handoff.work
+	rm -rf build/merlin_slice build/merlin_oit build/eco build/tb build/signoff build/handoff build/handoff.work
 
 # Feed points of the top's grid for the drop analysis, from the floorplan
 bumps: $(TOP_BUILD)/outline.tcl

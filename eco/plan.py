@@ -1,0 +1,522 @@
+#!/usr/bin/env python3
+"""Metal-only ECO plan of release 1.2: the merged flag from spare cells"""
+
+import argparse
+import glob
+import gzip
+import itertools
+import json
+import math
+import random
+import re
+import sys
+
+LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
+
+
+def fail(message):
+    print(f"eco plan: {message}")
+    sys.exit(2)
+
+
+# Cell functions from the kit's Liberty, by cell name without its flavour
+def read_functions(liberty_dir):
+    cells = {}
+    for group in LIBERTY_GROUPS:
+        paths = sorted(glob.glob(f"{liberty_dir}/asap7sc7p5t_{group}_RVT_TT_nldm_*.lib*"))
+        if not paths:
+            fail(f"no {group} Liberty in {liberty_dir}")
+        opener = gzip.open if paths[0].endswith(".gz") else open
+        with opener(paths[0], "rt") as handle:
+            text = handle.read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+?)_ASAP7_75t_R"?\s*\)', text):
+            end = text.find("\n  cell (", match.end())
+            body = text[match.end():end if end > 0 else len(text)]
+            pins = {}
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                depth, index = 1, pin.end()
+                while depth and index < len(body):
+                    depth += {"{": 1, "}": -1}.get(body[index], 0)
+                    index += 1
+                block = body[pin.end():index]
+                direction = re.search(r'direction\s*:\s*"?(\w+)', block)
+                function = re.search(r'\n\s*function\s*:\s*"([^"]+)"', block)
+                pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                      function.group(1) if function else None)
+            cells[match.group(1)] = pins
+    return cells
+
+
+def kind(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def python_expression(function):
+    for old, new in (("!", " not "), ("*", " and "), ("&", " and "), ("+", " or "), ("|", " or "), ("^", " != ")):
+        function = function.replace(old, new)
+    return function
+
+
+class Netlist:
+    """A flat netlist with cell functions, placement and connectivity"""
+
+    def __init__(self, verilog, functions):
+        self.functions = functions
+        self.cells = {}
+        text = open(verilog).read()
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+            master, name, body = match.groups()
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+            self.cells[name.lstrip("\\")] = [master, pins]
+        self.index()
+
+    def index(self):
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            library = self.functions.get(kind(master))
+            for pin, net in pins.items():
+                if not net:
+                    continue
+                if library and library.get(pin, (None,))[0] == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def combinational(self, name):
+        library = self.functions.get(kind(self.cells[name][0]))
+        if not library:
+            return None
+        outputs = [pin for pin, (direction, _) in library.items() if direction == "output"]
+        if any(library[pin][1] is None or "IQ" in library[pin][1] for pin in outputs):
+            return None
+        return library
+
+    def support(self, net, limit=24):
+        seen, sources = set(), set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.driver.get(current)
+            library = self.combinational(driver[0]) if driver else None
+            if library is None:
+                sources.add(current)
+                if len(sources) > limit:
+                    raise ValueError(f"{net} has more than {limit} sources")
+                continue
+            pins = self.cells[driver[0]][1]
+            stack.extend(pins[pin] for pin, (direction, _) in library.items() if direction == "input")
+        return sorted(sources)
+
+    def value(self, net, start, memo):
+        if net in start:
+            return start[net]
+        if net not in memo:
+            name, pin = self.driver[net]
+            library = self.combinational(name)
+            pins = self.cells[name][1]
+            inputs = {p: self.value(pins[p], start, memo) for p, (d, _) in library.items() if d == "input"}
+            memo[net] = bool(eval(python_expression(library[pin][1]), {}, inputs))
+        return memo[net]
+
+    def output_net(self, name):
+        master, pins = self.cells[name]
+        library = self.functions[kind(master)]
+        return [net for pin, net in pins.items() if library.get(pin, (None,))[0] == "output"][0]
+
+
+# Placement from the DEF's components, in um
+def read_places(def_path, wanted):
+    places = {}
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                break
+        entry = ""
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                break
+            entry += line
+            if not line.rstrip().endswith(";"):
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             entry, re.S)
+            entry = ""
+            if match:
+                name = match.group(1).replace("\\", "")
+                if name in wanted:
+                    places[name] = (int(match.group(2)) / 1000.0, int(match.group(3)) / 1000.0)
+    return places
+
+
+def read_sizes(lefs):
+    sizes = {}
+    for path in lefs:
+        text = open(path).read()
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+# Highest metal of each routed net, from its wires and vias
+def top_layers(def_path):
+    tops = {}
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                break
+        net = None
+        for line in handle:
+            if line.startswith("END NETS"):
+                break
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1).replace("\\", "")
+            levels = [int(level) for level in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", line)]
+            levels += [max(int(a), int(b)) for a, b in re.findall(r"\)\s+VIA(\d)(\d)\b", line)]
+            if levels:
+                tops[net] = max(tops.get(net, 0), *levels)
+    return tops
+
+
+# Nets other than the changed ones whose M1 or M2 wires or vias lie over the
+# used cells. They take the pin tracks of those cells, so the router gets
+# them too.
+def neighbours(def_path, boxes, layers=("M1", "M2")):
+    found = set()
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                break
+        net = None
+        for line in handle:
+            if line.startswith("END NETS"):
+                break
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1).replace("\\", "")
+            statement = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)", line)
+            if not statement or statement.group(1) not in layers:
+                continue
+            xs, ys = [], []
+            x = y = None
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement.group(2)):
+                x = x if px == "*" else int(px) / 1000.0
+                y = y if py == "*" else int(py) / 1000.0
+                xs.append(x)
+                ys.append(y)
+            if not xs:
+                continue
+            for left, bottom, right, top in boxes:
+                if min(xs) <= right and max(xs) >= left and min(ys) <= top and max(ys) >= bottom:
+                    found.add(net)
+                    break
+    return found
+
+
+def read_spare_plan(path):
+    text = open(path).read()
+    cells = re.findall(r"\{(spare_\d+_\w+) (\S+) (\d+) (\d+) (\w+) (spare_\d+) (\w+)\}", text)
+    partners = re.findall(r"\{\{(\S+)\} \d+ \d+ (spare_revision_\d+) (\S+) \d+ \w+\}", text)
+    groups = {}
+    for name, master, x, y, _, group, role in cells:
+        groups.setdefault(group, {})[role] = (name, int(x) / 1000.0, int(y) / 1000.0)
+    return groups, {tie.replace("\\", ""): partner for tie, partner, _ in partners}
+
+
+def distance(a, b):
+    return math.hypot(a[0] - b[0], a[1] - b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--spares", required=True, help="the spare plan as placed")
+    parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the cells' sizes")
+    parser.add_argument("--top-layer", type=int, default=5, help="highest metal that the stage may change")
+    parser.add_argument("--out", required=True, help="Tcl plan for the ECO stage")
+    parser.add_argument("--record", required=True, help="JSON record of cells and nets")
+    options = parser.parse_args()
+
+    netlist = Netlist(options.netlist, read_functions(options.liberty_dir))
+    groups, partners = read_spare_plan(options.spares)
+    print(f"eco plan: {len(netlist.cells)} cells, {len(groups)} spare groups")
+
+    # Registers by name, which synthesis kept
+    def register(prefix):
+        found = [name for name in netlist.cells if name.startswith(prefix + "$")]
+        if len(found) != 1:
+            fail(f"{len(found)} registers named {prefix}")
+        return found[0]
+
+    registers = "u_ring_node.u_registers."
+    merge_sum = [register(f"{registers}merge_sum[{bit}]") for bit in range(4)]
+    result_bit = register(f"{registers}access_result[2]")
+    acknowledge = register(f"{registers}access_ack")
+    request = register("u_ring_node.u_request_sync.second")
+    write = register("u_ring_node.u_stop.access_write")
+    data_bit = register("u_ring_node.u_stop.access_data[2]")
+    number = [register(f"u_ring_node.u_stop.access_register[{bit}]") for bit in range(8)]
+    core_reset = register("u_clock_reset.u_core_reset.second")
+
+    def low(name):
+        return netlist.cells[name][1]["QN"]
+
+    # Register values behind each QN net, and the ports
+    variables = {low(name): name for name in merge_sum + [acknowledge, request, write, data_bit, core_reset] + number}
+    variables.update({"rst_n": "rst_n", "scan_mode": "scan_mode"})
+
+    def state(start):
+        value = {name: not start[net] for net, name in variables.items() if net not in ("rst_n", "scan_mode")}
+        value["rst_n"], value["scan_mode"] = start["rst_n"], start["scan_mode"]
+        return value
+
+    def access(v):
+        return v[request] and not v[acknowledge]
+
+    def register_two(v):
+        return sum(int(v[name]) << bit for bit, name in enumerate(number)) == 2
+
+    def in_reset(v):
+        return not (v["rst_n"] if v["scan_mode"] else v[core_reset])
+
+    # Find every net near the registers with a wanted function, over random
+    # states of the variables
+    draws = [{net: random.Random(seed * 7919 + i).random() < 0.5 for i, net in enumerate(sorted(variables))}
+             for seed in range(400)]
+    wanted = {
+        "access_low": lambda v: not access(v),
+        "register_two_low": lambda v: not register_two(v),
+        "reset_high": in_reset,
+    }
+    candidates = {name: [] for name in wanted}
+    frontier, seen = set(variables), set(variables)
+    for _ in range(12):
+        following = set()
+        for net in frontier:
+            for name, _ in netlist.loads.get(net, []):
+                if netlist.combinational(name) is None:
+                    continue
+                output = netlist.output_net(name)
+                if output in seen:
+                    continue
+                seen.add(output)
+                try:
+                    sources = netlist.support(output, limit=16)
+                except (ValueError, KeyError):
+                    continue
+                if not set(sources) <= set(variables):
+                    continue
+                following.add(output)
+                values = [netlist.value(output, draw, {}) for draw in draws]
+                for function_name, function in wanted.items():
+                    if all(value == function(state(draw)) for value, draw in zip(values, draws)):
+                        candidates[function_name].append(output)
+        frontier = following
+    for function_name, nets in candidates.items():
+        print(f"eco plan: {len(nets)} nets carry {function_name}")
+        if not nets:
+            fail(f"no net carries {function_name}")
+
+    # Groups: the one nearest the merge sum for the flag, the one nearest the
+    # answer register for the decode and the read path
+    wanted_places = set(merge_sum + [result_bit, write, data_bit])
+    for nets in candidates.values():
+        wanted_places.update(netlist.driver[net][0] for net in nets)
+    places = read_places(options.def_path, wanted_places)
+
+    def centre(names):
+        points = [places[name] for name in names]
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def group_place(group):
+        return groups[group]["flop"][1:]
+
+    # A net that is routed again loses its wires above the stage's top layer,
+    # so taps are taken from nets that stay below it where there is one
+    tops = top_layers(options.def_path)
+
+    def low_enough(net):
+        return tops.get(net, 0) <= options.top_layer
+
+    flag_group = min(groups, key=lambda g: distance(group_place(g), centre(merge_sum)))
+    decode_group = min((g for g in groups if g != flag_group),
+                       key=lambda g: distance(group_place(g), centre([result_bit, write, data_bit])))
+    print(f"eco plan: flag in {flag_group} at {group_place(flag_group)}, "
+          f"decode in {decode_group} at {group_place(decode_group)}")
+
+    def nearest(function_name, group):
+        return min([net for net in candidates[function_name] if low_enough(net)] or candidates[function_name],
+                   key=lambda net: distance(places[netlist.driver[net][0]], group_place(group)))
+
+    access_low = nearest("access_low", decode_group)
+    register_two_low = nearest("register_two_low", decode_group)
+    reset_high = nearest("reset_high", flag_group)
+
+    # Chain link into which the flag goes: a merge sum register whose scan
+    # input comes through buffers alone from another merge sum register
+    def through_buffers(net):
+        while True:
+            driver = netlist.driver.get(net)
+            if driver is None or kind(netlist.cells[driver[0]][0]) not in ("BUFx2", "BUFx3", "BUFx4", "BUFx4f",
+                                                                           "BUFx5", "BUFx6f", "HB1xp67"):
+                return driver
+            net = netlist.cells[driver[0]][1]["A"]
+
+    links = []
+    for successor in merge_sum:
+        driver = through_buffers(netlist.cells[successor][1]["SI"])
+        if driver and driver[0] in merge_sum:
+            links.append((distance(places[successor], group_place(flag_group)), successor))
+    if not links:
+        fail("no scan link between merge sum registers")
+    successor = min(links)[1]
+    flop = groups[flag_group]["flop"][0]
+    flop_pins = netlist.cells[flop][1]
+    successor_pins = netlist.cells[successor][1]
+    leaf = netlist.cells[merge_sum[0]][1]["CLK"]
+    leaves = [netlist.cells[name][1]["CLK"] for name in merge_sum]
+    leaf = max(set(leaves), key=leaves.count)
+    print(f"eco plan: flag flop {flop} into the chain ahead of {successor}, clocked by {leaf}")
+
+    def cell(group, role):
+        return groups[group][role][0]
+
+    # Connections: {instance pin net}, one for each pin that moves
+    merged_n, merged = "merged_n", "merged"
+    edits = [
+        (flop, "QN", merged_n),
+        (flop, "D", "merged_next"),
+        (flop, "CLK", leaf),
+        (flop, "SE", successor_pins["SE"]),
+        (flop, "SI", successor_pins["SI"]),
+        (successor, "SI", merged_n),
+        (cell(flag_group, "nand2"), "A", low(merge_sum[0])),
+        (cell(flag_group, "nand2"), "B", low(merge_sum[1])),
+        (cell(flag_group, "nand2"), "Y", "merge_seen_low"),
+        (cell(flag_group, "oai21"), "A1", low(merge_sum[2])),
+        (cell(flag_group, "oai21"), "A2", low(merge_sum[2])),
+        (cell(flag_group, "oai21"), "B", low(merge_sum[3])),
+        (cell(flag_group, "oai21"), "Y", "merge_seen_high"),
+        (cell(flag_group, "nor2"), "A", "merge_seen_low"),
+        (cell(flag_group, "nor2"), "B", "merge_seen_high"),
+        (cell(flag_group, "nor2"), "Y", "merge_none"),
+        (cell(flag_group, "ao22"), "A1", merged_n),
+        (cell(flag_group, "ao22"), "A2", merged_n),
+        (cell(flag_group, "ao22"), "B1", "status_access"),
+        (cell(flag_group, "ao22"), "B2", "status_write_clear"),
+        (cell(flag_group, "ao22"), "Y", "merged_keep_n"),
+        (cell(flag_group, "aoi21"), "A1", "merge_none"),
+        (cell(flag_group, "aoi21"), "A2", "merged_keep_n"),
+        (cell(flag_group, "aoi21"), "B", reset_high),
+        (cell(flag_group, "aoi21"), "Y", "merged_next"),
+        (cell(flag_group, "inv"), "A", merged_n),
+        (cell(flag_group, "inv"), "Y", merged),
+        (cell(decode_group, "nor2"), "A", access_low),
+        (cell(decode_group, "nor2"), "B", register_two_low),
+        (cell(decode_group, "nor2"), "Y", "status_access"),
+        (cell(decode_group, "aoi21"), "A1", low(write)),
+        (cell(decode_group, "aoi21"), "A2", low(write)),
+        (cell(decode_group, "aoi21"), "B", low(data_bit)),
+        (cell(decode_group, "aoi21"), "Y", "status_write_clear"),
+        (cell(decode_group, "ao22"), "A1", "status_access"),
+        (cell(decode_group, "ao22"), "A2", merged),
+        (cell(decode_group, "ao22"), "B1", netlist.cells[result_bit][1]["D"]),
+        (cell(decode_group, "ao22"), "B2", netlist.cells[result_bit][1]["D"]),
+        (cell(decode_group, "ao22"), "Y", "result_bit_next"),
+        (result_bit, "D", "result_bit_next"),
+    ]
+
+    # Revision 0x12: bits 0 and 1 move to their partner ties
+    for bit in (0, 1):
+        ties = [name for name in netlist.cells
+                if name.startswith(f"{registers}u_revision.g_bit[{bit}].")]
+        if len(ties) != 1 or ties[0] not in partners:
+            fail(f"revision bit {bit}: no tie with a partner")
+        tie = ties[0]
+        bit_net = netlist.output_net(tie)
+        partner = partners[tie]
+        partner_pin = "L" if kind(netlist.cells[partner][0]) == "TIELOx1" else "H"
+        tie_pin = "H" if partner_pin == "L" else "L"
+        edits += [(tie, tie_pin, ""), (partner, partner_pin, bit_net)]
+
+    # Nets that gain or lose a pin, and the cells used
+    touched = set()
+    for name, pin, net in edits:
+        old = netlist.cells[name][1].get(pin, "")
+        touched.update(n for n in (old, net) if n)
+    used = sorted({name for name, _, _ in edits if name.startswith("spare_")})
+
+    # Free the pin tracks over the used gates and flop
+    sizes = read_sizes(options.lef)
+    boxes = []
+    for group in (flag_group, decode_group):
+        for role, (name, x, y) in groups[group].items():
+            if name in used:
+                width, height = sizes[netlist.cells[name][0]]
+                boxes.append((x, y, x + width, y + height))
+    nearby = neighbours(options.def_path, boxes) - touched - {"VDD", "VSS"}
+    high = sorted(net for net in touched | nearby if not low_enough(net))
+    if high:
+        print(f"eco plan: these nets have wires above M{options.top_layer}, which change: {' '.join(high)}")
+    print(f"eco plan: {len(nearby)} other nets have M1 or M2 wires over the used cells: {' '.join(sorted(nearby))}")
+
+    # Apply the edits to the netlist and check the new logic on random states
+    for name, pin, net in edits:
+        if net:
+            netlist.cells[name][1][pin] = net
+        else:
+            netlist.cells[name][1].pop(pin, None)
+    netlist.index()
+    flag_low = merged_n
+    rng = random.Random(1)
+    misses = 0
+    for _ in range(4000):
+        start = {net: rng.random() < 0.5 for net in variables}
+        start[flag_low] = rng.random() < 0.5
+        v = state(start)
+        flag = not start[flag_low]
+        any_merge = any(v[name] for name in merge_sum)
+        clear = access(v) and v[write] and register_two(v) and v[data_bit]
+        expected = False if in_reset(v) else (True if any_merge else (False if clear else flag))
+        if netlist.value("merged_next", start, {}) != expected:
+            misses += 1
+        if access(v) and register_two(v):
+            if netlist.value("result_bit_next", {**start, netlist.cells[
+                    cell(decode_group, "ao22")][1]["B1"]: False}, {}) != flag:
+                misses += 1
+    if misses:
+        fail(f"the patched logic differs from the flag's function in {misses} random states")
+    print("eco plan: the patched logic gives the flag's next state and answer in 4000 random states")
+
+    with open(options.out, "w") as plan:
+        plan.write(f"# Generated by eco/plan.py from {options.netlist}; do not edit\n\n")
+        plan.write("# {instance pin net}: the pin's new net, or none for an open pin\n")
+        plan.write("set eco_edits {\n")
+        for name, pin, net in edits:
+            plan.write(f"  {{{{{name}}} {pin} {{{net}}}}}\n")
+        plan.write("}\n\n# nets whose wires are removed and routed again\n")
+        plan.write("set eco_nets {\n")
+        for net in sorted(touched | nearby):
+            plan.write(f"  {{{net}}}\n")
+        plan.write("}\n")
+    record = {"flag_group": flag_group, "decode_group": decode_group, "flop": flop, "successor": successor,
+              "leaf": leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
+              "taps": {"access_low": access_low, "register_two_low": register_two_low,
+                       "reset_high": reset_high}}
+    with open(options.record, "w") as handle:
+        json.dump(record, handle, indent=2)
+        handle.write("\n")
+    print(f"eco plan: {len(used)} spare cells used, {len(touched) + len(nearby)} nets to route, "
+          f"written to {options.out}")
+
+
+if __name__ == "__main__":
+    main()
