@@ -1,4 +1,7 @@
 # Hand-off package of both levels, and the committed views
+#
+# The package holds the release 1.2 top, which the ECO made from the release
+# 1.1 top, with the power of the patched testbench.
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff.work
@@ -7,6 +10,12 @@ HANDOFF_MODES := func shift
 HANDOFF_RUNS := workload idle quarter
 COMMITTED_VIEWS := views
 HANDOFF_TIMER ?= $(PNR)
+HANDOFF_TOP ?= $(ECO_BUILD)
+HANDOFF_SOURCE ?= $(ECO_SOURCE)
+HANDOFF_POWER := $(HANDOFF_TOP)/power
+HANDOFF_TOP_NETLIST := $(HANDOFF_TOP)/final/merlin_oit.v
+HANDOFF_TOP_SPEF := $(HANDOFF_TOP)/final/merlin_oit.spef
+final_folder = $(if $(filter merlin_oit,$(1)),$(HANDOFF_TOP)/final,build/$(1)/final)
 
 # Sign-off times the slow and fast corners, so each has its own constraints
 SDC_CORNERS := slow fast
@@ -38,7 +47,7 @@ $(SLICE_COPIES): $(HANDOFF)/%: $(SLICE_BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_COPIES): $(HANDOFF)/%: $(TOP_BUILD)/final/%
+$(TOP_COPIES): $(HANDOFF)/%: $(HANDOFF_TOP)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -46,7 +55,7 @@ $(TOP_COPIES): $(HANDOFF)/%: $(TOP_BUILD)/final/%
 $(SLICE_MARKED): $(HANDOFF)/%: $(SLICE_VIEWS)/% scripts/handoff_mark.py
 	$(PYTHON) scripts/handoff_mark.py $< $@
 
-$(TOP_MARKED): $(HANDOFF)/%: $(TOP_VIEWS)/% scripts/handoff_mark.py
+$(TOP_MARKED): $(HANDOFF)/%: $(HANDOFF_TOP)/views/% scripts/handoff_mark.py
 	$(PYTHON) scripts/handoff_mark.py $< $@
 
 # Constraints of each mode and corner, with every port budget resolved in a
@@ -58,12 +67,14 @@ package_macros_merlin_oit = $(SRAM_LIB) $(HANDOFF)/merlin_slice_$(1).lib
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 define handoff_sdc
-$(HANDOFF_WORK)/$(1).$(2).$(3).calls.tsv: constraints/$(1).$(2).sdc build/$(1)/final/$(1).v build/$(1)/final/$(1).spef \
+$(HANDOFF_WORK)/$(1).$(2).$(3).calls.tsv: constraints/$(1).$(2).sdc $(call final_folder,$(1))/$(1).v \
+    $(call final_folder,$(1))/$(1).spef \
     $(call sdc_macros_$(1),$(3)) scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	@echo "handoff: port budgets of $(1) $(2) at $(call corner_name,$(3)), log in $$(@:.tsv=.log)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(call corner_name,$(3)) SDC=constraints/$(1).$(2).sdc \
-	  MACRO_LIBS="$(call sdc_macros_$(1),$(3))" NETLIST=build/$(1)/final/$(1).v SPEF=build/$(1)/final/$(1).spef \
+	  MACRO_LIBS="$(call sdc_macros_$(1),$(3))" NETLIST=$(call final_folder,$(1))/$(1).v \
+	  SPEF=$(call final_folder,$(1))/$(1).spef \
 	  CALLS=$$@ $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $$(@:.tsv=.log) 2>&1 \
 	  || { echo "handoff: the timer failed, see $$(@:.tsv=.log)"; rm -f $$@; exit 2; }
 
@@ -85,42 +96,41 @@ $(foreach level,merlin_slice merlin_oit,$(foreach mode,$(HANDOFF_MODES),$(foreac
 
 # Bump map and pin map of the block, from its final layout
 $(HANDOFF)/merlin_oit.bumps.csv $(HANDOFF)/merlin_oit.bumps.png &: signoff/merlin_oit.bumps.toml \
-    $(TOP_BUILD)/outline.tcl flow/settings/backend_merlin_oit.tcl $(TOP_BUILD)/07_final.odb \
+    $(TOP_BUILD)/outline.tcl flow/settings/backend_merlin_oit.tcl $(HANDOFF_TOP)/07_final.odb \
     $(SLICE_VIEWS)/merlin_slice.lef scripts/handoff_bumps.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_bumps.py --bumps signoff/merlin_oit.bumps.toml --floorplan $(TOP_BUILD)/bumps.toml \
-	  --settings flow/settings/backend_merlin_oit.tcl --def $(TOP_BUILD)/final/merlin_oit.def \
+	  --settings flow/settings/backend_merlin_oit.tcl --def $(HANDOFF_TOP)/final/merlin_oit.def \
 	  --lef $(SLICE_VIEWS)/merlin_slice.lef $(MACRO_LEF) --csv $(HANDOFF)/merlin_oit.bumps.csv \
 	  --png $(HANDOFF)/merlin_oit.bumps.png
 
-$(HANDOFF)/merlin_oit.pins.rst: $(TOP_BUILD)/07_final.odb scripts/handoff_pins.py
+$(HANDOFF)/merlin_oit.pins.rst: $(HANDOFF_TOP)/07_final.odb scripts/handoff_pins.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_pins.py --def $(TOP_BUILD)/final/merlin_oit.def --out $@
+	$(PYTHON) scripts/handoff_pins.py --def $(HANDOFF_TOP)/final/merlin_oit.def --out $@
 
 # Activity of the testbench windows on the final netlists, in one call,
 # since the runs share the simulator's cache
-$(foreach run,$(HANDOFF_RUNS),$(POWER_BUILD)/$(run).saif) &: $(SLICE_FINAL) $(TOP_FINAL) $(VT_COPIES) \
-    flow/power_activity.sh $(POWER_SIM) rtl/merlin_pkg.sv tb/models/fakeram_256x128.sv tb/oit_reference.sv \
-    tb/merlin_oit_tb.sv
-	$(FINAL_NETLISTS) POWER_SIM=$(POWER_SIM) CELL_MODELS="$(CELL_MODELS)" POWER_BUILD=$(POWER_BUILD) \
-	  flow/power_activity.sh $(HANDOFF_RUNS)
+$(foreach run,$(HANDOFF_RUNS),$(HANDOFF_POWER)/$(run).saif) &: $(SLICE_FINAL) $(HANDOFF_TOP_NETLIST) $(VT_COPIES) \
+    flow/power_activity.sh $(POWER_SIM) $(HANDOFF_SOURCE)/.patched
+	SLICE_FINAL=$(SLICE_FINAL) TOP_FINAL=$(HANDOFF_TOP_NETLIST) SOURCE_DIR=$(HANDOFF_SOURCE) POWER_SIM=$(POWER_SIM) \
+	  CELL_MODELS="$(CELL_MODELS)" POWER_BUILD=$(HANDOFF_POWER) flow/power_activity.sh $(HANDOFF_RUNS)
 
-$(HANDOFF)/power/%.saif: $(POWER_BUILD)/%.saif
+$(HANDOFF)/power/%.saif: $(HANDOFF_POWER)/%.saif
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The testbench log names the run's seed and window
-$(HANDOFF)/power/%.bench.log: $(POWER_BUILD)/%.saif
+$(HANDOFF)/power/%.bench.log: $(HANDOFF_POWER)/%.saif
 	@mkdir -p $(@D)
-	cp $(POWER_BUILD)/$*.log $@
+	cp $(HANDOFF_POWER)/$*.log $@
 
 # Power of each window, whole and by instance
-$(HANDOFF_WORK)/%.power.rpt: $(POWER_BUILD)/%.saif $(SLICE_SPEF) $(TOP_SPEF) constraints/merlin_oit.func.sdc \
+$(HANDOFF_WORK)/%.power.rpt: $(HANDOFF_POWER)/%.saif $(SLICE_SPEF) $(HANDOFF_TOP_SPEF) constraints/merlin_oit.func.sdc \
     flow/power.tcl scripts/handoff_power.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: power of $*, log in $(HANDOFF_WORK)/$*.power.log"
-	@PLATFORM_DIR=$(PLATFORM_DIR) RUN=$* SLICE_NETLIST=$(SLICE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
-	  SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SDC=constraints/merlin_oit.func.sdc ACTIVITY=$< REPORT=$@ \
+	@PLATFORM_DIR=$(PLATFORM_DIR) RUN=$* SLICE_NETLIST=$(SLICE_FINAL) TOP_NETLIST=$(HANDOFF_TOP_NETLIST) \
+	  SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(HANDOFF_TOP_SPEF) SDC=constraints/merlin_oit.func.sdc ACTIVITY=$< REPORT=$@ \
 	  CELL_REPORT=$(HANDOFF_WORK)/$*.cells.rpt MACRO_REPORT=$(HANDOFF_WORK)/$*.macros.rpt \
 	  $(POWER_TIMER) scripts/handoff_power.tcl > $(HANDOFF_WORK)/$*.power.log 2>&1 \
 	  || { echo "handoff: power of $* failed, see $(HANDOFF_WORK)/$*.power.log"; rm -f $@; exit 2; }
@@ -133,7 +143,7 @@ $(HANDOFF)/power/%.power.rpt: $(HANDOFF_WORK)/%.power.rpt
 # window, which the top's drop analysis takes for every slice
 $(HANDOFF)/merlin_oit.power.csv $(HANDOFF)/merlin_oit.power.rst $(HANDOFF)/merlin_oit.slice_power.toml &: \
     $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(run).power.rpt $(HANDOFF)/power/$(run).saif) scripts/handoff_power.py
-	$(PYTHON) scripts/handoff_power.py --bench-logs $(POWER_BUILD) --reports $(HANDOFF_WORK) --package $(HANDOFF) \
+	$(PYTHON) scripts/handoff_power.py --bench-logs $(HANDOFF_POWER) --reports $(HANDOFF_WORK) --package $(HANDOFF) \
 	  --csv $(HANDOFF)/merlin_oit.power.csv --rst $(HANDOFF)/merlin_oit.power.rst \
 	  --slice-power $(HANDOFF)/merlin_oit.slice_power.toml
 
@@ -155,7 +165,7 @@ handoff: handoff-package
 
 handoff-timing:
 	$(PYTHON) scripts/handoff_timing.py --package $(HANDOFF) --slacks $(HANDOFF_WORK) --signoff build/signoff \
-	  --table $(HANDOFF_WORK)/timing.csv
+	  --signoff-level merlin_oit=merlin_oit_eco --table $(HANDOFF_WORK)/timing.csv
 
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
@@ -191,7 +201,8 @@ selftest-handoff-timing: $(HANDOFF_SELFTEST)/merlin_oit.func.slow.sdc $(HANDOFF)
 	  merlin_oit.func.slow)
 
 # Checksums of the masks, the final GDS and DEF of both levels, as built
-MASK_FILES := $(foreach level,$(SLICE_BUILD)/final/merlin_slice $(TOP_BUILD)/final/merlin_oit,$(level).gds $(level).def)
+MASK_FILES := $(foreach level,$(SLICE_BUILD)/final/merlin_slice $(TOP_BUILD)/final/merlin_oit $(ECO_BUILD)/final/merlin_oit,\
+  $(level).gds $(level).def)
 MASK_SUMS := $(COMMITTED_VIEWS)/masks.sha256
 
 .PHONY: mask-checksums check-masks selftest-masks

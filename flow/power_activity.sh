@@ -12,6 +12,7 @@ top_netlist="${TOP_FINAL:-build/merlin_oit/final/merlin_oit.v}"
 build="${POWER_BUILD:-build/power}"
 python="${PYTHON:-python3}"
 period_ns="${PERIOD_NS:-1.25}"
+source_dir="${SOURCE_DIR:-.}"
 runs=("$@")
 if ((${#runs[@]} == 0)); then
   runs=(workload idle quarter)
@@ -20,8 +21,8 @@ mkdir -p "$build"
 
 # Fail on a missing input
 missing=0
-for input in "$slice_netlist" "$top_netlist" "${cells[@]}" rtl/merlin_pkg.sv tb/models/fakeram_256x128.sv \
-    tb/oit_reference.sv tb/merlin_oit_tb.sv; do
+for input in "$slice_netlist" "$top_netlist" "${cells[@]}" "$source_dir"/rtl/merlin_pkg.sv \
+    "$source_dir"/tb/models/fakeram_256x128.sv "$source_dir"/tb/oit_reference.sv "$source_dir"/tb/merlin_oit_tb.sv; do
   if [[ ! -r $input ]]; then
     echo "activity: cannot run, $input is missing"
     missing=1
@@ -31,8 +32,8 @@ if ((missing)); then
   exit 2
 fi
 files="$build/files.f"
-printf '%s\n' rtl/merlin_pkg.sv "$slice_netlist" "$top_netlist" tb/models/fakeram_256x128.sv \
-  tb/oit_reference.sv tb/merlin_oit_tb.sv > "$files"
+printf '%s\n' "$source_dir"/rtl/merlin_pkg.sv "$slice_netlist" "$top_netlist" "$source_dir"/tb/models/fakeram_256x128.sv \
+  "$source_dir"/tb/oit_reference.sv "$source_dir"/tb/merlin_oit_tb.sv > "$files"
 
 failed=0
 for run in "${runs[@]}"; do

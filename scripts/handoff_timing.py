@@ -132,7 +132,8 @@ def read_package(path):
 
 def signoff_run(options, level, mode, corner):
     """Return the sign-off run's endpoint file, fresh against the package's GDS."""
-    run = Path(options.signoff) / level / "timing" / mode / CORNERS[corner] / "sta.tsv"
+    configuration = dict(pair.split("=", 1) for pair in options.signoff_level).get(level, level)
+    run = Path(options.signoff) / configuration / "timing" / mode / CORNERS[corner] / "sta.tsv"
     gds = Path(options.package) / f"{level}.gds"
     if not run.is_file():
         raise CannotRun(f"no sign-off timing {run}; run make signoff")
@@ -182,6 +183,8 @@ def main():
     parser.add_argument("--package", default="build/handoff")
     parser.add_argument("--slacks", default="build/handoff.work", help="folder of LEVEL.MODE.CORNER.slacks.tsv")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--signoff-level", nargs="*", default=[], metavar="LEVEL=CONFIGURATION",
+                        help="the sign-off run that timed a level of the package, where its name differs")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     parser.add_argument("--table", help="write the comparison as CSV here")
     parser.add_argument("cases", nargs="*", help="LEVEL.MODE.CORNER, every one by default")

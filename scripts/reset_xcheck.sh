@@ -10,6 +10,7 @@ read -r -a cells <<< "${CELL_MODELS:-$(echo "$kit"/asap7sc7p5t_*.v) $kit/empty.v
 slice_netlist="${SLICE_FINAL:-build/merlin_slice/final/merlin_slice.v}"
 top_netlist="${TOP_FINAL:-build/merlin_oit/final/merlin_oit.v}"
 build="${XCHECK_BUILD:-build/xcheck}"
+source_dir="${SOURCE_DIR:-.}"
 
 slice_source=""
 views=()
@@ -35,22 +36,23 @@ for view in "${views[@]}"; do
 
   # List the sources of the view
   if [[ $view == rtl ]]; then
-    inputs+=(rtl/merlin_pkg.sv)
-    for file in rtl/*.sv; do
-      case "$file" in
+    inputs+=("$source_dir"/rtl/merlin_pkg.sv)
+    for file in "$source_dir"/rtl/*.sv; do
+      case "${file#"$source_dir"/}" in
         rtl/merlin_pkg.sv) ;;
         rtl/merlin_slice.sv|rtl/slice_*.sv) [[ -n $slice_source ]] || inputs+=("$file") ;;
         *) inputs+=("$file") ;;
       esac
     done
     [[ -z $slice_source ]] || inputs+=("$slice_source")
-    inputs+=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
-      tb/models/AND2x2_ASAP7_75t_R.sv tb/models/OR2x2_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv)
+    for model in ICGx1 TIEHIx1 TIELOx1 AND2x2 OR2x2 INVx1; do
+      inputs+=("$source_dir"/tb/models/${model}_ASAP7_75t_R.sv)
+    done
   else
     inputs+=("$slice_netlist" "$top_netlist")
     libraries+=("${cells[@]}")
   fi
-  inputs+=(tb/models/fakeram_256x128.sv tb/reset_xcheck_tb.sv)
+  inputs+=("$source_dir"/tb/models/fakeram_256x128.sv "$source_dir"/tb/reset_xcheck_tb.sv)
 
   # Fail on a missing input
   missing=0
