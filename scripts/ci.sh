@@ -25,6 +25,10 @@ step "reference model" make model-test
 step "testbench with the root gate checks" make bench
 step "lock, design and bench of the block" \
   signoff run signoff/merlin_oit.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_block
+step "patched sources of release 1.2" make eco-source
+step "release 1.2 testbench on the patched sources" make eco-bench
+step "lock, design, bench and mutants of release 1.2" \
+  signoff run signoff/merlin_oit_eco.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_eco
 step "lock and design of the slice" \
   signoff run signoff/merlin_slice.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice
 step "slice through global placement" make gpl-slice
