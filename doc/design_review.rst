@@ -7,7 +7,9 @@ test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
 found while the plan was written out as the specification, and rows F1 to
 F13 in the implementation and in the reviews of release 1.0. Rows N1 to N5
-come from the review of the release 1.1 plan for metal-only changes. Rows
+come from the review of the release 1.1 plan for metal-only changes, and
+rows E1 to E5 from the review of the release 1.2 plan, the first such
+change. Rows
 M1 to M9 answer the mutants that the sign-off command's draws left uncaught (slice or top and the mutant's
 number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
@@ -285,9 +287,16 @@ here.
        registers behind that gate hold their reset values after every
        resolve, so a reset that the gate misses changes nothing.
      - minor
-     - No change. No port, register or counter shows it, and the gating
-       checks judge only the root gates and the macros.
-     - not observable
+     - No change to the design. The testbench now checks in every slice
+       that the gate's enable is low, and that its clock does not rise,
+       in each cycle in which the unit is idle and the slice is out of
+       reset and out of test. The mutant fails all twelve runs of
+       ``tb/run_bench.sh`` at the first idle cycle after reset. Without
+       that check, eleven runs of the project's bench also fail on it,
+       since the gate is then closed during reset and two registers
+       behind it start with Verilator's zero values. The sign-off command's
+       bench does not bind the check, so its count still has the mutant.
+     - ``tb/resolve_gate_checks.sv`` in every run of ``tb/run_bench.sh``
    * - M5
      - Slice 103: a slot taken for a pixel that is read back is cleared as
        if the pixel were untouched whenever its victim is free or clean.
@@ -515,3 +524,78 @@ here.
      - minor
      - Stated in the integration notes.
      - none; integration notes, Metal-only changes
+   * - E1
+     - With the flag and ``REVISION`` 8'h12 written into the top's RTL,
+       "rebuild release 1.1 from committed files" synthesises the 1.2
+       logic, the placement moves, the DEF and GDS differ from the
+       recorded checksums and the ECO stops before its first edit. The
+       resynthesis for equivalence would also overwrite the netlist of the
+       release 1.1 configuration.
+     - serious
+     - ``rtl/``, ``tb/`` and the model stay at release 1.1. The change is
+       ``eco/merged_flag.patch``, which make applies to a copy in
+       ``build/eco/src``, and the ECO has its own sign-off configuration,
+       ``merlin_oit_eco``, with the same limits and a ``frozen`` table.
+     - ``make eco-start`` (checksums before the first edit), sign-off
+       ``frozen``, ``rtl`` and ``equiv`` of ``merlin_oit_eco``, run
+       record "Release 1.2 ECO"
+   * - E2
+     - The ring stop holds write, register number and data after an access,
+       so a clear decoded from them alone stays true in every later core
+       cycle. A merge after a clear then sets the flag for one cycle and
+       the next cycle clears it, and a lossy tile reads as exact.
+     - serious
+     - The clear is the served-access strobe (synchronised request,
+       acknowledge not yet given) with write, register 2 and data bit 2.
+       The layout taps a net that already carries the strobe.
+     - ``+test=ring`` (merges one to twelve cycles after a clear), sign-off
+       ``equiv`` and ``rtl`` of ``merlin_oit_eco``
+   * - E3
+     - The ``MERGES`` counter's gate misses a clear with no merge pending,
+       and the answer register's gate misses merges, so neither leaf can
+       clock the flag.
+     - serious
+     - The flag is clocked by the ungated ``clk`` of ``oit_registers``. The
+       used spare flop's clock pin moves in metal from its gated spare leaf
+       to the leaf of the merge sum registers.
+     - ``+test=ring`` (clear with no merge pending), sign-off ``equiv``
+       (clock gates proved as enables) and ``clocks``
+   * - E4
+     - An incremental detailed route can move wires of untouched nets, a
+       clock trunk among them. A list of changed layers from the stage's
+       log would leave such a layer out, and the fab would reuse its
+       release 1.1 mask.
+     - serious
+     - The router sees every other net as fixed special wiring, and only
+       the planned nets are routed. A layer-by-layer comparison of the
+       final GDS with release 1.1's lists the changed layers, and the
+       ``frozen`` table keeps all other metal and via layers.
+     - ``make eco-masks`` (``eco/layers.py``), sign-off ``frozen`` of
+       ``merlin_oit_eco`` (M7 to M9 and V6 to V9 unchanged)
+   * - E5
+     - The ring section said that a write answers with the register's value
+       after the write, and the plan said before. With a merge in the
+       clear's cycle the two readings give different data.
+     - serious
+     - A write to ``STATUS`` answers with the value before the write,
+       stated as an exception in the ring section. One clearing write is a
+       driver's read and clear.
+     - ``+test=ring`` (answer of the clearing write, and a merge in the
+       clear's cycle)
+   * - F14
+     - Software cannot tell whether a tile's results include merged,
+       approximate pixels without reading ``MERGES`` before and after.
+     - minor
+     - ``STATUS`` bit 2 ``merged``, added in release 1.2 by a metal-only
+       change of the top, an RTL change after freeze made as a patch in
+       ``eco/``. ``ID`` reads 0x4D4F0012.
+     - ``+test=ring`` on the patched testbench, sign-off of
+       ``merlin_oit_eco``
+   * - F15
+     - The spare check paired each revision bit with the nearest tie of the
+       other value, so two bits could share one partner and a release
+       could pass with a bit that no metal change can flip.
+     - minor
+     - Each bit is matched one to one with an unloaded partner within
+       5 um, and used spares are counted against the released DEF.
+     - ``check-spares``, ``selftest-spares`` (shared and missing partner)

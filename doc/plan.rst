@@ -566,6 +566,77 @@ A metal-only change uses the spares as follows:
 * A change that needs a new slice port cannot be made in metal: the slices'
   ports and pins stay as they are.
 
+Release 1.2 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS`` bit 2 ``merged`` (see the interface
+specification, Registers) and changes only metal and via layers of the top.
+The slices keep their release 1.1 layout. The RTL, testbench and model in
+``rtl/``, ``tb/`` and ``model/`` stay at release 1.1, so that make still
+rebuilds release 1.1 and matches its recorded checksums. The change to
+``oit_registers``, the reference model and the testbench is
+``eco/merged_flag.patch``, which ``make eco-source`` applies to a copy in
+``build/eco/src``. The copy's testbench runs with ``make eco-bench``, and
+``make eco-synth`` synthesises the copy for the equivalence check. The
+layout is never rebuilt from the patched RTL.
+
+``make eco-top`` makes the change on the top's release 1.1 database:
+
+1. It checks the rebuilt top and slice against ``views/masks.sha256`` and
+   stops on any difference.
+2. ``eco/plan.py`` finds each net that it taps by its function, computed
+   over random states of the registers that feed it: the served-access
+   strobe (low active), the decode of register 2 (low active) and the core
+   reset (high active). Among the nets that carry a function it takes the
+   one nearest the group that uses it and prefers a net routed no higher
+   than M5. It uses the spare group nearest the merge sum registers for the
+   flag and the group nearest the answer register for the decode and the
+   read path.
+3. ``eco/connect.tcl`` moves the planned pins and removes the wires of every
+   net that gained or lost a pin.
+4. ``eco/route.tcl`` reads that layout from its DEF in a session of its own,
+   turns the wires of every other net into special wiring, which the router
+   keeps as it is, and routes the planned nets on M2 to M5. Nets with M1 or
+   M2 wires over the used cells are routed again too, since they hold the
+   cells' pin tracks.
+5. ``eco/splice.py`` puts the new wires of the planned nets into the
+   connected DEF, and the finishing stage of release 1.1 checks, extracts
+   and writes the final views.
+6. ``eco/layers.py`` compares the final GDS with release 1.1's layer by
+   layer and lists the masks to remake.
+
+The flag uses one spare flop and nine spare gates, all of groups
+``spare_33`` and ``spare_20``:
+
+============================ =========================================================
+cell                         function
+============================ =========================================================
+``spare_33_flop``            the flag, its ``QN`` the flag's complement
+``spare_33_nand2``           merge sum bit 0 or 1 (from the registers' ``QN``)
+``spare_33_oai21``           merge sum bit 2 or 3, as a NAND with one input pair shared
+``spare_33_nor2``            no merge this cycle
+``spare_33_ao22``            the hold term's complement, flag low or a clear
+``spare_33_aoi21``           next state: not in reset, and a merge or the hold term
+``spare_33_inv``             the flag
+``spare_20_nor2``            a served access to register 2
+``spare_20_aoi21``           a write with data bit 2 high, as a NOR of the two ``QN``
+``spare_20_ao22``            bit 2 of the answer: the old answer, or the flag on a
+                             served access to register 2
+============================ =========================================================
+
+The flop's clock pin moves from its gated spare leaf to the leaf of the
+merge sum registers, which is the ungated core clock that the patched RTL
+gives the flag. The flop joins a core-domain chain of the top between merge
+sum registers 0 and 3, and its scan enable is theirs. Revision bits 0 and 1
+move to their partner ties, which gives 0x12.
+
+The stage reroutes 39 nets and adds, removes, moves or resizes no cell.
+Wires of two of those nets, the flop's old leaf and a net over the used cells,
+reached M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. No repair
+was needed: the new paths keep more than
+0.45 ns of setup slack at SS, and the scan path through the flop more than
+80 ps of hold slack at FF.
+
 Budgets
 -------
 
