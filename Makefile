@@ -45,7 +45,7 @@ ci:
 # passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish-slice views-slice finish-top eco-top handoff-package
+signoff: finish-slice views-slice finish-top eco-metal handoff-package
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \

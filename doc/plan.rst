@@ -580,7 +580,7 @@ rebuilds release 1.1 and matches its recorded checksums. The change to
 ``make eco-synth`` synthesises the copy for the equivalence check. The
 layout is never rebuilt from the patched RTL.
 
-``make eco-top`` makes the change on the top's release 1.1 database:
+``make eco-metal`` makes the change on the top's release 1.1 database:
 
 1. It checks the rebuilt top and slice against ``views/masks.sha256`` and
    stops on any difference.

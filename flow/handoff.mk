@@ -10,8 +10,8 @@ HANDOFF_MODES := func shift
 HANDOFF_RUNS := workload idle quarter
 COMMITTED_VIEWS := views
 HANDOFF_TIMER ?= $(PNR)
-HANDOFF_TOP ?= $(ECO_BUILD)
-HANDOFF_SOURCE ?= $(ECO_SOURCE)
+HANDOFF_TOP ?= $(METAL_BUILD)
+HANDOFF_SOURCE ?= $(METAL_SOURCE)
 HANDOFF_POWER := $(HANDOFF_TOP)/power
 HANDOFF_TOP_NETLIST := $(HANDOFF_TOP)/final/merlin_oit.v
 HANDOFF_TOP_SPEF := $(HANDOFF_TOP)/final/merlin_oit.spef
@@ -201,7 +201,7 @@ selftest-handoff-timing: $(HANDOFF_SELFTEST)/merlin_oit.func.slow.sdc $(HANDOFF)
 	  merlin_oit.func.slow)
 
 # Checksums of the masks, the final GDS and DEF of both levels, as built
-MASK_FILES := $(foreach level,$(SLICE_BUILD)/final/merlin_slice $(TOP_BUILD)/final/merlin_oit $(ECO_BUILD)/final/merlin_oit,\
+MASK_FILES := $(foreach level,$(SLICE_BUILD)/final/merlin_slice $(TOP_BUILD)/final/merlin_oit $(METAL_BUILD)/final/merlin_oit,\
   $(level).gds $(level).def)
 MASK_SUMS := $(COMMITTED_VIEWS)/masks.sha256
 
