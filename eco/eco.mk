@@ -132,3 +132,14 @@ eco-views: $(METAL_BUILD)/views/merlin_oit.lef
 # Netlist, parasitics and DEF come out of the finishing stage with its database
 $(METAL_BUILD)/final/merlin_oit.v $(METAL_BUILD)/final/merlin_oit.spef $(METAL_BUILD)/final/merlin_oit.def: \
     $(METAL_BUILD)/07_final.odb ;
+
+# The layer comparison must pass a change on M2 alone and fail the same
+# change with a cell moved
+LAYER_CASE := tests/cases/layers
+
+.PHONY: selftest-layers
+selftest-layers:
+	$(PYTHON) eco/layers.py --before $(LAYER_CASE)/before.gds --after $(LAYER_CASE)/metal.gds --lyt $(LYT) \
+	  --expected $(LAYER_CASE)/frozen.toml --out build/layers_selftest_metal.txt
+	@$(call expect_miss,$(PYTHON) eco/layers.py --before $(LAYER_CASE)/before.gds --after $(LAYER_CASE)/moved.gds \
+	  --lyt $(LYT) --expected $(LAYER_CASE)/frozen.toml --out build/layers_selftest_moved.txt)

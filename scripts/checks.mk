@@ -185,4 +185,5 @@ selftest-spares:
 
 selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan \
   selftest-scan-spares selftest-flat-timing \
-  selftest-handoff selftest-clock-slew selftest-bench selftest-spares selftest-handoff-timing selftest-masks
+  selftest-handoff selftest-clock-slew selftest-bench selftest-spares selftest-handoff-timing selftest-masks \
+  selftest-layers
