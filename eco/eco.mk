@@ -143,3 +143,4 @@ selftest-layers:
 	  --expected $(LAYER_CASE)/frozen.toml --out build/layers_selftest_metal.txt
 	@$(call expect_miss,$(PYTHON) eco/layers.py --before $(LAYER_CASE)/before.gds --after $(LAYER_CASE)/moved.gds \
 	  --lyt $(LYT) --expected $(LAYER_CASE)/frozen.toml --out build/layers_selftest_moved.txt)
+include eco/picture.mk
