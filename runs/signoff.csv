@@ -23,6 +23,30 @@ merlin_oit,setup_slack_ns,0.094761
 merlin_oit,synth_cells,20468
 merlin_oit,timed_endpoints,34896
 merlin_oit,wire_length_um,966230
+merlin_oit_eco,bench_cycles,3226
+merlin_oit_eco,bench_fragment_rate,3.498
+merlin_oit_eco,bench_full_load_end_ns,2704
+merlin_oit_eco,bench_full_load_slice_rate,0.439
+merlin_oit_eco,bench_full_load_start_ns,704
+merlin_oit_eco,bench_idle_end_ns,2479
+merlin_oit_eco,bench_idle_start_ns,479
+merlin_oit_eco,bench_quarter_end_ns,5329
+merlin_oit_eco,bench_quarter_slice_rate,0.439
+merlin_oit_eco,bench_quarter_start_ns,3329
+merlin_oit_eco,bench_resolve_cycles,253
+merlin_oit_eco,cell_area_um2,7551.42
+merlin_oit_eco,core_area_um2,49684.3
+merlin_oit_eco,die_area_um2,98568.6
+merlin_oit_eco,excepted_endpoints,1252
+merlin_oit_eco,exceptions,14
+merlin_oit_eco,hold_slack_ns,0.011538
+merlin_oit_eco,max_delays_ns,11.25
+merlin_oit_eco,period_ns,1.25
+merlin_oit_eco,power_mw,76.4799
+merlin_oit_eco,setup_slack_ns,0.094745
+merlin_oit_eco,synth_cells,20445
+merlin_oit_eco,timed_endpoints,34900
+merlin_oit_eco,wire_length_um,966787
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704
