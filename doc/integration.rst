@@ -238,15 +238,16 @@ level        clock        corner       early        late
 ============ ============ ============ ============ ============
 slice        ``core_clk`` SS           231.26       279.01
 slice        ``core_clk`` FF           125.03       149.47
-block        ``core_clk`` SS           516.65       605.53
-block        ``core_clk`` FF           283.15       326.56
-block        ``ring_clk`` SS           146.75       179.81
-block        ``ring_clk`` FF           77.98        93.09
+block        ``core_clk`` SS           518.12       604.09
+block        ``core_clk`` FF           282.60       327.13
+block        ``ring_clk`` SS           146.76       179.82
+block        ``ring_clk`` FF           78.01        93.07
 ============ ============ ============ ============ ============
 
-So the fragment inputs of the block, with a 560 ps budget, get an input delay
-of 1,165.53 ps for ``-max`` at SS and 886.56 ps at FF, and the fragment
-outputs an output delay of -45.53 ps at SS.
+These are the arrivals of the release 1.2 block. So its fragment inputs,
+with a 560 ps budget, get an input delay of 1,164.09 ps for ``-max`` at SS
+and 887.13 ps at FF, and the fragment outputs an output delay of -44.09 ps
+at SS.
 
 Port slacks against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,6 +334,27 @@ one hardened layout placed eight times, and its pins and ports stay as they
 are. Such a change needs a new base-layer release of the slice and of the
 block.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the first metal-only change. It adds ``STATUS`` bit 2
+``merged`` and sets the revision field to 0x12, so ``ID`` reads 0x4D4F0012
+(interface specification, Registers). For the chip it changes:
+
+* one register bit and the revision, which software reads over the ring;
+* the length of scan chain 33, 938 flops, which no longer inverts (see
+  Scan);
+* the block's masks M1 to M6 and V1 to V5, which must be made again. The
+  base layers, the masks M7 to M9 and V6 to V9, and every mask of the
+  slice are those of release 1.1.
+
+No port, pin, abstract or outline changes: the LEF differs from release
+1.1's only in its first line, which names its build. The timing views and
+the hand-off constraints are renewed from the release 1.2 top, whose clock
+leaves near the change were routed again. The clock arrivals that the
+constraints count from moved by at most 1.5 ps (see Constraints for each
+corner).
+
 Power grid and bumps
 --------------------
 
@@ -409,7 +431,8 @@ chains                   domain                clock        flops   inverts
 ``4s``                   slice ``s`` (0 to 7)  ``clk``      899     yes
 ``4s+1`` to ``4s+3``     slice ``s``           ``clk``      900     no
 32                       top, core domain      ``clk``      936     no
-33 to 38                 top, core domain      ``clk``      937     yes
+33                       top, core domain      ``clk``      938     no
+34 to 38                 top, core domain      ``clk``      937     yes
 39                       top, ring domain      ``ring_clk`` 107     yes
 ======================== ===================== ============ ======= =======
 
@@ -417,9 +440,11 @@ The scan flops of the library have only an inverted output, so a chain
 inverts its data once for each flop. A chain with an odd number of flops
 delivers at ``scan_out`` the complement of the bit that entered, and the test
 program must allow for it. No chain has a lockup latch, since each stays in
-one clock domain. The spare flops (20 in each slice, 42 in the top) are on
+one clock domain. The spare flops (20 in each slice, 41 in the top) are on
 no chain. A metal-only change that uses one must join it to the scan enable
-and into a chain.
+and into a chain. Release 1.2 joined the top's spare flop that holds the
+``merged`` flag into chain 33, which had 937 flops and inverted in release
+1.1.
 
 SRAM view
 ---------
@@ -436,8 +461,11 @@ the chip's GDS must supply their layout.
 Mask checksums
 --------------
 
-``views/masks.sha256`` records the SHA-256 of the final GDS and DEF of both
-levels in ``build/``, in the format of ``sha256sum``. ``make
+``views/masks.sha256`` records the SHA-256 of the final GDS and DEF of the
+slice, of the release 1.1 top in ``build/merlin_oit/final`` and of the
+release 1.2 top in ``build/eco/final``, in the format of ``sha256sum``. The
+release 1.2 stage starts only once the slice and the release 1.1 top match
+their lines. ``make
 mask-checksums`` writes it after a build and names that build in its second
 line. ``make check-masks`` computes the checksums again and names every file
 that differs (exit 1) or is missing (exit 2). ``make selftest-masks`` shows it
