@@ -163,9 +163,8 @@ def read_sizes(lefs):
     return sizes
 
 
-# Highest metal of each routed net, from its wires and vias
-def top_layers(def_path):
-    tops = {}
+# Each line of the DEF's NETS section, with the net that it belongs to
+def net_lines(def_path):
     with open(def_path) as handle:
         for line in handle:
             if line.startswith("NETS "):
@@ -173,14 +172,21 @@ def top_layers(def_path):
         net = None
         for line in handle:
             if line.startswith("END NETS"):
-                break
+                return
             start = re.match(r"\s*-\s+(\S+)", line)
             if start:
                 net = start.group(1).replace("\\", "")
-            levels = [int(level) for level in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", line)]
-            levels += [max(int(a), int(b)) for a, b in re.findall(r"\)\s+VIA(\d)(\d)\b", line)]
-            if levels:
-                tops[net] = max(tops.get(net, 0), *levels)
+            yield net, line
+
+
+# Highest metal of each routed net, from its wires and vias
+def top_layers(def_path):
+    tops = {}
+    for net, line in net_lines(def_path):
+        levels = [int(level) for level in re.findall(r"(?:ROUTED|NEW)\s+M(\d+)", line)]
+        levels += [max(int(a), int(b)) for a, b in re.findall(r"\)\s+VIA(\d)(\d)\b", line)]
+        if levels:
+            tops[net] = max(tops.get(net, 0), *levels)
     return tops
 
 
@@ -189,33 +195,23 @@ def top_layers(def_path):
 # them too.
 def neighbours(def_path, boxes, layers=("M1", "M2")):
     found = set()
-    with open(def_path) as handle:
-        for line in handle:
-            if line.startswith("NETS "):
+    for net, line in net_lines(def_path):
+        statement = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)", line)
+        if not statement or statement.group(1) not in layers:
+            continue
+        xs, ys = [], []
+        x = y = None
+        for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement.group(2)):
+            x = x if px == "*" else int(px) / 1000.0
+            y = y if py == "*" else int(py) / 1000.0
+            xs.append(x)
+            ys.append(y)
+        if not xs:
+            continue
+        for left, bottom, right, top in boxes:
+            if min(xs) <= right and max(xs) >= left and min(ys) <= top and max(ys) >= bottom:
+                found.add(net)
                 break
-        net = None
-        for line in handle:
-            if line.startswith("END NETS"):
-                break
-            start = re.match(r"\s*-\s+(\S+)", line)
-            if start:
-                net = start.group(1).replace("\\", "")
-            statement = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)", line)
-            if not statement or statement.group(1) not in layers:
-                continue
-            xs, ys = [], []
-            x = y = None
-            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", statement.group(2)):
-                x = x if px == "*" else int(px) / 1000.0
-                y = y if py == "*" else int(py) / 1000.0
-                xs.append(x)
-                ys.append(y)
-            if not xs:
-                continue
-            for left, bottom, right, top in boxes:
-                if min(xs) <= right and max(xs) >= left and min(ys) <= top and max(ys) >= bottom:
-                    found.add(net)
-                    break
     return found
 
 
