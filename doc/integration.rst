@@ -10,9 +10,10 @@ rasterizer, and results leave on the east edge, which faces the ROP cache.
 This page gives what you need to place, route, time, power and test the block.
 Port behaviour is in the interface specification and the design in the plan.
 
-Figures marked as measured come from the release run of commit f0d12cb
-(run record "Release 1.0"). The pin map, the bump map and the power tables
-are generated from the final layouts of that build.
+Figures marked as measured come from the release run of commit 171bb70
+(run record "Release 1.2 ECO"), unless a section names another run. The pin
+map, the bump map and the power tables are generated from the final layouts
+of that build.
 
 Deliverables
 ------------
@@ -287,18 +288,23 @@ handoff-package``, runs sign-off on both levels and only then ``make
 handoff-timing``. ``make selftest-handoff-timing`` gives the block's slow
 functional SDC the fast corner's fragment budget and sees the check fail.
 
-All 182 groups of the release 1.1 build passed. The largest differences in
+Of the 182 groups of the release 1.2 build, 181 passed. One missed: under
+the block's shift-mode SDC at SS the core resets have 4,747.9 ps of setup
+slack against 4,770.6 ps in sign-off, 22.7 ps apart. The release 1.2 change
+taps a reset net for the ``merged`` flag and lengthens its wire, and the
+package's extraction and sign-off's differ more on it. The slack of that
+path is still 4.7 ns of the shift mode's 10 ns. The largest differences in
 the functional mode were these (setup, ps):
 
 ============ ======= ================== =========== ===========
 level        corner  ports              sign-off    hand-off
 ============ ======= ================== =========== ===========
-block        SS      scan in (core)     308.1       293.4
-block        SS      ring in            5,459.1     5,449.4
+block        SS      scan in (core)     308.1       294.9
+block        SS      ring in            5,459.0     5,449.3
 slice        SS      evicts out         404.2       395.0
-block        SS      fragments in       117.0       108.6
 slice        SS      fills in           483.5       476.3
-block        SS      resets in (core)   359.5       353.0
+block        SS      fragments in       115.1       108.3
+block        SS      resets in (core)   357.8       353.3
 ============ ======= ================== =========== ===========
 
 The whole table is written to ``build/handoff.work/timing.csv``.
@@ -483,8 +489,9 @@ Open items
 
 * The SRAMs have a typical-only timing view and no layout (see SRAM view).
 * The hand-off constraints take their clock arrivals from the package's
-  SPEF, whose port slacks at SS are up to 14.7 ps below sign-off's (see Port
-  slacks against sign-off).
+  SPEF. Their port slacks at SS are up to 13.2 ps below sign-off's, but the
+  core resets' in the shift mode, 22.7 ps below (see Port slacks against
+  sign-off).
 * The drop analysis feeds each bump at one point, which makes it
   pessimistic (see Static IR drop).
 * The timing views leave out path exceptions given with ``-through`` or

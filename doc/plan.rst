@@ -631,11 +631,11 @@ sum registers 0 and 3, and its scan enable is theirs. Revision bits 0 and 1
 move to their partner ties, which gives 0x12.
 
 The stage reroutes 39 nets and adds, removes, moves or resizes no cell.
-Wires of two of those nets, the flop's old leaf and a net over the used cells,
-reached M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. No repair
-was needed: the new paths keep more than
-0.45 ns of setup slack at SS, and the scan path through the flop more than
-80 ps of hold slack at FF.
+Wires of two of those nets, the flop's old leaf and a net over the used
+cells, reached M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. No
+repair was needed: the new paths keep at least 478 ps of setup slack at SS
+and 32.6 ps of hold slack at FF, the least on the scan path from the flag's
+flop to merge sum register 3 (run record "Release 1.2 ECO").
 
 Budgets
 -------

@@ -89,6 +89,13 @@ specification.
      - within 20 ps
      - the package, ``build/signoff/LEVEL/``
      - ``make handoff-timing``, after sign-off
+   * - ``eco/layers.py``
+     - Layers of the release 1.2 top's GDS that differ from release 1.1's,
+       shape by shape, and the cells and their places
+     - metal and via layers only, and the ``frozen`` table of
+       ``merlin_oit_eco`` keeps every other wiring layer
+     - final GDS of both tops
+     - ``make eco-masks``
 
 ``make own-checks`` runs them all but the hand-off timing, which ``make
 signoff`` runs after the sign-off command, since it needs that run. By default they read
@@ -98,6 +105,13 @@ signoff`` runs after the sign-off command, since it needs that run. By default t
 and ``TOP_DEF`` (for example the synthesized netlists for an early Vt
 count). ``make check-xprop XCHECK_VIEWS=rtl`` runs the reset check on the RTL
 alone.
+
+``make eco-own-checks`` runs the same checks on the release 1.2 top: its
+final netlist, SPEF and DEF in ``build/eco/final``, the patched testbench
+for the power windows and the patched RTL for the reset check (from
+``SOURCE_DIR``, the patched copy), the spare check against the release 1.1
+DEF with ten spares used, and the layer comparison. Each writes to a folder
+of its own under ``build/eco``.
 
 Clock tree slew
 ~~~~~~~~~~~~~~~
@@ -170,14 +184,30 @@ standard cell that is not a spare. A level misses when:
   no whole group,
 * a kind has no spare,
 * spares are under 0.5% or over 2% of the level's standard cells,
-* the revision pattern matches more or fewer than 8 tie cells, or one of
-  them has no spare tie of the other value within 5 um.
+* the revision pattern matches more or fewer than 8 tie cells, or a bit
+  has no partner of its own,
+* for a metal-only change, the number of used spares differs from the one
+  given, or a used spare flop's scan input comes from a tie or its scan
+  enable from anything but the level's scan enable.
 
 The eight revision ties drive the low byte of the ID register. The top's
 check finds them by instance name (``REVISION_TIES``, by default
-``*u_revision*``), which a metal-only change keeps, and pairs each one with
-the nearest spare ``TIELO`` for a ``TIEHI`` and the reverse, so that a new
-revision can be set in metal. Two ties may share one partner.
+``*u_revision*``) and takes their loads, the ID read gates, as the bits. A
+bit is the net that reaches those read pins, and its value comes from the
+tie that drives it. Each bit is matched one to one with an unloaded tie of
+the other value within 5 um, and no partner may serve two bits, so that
+every bit can be flipped in metal.
+
+A metal-only change is checked against the released DEF of its level
+(``--base``, ``TOP_SPARE_BASE`` in make). A used spare is a cell that had
+every output unloaded in the released DEF and drives something now. The
+two are matched by place, master and orientation, never by name, and a
+spare missing from its place fails the check. The groups and the reach are
+taken from the released DEF, since a used spare no longer counts as one. The
+check counts the used and free spares of each kind, names each used cell,
+counts a partner tie that now drives a revision bit apart, and fails unless
+the used count equals ``--spares-used`` (``TOP_SPARES_USED``, 0 by default,
+10 for release 1.2).
 
 The report gives the count of each kind, the spare share, the groups that
 are not whole with the kinds they lack, the worst reach with the cell's name
@@ -259,10 +289,18 @@ target                     bad input
                            that misses two window entries, fills never
                            counted
 ``selftest-spares``        a generated level with four whole groups, which
-                           must pass, and the same level without one group
+                           must pass, and the same level without one group;
+                           two revision bits sharing one partner; a bit with
+                           no partner; and a metal-only change of that level
+                           that must pass, the same with one spare more than
+                           given, and with the used flop's scan input tied
+``selftest-layers``        two small layouts whose change moves a cell as
+                           well as a wire on M2 (after the same change
+                           without the move, which must pass)
 ========================== ================================================
 
-``make selftest-checks`` runs all twelve. ``selftest-bench`` passes only when
+``make selftest-checks`` runs all thirteen, with ``selftest-handoff-timing``
+and ``selftest-masks``. ``selftest-bench`` passes only when
 every patch fails its run with the message that its ``case.toml`` names.
 
 Hand-off check
