@@ -194,4 +194,5 @@ reset net routed no higher than M5, and did not weigh the load it adds. The
 miss stands in ``signoff/pending`` under the check's own key.
 
 CI (``.ci/run``, 18 steps) passed on a fresh clone of commit 171bb70 with an
-empty home in 16 minutes, while the release run shared the machine.
+empty home in 16 minutes, while the release run shared the machine, and on
+one of commit d3584d2, which adds the documents, in 13 minutes.
