@@ -587,11 +587,17 @@ layout is never rebuilt from the patched RTL.
 2. ``eco/plan.py`` finds each net that it taps by its function, computed
    over random states of the registers that feed it: the served-access
    strobe (low active), the decode of register 2 (low active) and the core
-   reset (high active). Among the nets that carry a function it takes the
-   one nearest the group that uses it and prefers a net routed no higher
-   than M5. It uses the spare group nearest the merge sum registers for the
-   flag and the group nearest the answer register for the decode and the
-   read path.
+   reset (high active). For the strobe and the decode it takes the net
+   nearest the group that uses it and prefers a net routed no higher than
+   M5. It uses the spare group nearest the merge sum registers for the flag
+   and the group nearest the answer register for the decode and the read
+   path. The reset is taken through a spare buffer beside the reset net, so
+   that the net gains only a buffer input and a short stub: the plan takes
+   the pair of free spare buffer and reset net (routed no higher than M5)
+   that lie closest, and passes over a buffer under another net's M1 or M2
+   wires that reach above M5. Further spare buffers carry the reset to the
+   flag's group, each driving at most 100 um of Manhattan distance, the
+   fewest buffers and then the shortest wire.
 3. ``eco/connect.tcl`` moves the planned pins and removes the wires of every
    net that gained or lost a pin.
 4. ``eco/route.tcl`` reads that layout from its DEF in a session of its own,
@@ -605,8 +611,9 @@ layout is never rebuilt from the patched RTL.
 6. ``eco/layers.py`` compares the final GDS with release 1.1's layer by
    layer and lists the masks to remake.
 
-The flag uses one spare flop and nine spare gates, all of groups
-``spare_33`` and ``spare_20``:
+The flag uses one spare flop, nine spare gates and four spare buffers, of
+groups ``spare_33``, ``spare_20``, ``spare_37``, ``spare_27``, ``spare_24``
+and ``spare_22``:
 
 ============================ =========================================================
 cell                         function
@@ -622,6 +629,11 @@ cell                         function
 ``spare_20_aoi21``           a write with data bit 2 high, as a NOR of the two ``QN``
 ``spare_20_ao22``            bit 2 of the answer: the old answer, or the flag on a
                              served access to register 2
+``spare_37_buf``             the core reset, from ``net9490``, 1.1 um away
+``spare_27_buf``             the core reset again, 45 um on
+``spare_24_buf``             the core reset again, 83 um on
+``spare_22_buf``             the core reset again, 75 um on, and 70 um to
+                             ``spare_33_aoi21``
 ============================ =========================================================
 
 The flop's clock pin moves from its gated spare leaf to the leaf of the
@@ -630,12 +642,13 @@ gives the flag. The flop joins a core-domain chain of the top between merge
 sum registers 0 and 3, and its scan enable is theirs. Revision bits 0 and 1
 move to their partner ties, which gives 0x12.
 
-The stage reroutes 39 nets and adds, removes, moves or resizes no cell.
+The stage reroutes 48 nets and adds, removes, moves or resizes no cell.
 Wires of two of those nets, the flop's old leaf and a net over the used
 cells, reached M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. No
-repair was needed: the new paths keep at least 478 ps of setup slack at SS
-and 32.6 ps of hold slack at FF, the least on the scan path from the flag's
-flop to merge sum register 3 (run record "Release 1.2 ECO").
+repair was needed: the new paths keep at least 304 ps of setup slack at SS,
+the least on the reset through the four buffers, and 33.3 ps of hold slack
+at FF, the least on the scan path from the flag's flop to merge sum
+register 3 (run record "Release 1.2 ECO").
 
 Budgets
 -------

@@ -1,7 +1,7 @@
 # Picture of the release 1.2 change
 
 # Corners of the area drawn, in um
-METAL_PICTURE_WINDOW ?= 5 125 105 182
+METAL_PICTURE_WINDOW ?= 5 120 240 182
 
 .PHONY: eco-picture
 
@@ -13,4 +13,4 @@ eco-picture:
 	done
 	$(PYTHON) eco/picture.py --before $(TOP_BUILD)/final/merlin_oit.gds --after $(METAL_BUILD)/final/merlin_oit.gds \
 	  --lyt $(LYT) --lef $(MACRO_LEF) --window $(METAL_PICTURE_WINDOW) --scratch $(METAL_BUILD)/picture \
-	  --height 640 --out $(METAL_BUILD)/eco_change.png
+	  --height 310 --out $(METAL_BUILD)/eco_change.png

@@ -13,6 +13,11 @@ import sys
 
 LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 
+# Longest stretch of the flag's reset wire that one spare buffer drives, in
+# um of Manhattan distance: about 24 fF of wire and pin, at the 0.245 fF/um
+# that one buffer over 186 um drove
+MAX_STRETCH = 100.0
+
 
 def fail(message):
     print(f"eco plan: {message}")
@@ -194,7 +199,12 @@ def top_layers(def_path):
 # used cells. They take the pin tracks of those cells, so the router gets
 # them too.
 def neighbours(def_path, boxes, layers=("M1", "M2")):
-    found = set()
+    return set().union(*neighbours_by_box(def_path, boxes, layers))
+
+
+# The same, for each box apart, in one pass over the DEF
+def neighbours_by_box(def_path, boxes, layers=("M1", "M2")):
+    found = [set() for _ in boxes]
     for net, line in net_lines(def_path):
         statement = re.search(r"(?:ROUTED|NEW)\s+(M\d+)\s+(.*)", line)
         if not statement or statement.group(1) not in layers:
@@ -208,10 +218,9 @@ def neighbours(def_path, boxes, layers=("M1", "M2")):
             ys.append(y)
         if not xs:
             continue
-        for left, bottom, right, top in boxes:
+        for index, (left, bottom, right, top) in enumerate(boxes):
             if min(xs) <= right and max(xs) >= left and min(ys) <= top and max(ys) >= bottom:
-                found.add(net)
-                break
+                found[index].add(net)
     return found
 
 
@@ -227,6 +236,11 @@ def read_spare_plan(path):
 
 def distance(a, b):
     return math.hypot(a[0] - b[0], a[1] - b[1])
+
+
+# Length of a routed connection between two places, in um
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
 def main():
@@ -354,7 +368,76 @@ def main():
 
     access_low = nearest("access_low", decode_group)
     register_two_low = nearest("register_two_low", decode_group)
-    reset_high = nearest("reset_high", flag_group)
+
+    # The reset reaches the flag through the spare buffer of a free group
+    # beside the reset net that it taps: that net gains one buffer input and
+    # a short stub, and the buffer drives the long wire to the flag's group.
+    # A tap that carried the wire itself slowed the net's own reset loads.
+    # The pair is the free buffer and low enough reset net that lie closest,
+    # measured to the net's driver and loads. A buffer under another net's M1
+    # or M2 wires that also runs above the top layer is passed over, since
+    # that net would be routed again and lose its upper wires.
+    reset_nets = [net for net in candidates["reset_high"] if low_enough(net)]
+    if not reset_nets:
+        fail("no reset net routed low enough to tap")
+    reset_cells = {name for net in reset_nets for name, _ in netlist.loads.get(net, [])}
+    places.update(read_places(options.def_path, reset_cells - set(places)))
+    sizes = read_sizes(options.lef)
+
+    def buffer_box(group):
+        name, x, y = groups[group]["buf"]
+        width, height = sizes[netlist.cells[name][0]]
+        return (x, y, x + width, y + height)
+
+    free_groups = [g for g in groups if g not in (flag_group, decode_group) and "buf" in groups[g]]
+    near_buffers = neighbours_by_box(options.def_path, [buffer_box(g) for g in free_groups])
+    free_groups = [g for g, near in zip(free_groups, near_buffers) if all(low_enough(net) for net in near)]
+    if not free_groups:
+        fail("no free spare buffer clear of nets above the top layer")
+
+    def tap_length(net, group):
+        buffer = groups[group]["buf"][1:]
+        ends = [netlist.driver[net][0]] + [name for name, _ in netlist.loads.get(net, [])]
+        return min(distance(places[name], buffer) for name in ends if name in places)
+
+    reset_high, reset_group = min(itertools.product(reset_nets, free_groups), key=lambda pair: tap_length(*pair))
+    print(f"eco plan: reset from {reset_high} at {groups[reset_group]['buf'][0]}, "
+          f"{tap_length(reset_high, reset_group):.1f} um from the net's nearest pin")
+
+    # From there, spare buffers carry the reset to the flag's group in
+    # stretches of at most MAX_STRETCH um: the fewest free buffers, and of
+    # those the shortest wire. One buffer over the whole 186 um from spare_37
+    # drove 45.6 fF, with a slew of 379 ps at its output and 557 ps at the
+    # far end, over the library's limit of 320 ps.
+    def place_of(group):
+        return group_place(flag_group) if group == flag_group else groups[group]["buf"][1:]
+
+    best = {reset_group: (1, 0.0, [reset_group])}
+    queue = [(1, 0.0, reset_group)]
+    while queue:
+        queue.sort()
+        count, length, group = queue.pop(0)
+        if group == flag_group:
+            break
+        if (count, length) > best[group][:2]:
+            continue
+        for following in free_groups + [flag_group]:
+            step = manhattan(place_of(group), place_of(following))
+            if following == group or step > MAX_STRETCH:
+                continue
+            key = (count + (following != flag_group), length + step)
+            if following not in best or key < best[following][:2]:
+                best[following] = (*key, best[group][2] + [following])
+                queue.append((*key, following))
+    if flag_group not in best:
+        fail(f"no chain of free spare buffers with stretches of at most {MAX_STRETCH} um reaches {flag_group}")
+    reset_groups = best[flag_group][2][:-1]
+    reset_buffers = [groups[g]["buf"][0] for g in reset_groups]
+    stretches = [manhattan(groups[a]["buf"][1:], groups[b]["buf"][1:]) for a, b in zip(reset_groups, reset_groups[1:])]
+    stretches.append(manhattan(groups[reset_groups[-1]]["buf"][1:], group_place(flag_group)))
+    print(f"eco plan: reset carried by {' '.join(reset_buffers)}, stretches of "
+          f"{' '.join(f'{length:.0f}' for length in stretches)} um")
+    reset_nets_new = [f"flag_reset_{index}" for index in range(1, len(reset_buffers))] + ["flag_reset"]
 
     # Chain link into which the flag goes: a merge sum register whose scan
     # input comes through buffers alone from another merge sum register
@@ -411,7 +494,10 @@ def main():
         (cell(flag_group, "ao22"), "Y", "merged_keep_n"),
         (cell(flag_group, "aoi21"), "A1", "merge_none"),
         (cell(flag_group, "aoi21"), "A2", "merged_keep_n"),
-        (cell(flag_group, "aoi21"), "B", reset_high),
+        (cell(flag_group, "aoi21"), "B", "flag_reset"),
+        *[(buffer, pin, net) for buffer, source, target in zip(reset_buffers, [reset_high] + reset_nets_new,
+                                                                  reset_nets_new)
+          for pin, net in (("A", source), ("Y", target))],
         (cell(flag_group, "aoi21"), "Y", "merged_next"),
         (cell(flag_group, "inv"), "A", merged_n),
         (cell(flag_group, "inv"), "Y", merged),
@@ -451,9 +537,8 @@ def main():
     used = sorted({name for name, _, _ in edits if name.startswith("spare_")})
 
     # Free the pin tracks over the used gates and flop
-    sizes = read_sizes(options.lef)
     boxes = []
-    for group in (flag_group, decode_group):
+    for group in [flag_group, decode_group] + reset_groups:
         for role, (name, x, y) in groups[group].items():
             if name in used:
                 width, height = sizes[netlist.cells[name][0]]
@@ -503,7 +588,8 @@ def main():
         for net in sorted(touched | nearby):
             plan.write(f"  {{{net}}}\n")
         plan.write("}\n")
-    record = {"flag_group": flag_group, "decode_group": decode_group, "flop": flop, "successor": successor,
+    record = {"flag_group": flag_group, "decode_group": decode_group, "reset_groups": reset_groups,
+              "reset_buffers": reset_buffers, "flop": flop, "successor": successor,
               "leaf": leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
               "taps": {"access_low": access_low, "register_two_low": register_two_low,
                        "reset_high": reset_high}}

@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 39
+max = 48
 
 [[mode]]
 name = "func"
