@@ -42,11 +42,11 @@ merlin_oit_eco,exceptions,14
 merlin_oit_eco,hold_slack_ns,0.011538
 merlin_oit_eco,max_delays_ns,11.25
 merlin_oit_eco,period_ns,1.25
-merlin_oit_eco,power_mw,76.4799
-merlin_oit_eco,setup_slack_ns,0.094745
+merlin_oit_eco,power_mw,76.481
+merlin_oit_eco,setup_slack_ns,0.093949
 merlin_oit_eco,synth_cells,20445
 merlin_oit_eco,timed_endpoints,34900
-merlin_oit_eco,wire_length_um,966787
+merlin_oit_eco,wire_length_um,967094
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704
