@@ -6,7 +6,7 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
 found while the plan was written out as the specification, and rows F1 to
-F13 in the implementation and in the reviews of release 1.0. Rows N1 to N5
+F16 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows
@@ -599,3 +599,17 @@ here.
      - Each bit is matched one to one with an unloaded partner within
        5 um, and used spares are counted against the released DEF.
      - ``check-spares``, ``selftest-spares`` (shared and missing partner)
+   * - F16
+     - A metal change that taps a net for a new load slows that net's own
+       paths. The first release 1.2 stage took the flag's reset straight
+       from the reset net nearest the flag (``net39513``), whose one load
+       leads to the ``DROPPED`` counter, and the hand-off timing comparison
+       missed by 22.7 ps on the shift-mode core resets.
+     - minor
+     - The reset goes through a spare buffer 1.1 um from a pin of
+       ``net9490``, so the tapped net gains only that input, and three
+       more spare buffers carry it on in stretches of at most 100 um,
+       which keep its slew under the library's limit.
+     - ``make handoff-timing`` (182 of 182 groups), sign-off
+       ``electrical`` and ``slack`` of ``merlin_oit_eco``, run record
+       "Release 1.2 ECO"

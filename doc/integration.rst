@@ -10,7 +10,7 @@ rasterizer, and results leave on the east edge, which faces the ROP cache.
 This page gives what you need to place, route, time, power and test the block.
 Port behaviour is in the interface specification and the design in the plan.
 
-Figures marked as measured come from the release run of commit 171bb70
+Figures marked as measured come from the release run of commit 470831e
 (run record "Release 1.2 ECO"), unless a section names another run. The pin
 map, the bump map and the power tables are generated from the final layouts
 of that build.
@@ -239,15 +239,15 @@ level        clock        corner       early        late
 ============ ============ ============ ============ ============
 slice        ``core_clk`` SS           231.26       279.01
 slice        ``core_clk`` FF           125.03       149.47
-block        ``core_clk`` SS           518.12       604.09
-block        ``core_clk`` FF           282.60       327.13
-block        ``ring_clk`` SS           146.76       179.82
-block        ``ring_clk`` FF           78.01        93.07
+block        ``core_clk`` SS           518.11       604.13
+block        ``core_clk`` FF           282.61       327.14
+block        ``ring_clk`` SS           147.03       179.59
+block        ``ring_clk`` FF           77.98        93.09
 ============ ============ ============ ============ ============
 
 These are the arrivals of the release 1.2 block. So its fragment inputs,
-with a 560 ps budget, get an input delay of 1,164.09 ps for ``-max`` at SS
-and 887.13 ps at FF, and the fragment outputs an output delay of -44.09 ps
+with a 560 ps budget, get an input delay of 1,164.13 ps for ``-max`` at SS
+and 887.14 ps at FF, and the fragment outputs an output delay of -44.13 ps
 at SS.
 
 Port slacks against sign-off
@@ -274,7 +274,8 @@ block        fragments, results, ring, scan (``core_clk`` and ``ring_clk``),
 
 A group passes within 20 ps. Sign-off extracts the layout again, and its
 parasitics are a little lighter than those of the package's SPEF, so the
-package's setup slacks at SS are up to 14.7 ps lower. When the slice of
+package's setup slacks at SS are up to 12.5 ps lower in the release 1.2
+build. When the slice of
 release 1.0 was timed at SS on sign-off's own parasitics instead, every
 group agreed within 1.2 ps. A budget resolved at the other corner moves its group by at least
 60 ps. A group that starts no endpoint's worst path on either side is left
@@ -288,23 +289,20 @@ handoff-package``, runs sign-off on both levels and only then ``make
 handoff-timing``. ``make selftest-handoff-timing`` gives the block's slow
 functional SDC the fast corner's fragment budget and sees the check fail.
 
-Of the 182 groups of the release 1.2 build, 181 passed. One missed: under
-the block's shift-mode SDC at SS the core resets have 4,747.9 ps of setup
-slack against 4,770.6 ps in sign-off, 22.7 ps apart. The release 1.2 change
-taps a reset net for the ``merged`` flag and lengthens its wire, and the
-package's extraction and sign-off's differ more on it. The slack of that
-path is still 4.7 ns of the shift mode's 10 ns. The largest differences in
-the functional mode were these (setup, ps):
+All 182 groups of the release 1.2 build passed. In the block's shift mode
+at SS the core resets have 4,775.3 ps of setup slack under the package's
+SDC against 4,784.8 ps in sign-off. The largest differences in the
+functional mode were these (setup, ps):
 
 ============ ======= ================== =========== ===========
 level        corner  ports              sign-off    hand-off
 ============ ======= ================== =========== ===========
-block        SS      scan in (core)     308.1       294.9
-block        SS      ring in            5,459.0     5,449.3
+block        SS      scan in (core)     307.3       294.8
+block        SS      ring in            5,458.9     5,449.5
 slice        SS      evicts out         404.2       395.0
 slice        SS      fills in           483.5       476.3
-block        SS      fragments in       115.1       108.3
-block        SS      resets in (core)   357.8       353.3
+block        SS      fragments in       112.6       106.3
+slice        SS      fills out          399.3       393.2
 ============ ======= ================== =========== ===========
 
 The whole table is written to ``build/handoff.work/timing.csv``.
@@ -489,9 +487,8 @@ Open items
 
 * The SRAMs have a typical-only timing view and no layout (see SRAM view).
 * The hand-off constraints take their clock arrivals from the package's
-  SPEF. Their port slacks at SS are up to 13.2 ps below sign-off's, but the
-  core resets' in the shift mode, 22.7 ps below (see Port slacks against
-  sign-off).
+  SPEF. Their port slacks at SS are up to 12.5 ps below sign-off's (see
+  Port slacks against sign-off).
 * The drop analysis feeds each bump at one point, which makes it
   pessimistic (see Static IR drop).
 * The timing views leave out path exceptions given with ``-through`` or

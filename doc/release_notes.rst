@@ -7,12 +7,13 @@ Release 1.2
 Merlin-OIT 1.2 adds one status flag to release 1.1 and changes only metal
 and via layers of the block's top. The slices, the base layers, the ports,
 pins and outline are those of release 1.1. The figures below come from the
-release run of commit 171bb70, ``make signoff SIGNOFF_FLAGS=--release`` from
-an empty checkout (run record "Release 1.2 ECO"). In it the slice and the
-release 1.1 top gave SIGNOFF PASS, and the release 1.2 top
-(``merlin_oit_eco``) passed every check but the goals on two frozen figures
-that the sign-off command misreads, so it is not signed off at the release
-bars.
+release run of commit 470831e, ``make signoff SIGNOFF_FLAGS=--release``
+from an empty checkout (run record "Release 1.2 ECO"). In it the slice and
+the release 1.1 top gave SIGNOFF PASS, and the release 1.2 top
+(``merlin_oit_eco``) passed 31 checks and failed only the goals on two
+frozen figures that the sign-off command misreads, so it is not signed off
+at the release bars. Every own check passed, the hand-off timing comparison
+among them.
 
 Changes
 ~~~~~~~
@@ -29,9 +30,12 @@ Changes
   release 1.1's, which stay.
 
 The change is made by script on the rebuilt release 1.1 database, which
-must match its recorded checksums first: one spare flop and nine spare gates
-are connected and 39 nets are routed again, while every other wire is held.
-No cell is added, removed, moved or resized.
+must match its recorded checksums first: one spare flop, nine spare gates
+and four spare buffers are connected and 48 nets are routed again, while
+every other wire is held. No cell is added, removed, moved or resized. The
+buffers take the core reset from a net beside the first of them, which
+gains only that buffer's input, so the reset paths of release 1.1 keep
+their timing within 2.1 ps.
 
 Figures
 ~~~~~~~
@@ -42,24 +46,26 @@ last column says otherwise:
 =================================== ============================== ====================
 figure                              measured                       release 1.1
 =================================== ============================== ====================
-setup slack at SS                   +94.7 ps block, +18.7 ps flat  +94.8 ps, +18.7 ps
+setup slack at SS                   +93.9 ps block, +18.7 ps flat  +94.8 ps, +18.7 ps
 hold slack at FF                    +11.5 ps block, +11.0 ps flat
 clock transition at SS              43.8 ps block
-skew at the port registers at SS    20.1 ps shift, 19.9 ps         19.9 ps, 17.4 ps
+skew at the port registers at SS    20.6 ps shift, 20.5 ps         19.9 ps, 17.4 ps
                                     functional
 static IR drop at full load         1.596% VDD, 1.724% VSS
 idle and quarter-load power         6.3% and 31.2% of full load
 flops behind clock gates            93.4%
 tile resolve                        253 cycles
-cells rerouted, added, removed,     39 nets; none of the others    none
+hand-off port slacks within 20 ps   182 of 182 groups
+cells rerouted, added, removed,     48 nets; none of the others    none
 moved or resized
 =================================== ============================== ====================
 
-The block's worst setup path is the same as in release 1.1 and has 0.02 ps
-less slack. The skew at the port registers grew because the flag's flop
-joined the clock leaf of the merge sum registers, on which a port register
-of the distributor now takes its clock 3.9 ps later. The new paths keep at least 478 ps of setup slack at SS
-and 32.6 ps of hold slack at FF.
+The block's worst setup path is the same as in release 1.1. Its input delay
+counts from the clock arrival at the port registers, which is 0.8 ps later,
+and the skew at the port registers grew, because the flag's flop joined the
+clock leaf of the merge sum registers, on which a port register of the
+distributor now takes its clock 4.5 ps later. The new paths keep at least
+304 ps of setup slack at SS and 33.3 ps of hold slack at FF.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -68,10 +74,6 @@ Known limitations
   adds and removes none, counting the revision ties that swapped which one
   drives a bit. The two goals stand open with a 'tool:' reason, so the
   release 1.2 top is not signed off at the release bars.
-* Under the package's shift-mode SDC at SS the core resets have 22.7 ps
-  less setup slack than in sign-off, where the hand-off check allows 20 ps.
-  The flag taps a reset net and lengthens its wire, which slowed the reset
-  path behind it by 56 ps in sign-off; its slack is still 4.7 ns.
 * The limitations of release 1.1 below still hold.
 
 Release 1.1

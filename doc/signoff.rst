@@ -110,7 +110,7 @@ alone.
 final netlist, SPEF and DEF in ``build/eco/final``, the patched testbench
 for the power windows and the patched RTL for the reset check (from
 ``SOURCE_DIR``, the patched copy), the spare check against the release 1.1
-DEF with ten spares used, and the layer comparison. Each writes to a folder
+DEF with 14 spares used, and the layer comparison. Each writes to a folder
 of its own under ``build/eco``.
 
 Clock tree slew

@@ -35,7 +35,8 @@ spare groups, build 7     merlin_slice final      +18.7  0       +11.0 n/r      
 spare groups, build 7     merlin_oit   final      +96.4  0       +11.7 n/r        n/r   n/r        spare_groups.rst
 release 1.1               merlin_slice final      +34.0  0       +9.7  n/r        0     3,385      release_1_1.rst
 release 1.1               merlin_oit   final      +94.8  0       +11.5 n/r        0     7,551      release_1_1.rst
-release 1.2 ECO           merlin_oit   eco        +94.7  0       +11.5 n/r        0     7,551      eco_1_2.rst
+release 1.2 ECO, tap      merlin_oit   eco        +94.7  0       +11.5 n/r        0     7,551      eco_1_2.rst
+release 1.2 ECO, buffers  merlin_oit   eco        +93.9  0       +11.5 n/r        0     7,551      eco_1_2.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
