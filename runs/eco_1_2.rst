@@ -171,6 +171,23 @@ Both goals were run again with the installed command (1.6d), ``--only
 frozen,goals``, on the build of the first version, and read 2 and 2; the
 whole run above reads the same.
 
+The frozen table's ``except`` list was then tried on the same build, with
+the four ties by name (``spare_revision_0``, ``spare_revision_1`` and the
+``u_tie`` cells of ``g_bit[0]`` and ``g_bit[1]``) and a reason. The goals
+still read 2 and 2, and the ``frozen`` check failed on an item of its own,
+because no frozen item finds a change that the names could match::
+
+    fail listed: 4 frozen.except names that match no change: spare_revision_0,
+    spare_revision_1, u_ring_node.u_registers.u_revision.g_bit[0].g_high.u_tie,
+    u_ring_node.u_registers.u_revision.g_bit[1].g_low.u_tie
+    fail cells_added: 2 (at most 0) [open: tool: ...]
+    fail cells_removed: 2 (at most 0) [open: tool: ...]
+
+The list was taken out again, and ``--only frozen,goals`` then gave
+``frozen`` 12 of 12 items passed and the goals as before. The two rows in
+``signoff/pending`` stand, with this attempt in their reasons, so release
+1.2 is still not signed off at the release bars.
+
 What failed on the way
 ----------------------
 
