@@ -37,6 +37,7 @@ release 1.1               merlin_slice final      +34.0  0       +9.7  n/r      
 release 1.1               merlin_oit   final      +94.8  0       +11.5 n/r        0     7,551      release_1_1.rst
 release 1.2 ECO, tap      merlin_oit   eco        +94.7  0       +11.5 n/r        0     7,551      eco_1_2.rst
 release 1.2 ECO, buffers  merlin_oit   eco        +93.9  0       +11.5 n/r        0     7,551      eco_1_2.rst
+800 MHz slack histogram   both         slack      +18.7  0       n/r   n/r        n/r   n/r        grade_budget.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
