@@ -14,6 +14,7 @@ include flow/synth.mk
 include flow/physical.mk
 include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/grade_checks.mk
 -include scripts/budget.mk
 include eco/eco.mk
 include flow/handoff.mk

@@ -113,6 +113,26 @@ for the power windows and the patched RTL for the reset check (from
 DEF with 14 spares used, and the layer comparison. Each writes to a folder
 of its own under ``build/eco``.
 
+``make own-checks-1ghz`` runs the same checks on the 1 GHz grade (plan,
+Release 1.3: a 1 GHz speed grade), with the floorplan check of both placed
+levels. It reads the final netlists, SPEF and DEF in
+``build/merlin_slice_1ghz/final`` and ``build/merlin_oit_1ghz/final``, the
+slice's views in ``build/merlin_slice_1ghz/views`` and the grade's own
+constraints (``constraints/merlin_slice_1ghz.*.sdc`` and
+``constraints/merlin_oit_1ghz.*.sdc``), so flat timing runs at 1.00 ns. The
+power windows run the patched testbench of release 1.2 at 1.00 ns, and the
+reset check reads the patched RTL, both from ``build/eco/src``. The limits
+are those of the 800 MHz grade, and idle and quarter load are shares of the
+grade's own full load. The grade's 5 mW for each active SRAM does not enter,
+because the ratio check leaves the macros out. The mask checksums are not
+checked, since the grade has no released record yet. Each check writes its
+log and its folder under ``build/own_1ghz``. The target hands its files to
+the checks through ``TOP_FUNC_SDC``, ``POWER_PERIOD_NS`` and the like, and
+you can point it at other builds with ``GRADE_SLICE_BUILD``,
+``GRADE_TOP_BUILD`` and ``GRADE_OWN``. ``make selftest-own-checks-1ghz``
+shows the flat timing and clock slew checks failing on their small bad
+inputs under the grade's constraints.
+
 Clock tree slew
 ~~~~~~~~~~~~~~~
 

@@ -139,12 +139,19 @@ def read_lef_macros(paths):
     return macros
 
 
-def read_tcl_settings(path):
+# Read a file that the settings source from beside them in place of the
+# line, as a grade's settings do with the design's
+SOURCE_BESIDE = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\] (\S+)\]$")
+
+
+def read_tcl_settings(path, depth=0):
     values = {}
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line.strip())
         if match:
             values[match.group(1)] = match.group(2).strip("{}").split()
+        elif (match := SOURCE_BESIDE.match(line.strip())) and depth < 4:
+            values.update(read_tcl_settings(Path(path).parent / match.group(1), depth + 1))
     return values
 
 
@@ -238,13 +245,17 @@ def box_of(design, macros, name):
     return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
 
 
-def check_settings(report, settings_dir, limits_dir):
-    for level, top_layer in (("merlin_slice", SLICE_TOP_LAYER), ("merlin_oit", TOP_TOP_LAYER)):
+def check_settings(report, settings_dir, limits_dir, levels):
+    for level, top_layer in zip(levels, (SLICE_TOP_LAYER, TOP_TOP_LAYER)):
         path = Path(settings_dir) / f"{level}.tcl"
         if not path.exists():
             report.check(f"{level} settings", False, f"{path} missing")
             continue
-        settings = read_tcl_settings(path)
+        try:
+            settings = read_tcl_settings(path)
+        except OSError as error:
+            report.check(f"{level} settings", False, f"cannot read a file it sources: {error}")
+            continue
         layer = settings.get("MAX_ROUTING_LAYER", ["?"])[0]
         report.check(f"{level} top routing layer", layer == top_layer, f"{layer}, target {top_layer}")
         low = settings.get("MIN_ROUTING_LAYER", ["?"])[0]
@@ -447,8 +458,8 @@ def check_top(report, design, macros, spine):
 
 def run(args):
     report = Report()
-    check_settings(report, args.settings, args.limits)
-    outline_path = Path(args.settings) / "merlin_slice.outline.tcl"
+    check_settings(report, args.settings, args.limits, (args.slice_level, args.top_level))
+    outline_path = Path(args.settings) / f"{args.slice_level}.outline.tcl"
     if args.slice_def:
         if not Path(args.slice_def).exists() or not outline_path.exists():
             report.check("slice layout", False, f"{args.slice_def} or {outline_path} missing")
@@ -476,7 +487,8 @@ def selftest(folder):
         base = case.parent
         args = argparse.Namespace(
             settings=str(base / spec.get("settings", "settings")),
-            limits=spec.get("limits", "signoff"),
+            limits=str(base / spec["limits"]) if "limits" in spec else "signoff",
+            slice_level=spec.get("slice_level", "merlin_slice"), top_level=spec.get("top_level", "merlin_oit"),
             slice_def=str(base / spec["slice_def"]) if "slice_def" in spec else None,
             top_def=None, lef=[], top_outline=None)
         print(f"selftest: {base.name}: {spec['reason']}")
@@ -495,6 +507,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings")
     parser.add_argument("--limits", default="signoff")
+    parser.add_argument("--slice-level", default="merlin_slice", help="name of the slice's settings and limits")
+    parser.add_argument("--top-level", default="merlin_oit", help="name of the top's settings and limits")
     parser.add_argument("--slice-def")
     parser.add_argument("--top-def")
     parser.add_argument("--top-outline")

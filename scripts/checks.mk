@@ -9,6 +9,29 @@ SLICE_SPEF ?= build/merlin_slice/final/merlin_slice.spef
 TOP_SPEF ?= build/merlin_oit/final/merlin_oit.spef
 FINAL_NETLISTS := SLICE_FINAL=$(SLICE_FINAL) TOP_FINAL=$(TOP_FINAL)
 
+# Slice views of the checks. Set this rather than SLICE_VIEWS, which names
+# the target of the layout's own view rules.
+CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS)
+
+# Constraints by level and mode, and the level names in the reports
+SLICE_LEVEL ?= merlin_slice
+TOP_LEVEL ?= merlin_oit
+SLICE_FUNC_SDC ?= constraints/merlin_slice.func.sdc
+SLICE_SHIFT_SDC ?= constraints/merlin_slice.shift.sdc
+TOP_FUNC_SDC ?= constraints/merlin_oit.func.sdc
+TOP_SHIFT_SDC ?= constraints/merlin_oit.shift.sdc
+LEVEL_SDCS = SLICE_LEVEL=$(SLICE_LEVEL) TOP_LEVEL=$(TOP_LEVEL) SLICE_FUNC_SDC=$(SLICE_FUNC_SDC) \
+  SLICE_SHIFT_SDC=$(SLICE_SHIFT_SDC) TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+
+# Limits
+VT_LIMIT_PCT ?= 35
+GATED_LIMIT_PCT ?= 90
+IDLE_LIMIT_PCT ?= 15
+QUARTER_LIMIT_PCT ?= 40
+SLICE_REACH_UM ?= 15
+TOP_REACH_UM ?= 30
+REVISION_BITS ?= 8
+
 # Simulator hooks in tools/, and timers from the tool include
 XCHECK_SIM ?= $(firstword $(wildcard tools/*_xcheck.sh))
 SCAN_SIM ?= $(XCHECK_SIM)
@@ -43,26 +66,30 @@ $(VT_COPIES): $(KIT_MODELS)
 
 # Vt mix and clock gating of the final netlists
 check-vt:
-	$(PYTHON) scripts/vt_share.py merlin_slice=$(SLICE_FINAL) merlin_oit=$(TOP_FINAL)
+	$(PYTHON) scripts/vt_share.py --limit $(VT_LIMIT_PCT) merlin_slice=$(SLICE_FINAL) merlin_oit=$(TOP_FINAL)
 
 check-gating:
-	$(PYTHON) scripts/gated_share.py --black-box merlin_slice merlin_slice=$(SLICE_FINAL) merlin_oit=$(TOP_FINAL)
+	$(PYTHON) scripts/gated_share.py --limit $(GATED_LIMIT_PCT) --black-box merlin_slice merlin_slice=$(SLICE_FINAL) \
+	  merlin_oit=$(TOP_FINAL)
 
-# Power of the three testbench windows
+# Power of the three testbench windows, with the testbench at the
+# functional clock
 POWER_BUILD := build/power
+POWER_PERIOD_NS ?= 1.25
 
 check-power-ratio: $(VT_COPIES)
 	$(FINAL_NETLISTS) POWER_SIM=$(POWER_SIM) CELL_MODELS="$(CELL_MODELS)" POWER_BUILD=$(POWER_BUILD) \
-	  flow/power_activity.sh workload idle quarter
+	  PERIOD_NS=$(POWER_PERIOD_NS) flow/power_activity.sh workload idle quarter
 	for run in workload idle quarter; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RUN=$$run SLICE_NETLIST=$(SLICE_FINAL) TOP_NETLIST=$(TOP_FINAL) \
-	    SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SDC=constraints/merlin_oit.func.sdc \
+	    SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SDC=$(TOP_FUNC_SDC) \
 	    ACTIVITY=$(POWER_BUILD)/$$run.saif REPORT=$(POWER_BUILD)/$$run.power.rpt \
 	    $(POWER_TIMER) flow/power.tcl > $(POWER_BUILD)/$$run.power.log 2>&1 \
 	    || { echo "power: $$run failed, see $(POWER_BUILD)/$$run.power.log"; exit 2; }; \
 	done
 	$(PYTHON) scripts/power_ratio.py --full $(POWER_BUILD)/workload.power.rpt \
-	  --idle $(POWER_BUILD)/idle.power.rpt --quarter $(POWER_BUILD)/quarter.power.rpt
+	  --idle $(POWER_BUILD)/idle.power.rpt --quarter $(POWER_BUILD)/quarter.power.rpt \
+	  --idle-limit $(IDLE_LIMIT_PCT) --quarter-limit $(QUARTER_LIMIT_PCT)
 
 # Simulations of reset and scan
 check-xprop: $(VT_COPIES)
@@ -74,18 +101,18 @@ check-scan: $(VT_COPIES)
 # Timing of both levels as one
 check-flat-timing:
 	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FLAT_STA="$(FLAT_STA)" scripts/flat_timing.sh
+	  TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) FLAT_STA="$(FLAT_STA)" scripts/flat_timing.sh
 
 # Clock tree slew of each level and of both as one
 check-clock-slew:
-	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SLICE_VIEWS=$(SLICE_VIEWS) \
+	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(LEVEL_SDCS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" scripts/clock_slew.sh
 
 # Spare groups of the final layouts. The top places the slice from its
 # built abstract when there is one, else from the committed view.
 SLICE_DEF ?= build/merlin_slice/final/merlin_slice.def
 TOP_DEF ?= build/merlin_oit/final/merlin_oit.def
-SPARE_SLICE_LEF ?= $(firstword $(wildcard $(SLICE_VIEWS)/merlin_slice.lef) views/merlin_slice.lef)
+SPARE_SLICE_LEF ?= $(firstword $(wildcard $(CHECK_SLICE_VIEWS)/merlin_slice.lef) views/merlin_slice.lef)
 REVISION_TIES ?= *u_revision*
 
 # A metal-only change is checked against the released DEF of its level and
@@ -98,10 +125,10 @@ TOP_SPARES_USED ?= 0
 check-spares:
 	status=0; \
 	$(PYTHON) scripts/spare_check.py --def $(SLICE_DEF) $(if $(SLICE_SPARE_BASE),--base $(SLICE_SPARE_BASE)) \
-	  --spares-used $(SLICE_SPARES_USED) --lef $(CELL_LEFS) --limit-um 15 || status=$$?; \
+	  --spares-used $(SLICE_SPARES_USED) --lef $(CELL_LEFS) --limit-um $(SLICE_REACH_UM) || status=$$?; \
 	$(PYTHON) scripts/spare_check.py --def $(TOP_DEF) $(if $(TOP_SPARE_BASE),--base $(TOP_SPARE_BASE)) \
 	  --spares-used $(TOP_SPARES_USED) --lef $(CELL_LEFS) $(MACRO_LEF) $(SPARE_SLICE_LEF) \
-	  --limit-um 30 --revision '$(REVISION_TIES)' --revision-bits 8 \
+	  --limit-um $(TOP_REACH_UM) --revision '$(REVISION_TIES)' --revision-bits $(REVISION_BITS) \
 	  || { top=$$?; [ $$top -gt $$status ] && status=$$top; }; \
 	exit $$status
 

@@ -17,13 +17,21 @@ declare -A slice_lib=(
   [FF]="${SLICE_LIB_FF:-$views/merlin_slice_fast.lib}"
 )
 reports="${SLEW_BUILD:-build/clock_slew}"
+
+# Name each view by its level, and the flat top by itself
+declare -A level=([slice]="${SLICE_LEVEL:-merlin_slice}" [top]="${TOP_LEVEL:-merlin_oit}" [flat]=flat)
+declare -A sdc=(
+  [slice.func]="${SLICE_FUNC_SDC:-constraints/merlin_slice.func.sdc}"
+  [slice.shift]="${SLICE_SHIFT_SDC:-constraints/merlin_slice.shift.sdc}"
+  [top.func]="${TOP_FUNC_SDC:-constraints/merlin_oit.func.sdc}"
+  [top.shift]="${TOP_SHIFT_SDC:-constraints/merlin_oit.shift.sdc}"
+)
 mkdir -p "$reports"
 
 # Fail on a missing input
 missing=0
 for input in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF" "${slice_lib[@]}" \
-    constraints/merlin_slice.func.sdc constraints/merlin_slice.shift.sdc \
-    constraints/merlin_oit.func.sdc constraints/merlin_oit.shift.sdc; do
+    "${sdc[slice.func]}" "${sdc[slice.shift]}" "${sdc[top.func]}" "${sdc[top.shift]}"; do
   if [[ ! -r $input ]]; then
     echo "clock_slew: cannot run, $input is missing"
     missing=1
@@ -37,20 +45,20 @@ echo "clock_slew: parasitics $SLICE_SPEF and $TOP_SPEF at every corner"
 
 failed=0
 broken=0
-for level in merlin_slice merlin_oit flat; do
-  sdc_level=$level
-  if [[ $level == flat ]]; then
-    sdc_level=merlin_oit
+for view in slice top flat; do
+  sdc_view=$view
+  if [[ $view == flat ]]; then
+    sdc_view=top
   fi
   for mode in func shift; do
     for corner in SS TT FF; do
-      run="${level}_${mode}_$corner"
+      run="${level[$view]}_${mode}_$corner"
       log="$reports/$run.log"
 
       # Measure one level in one mode at one corner
-      echo "clock_slew: $level $mode at $corner, log in $log"
-      LEVEL=$level MODE=$mode CORNER=$corner SDC=constraints/$sdc_level.$mode.sdc SLICE_LIB="${slice_lib[$corner]}" \
-        REPORT="$reports/$run.rpt" "${timer[@]}" scripts/clock_slew.tcl > "$log" 2>&1
+      echo "clock_slew: ${level[$view]} $mode at $corner, log in $log"
+      LEVEL="${level[$view]}" VIEW=$view MODE=$mode CORNER=$corner SDC="${sdc[$sdc_view.$mode]}" \
+        SLICE_LIB="${slice_lib[$corner]}" REPORT="$reports/$run.rpt" "${timer[@]}" scripts/clock_slew.tcl > "$log" 2>&1
       status=$?
       summary=$(grep '^clock_slew: measured ' "$log" | tail -n 1)
       read -r pins worst over < <(sed -E 's/^clock_slew: measured ([0-9]+) pins, worst ([0-9.]+) ps, ([0-9]+) over$/\1 \2 \3/' <<< "$summary")

@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
+set view $::env(VIEW)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
@@ -19,13 +20,13 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # Link the level with its parasitics. The top alone takes the slice's
 # timing view of the corner, and the flat top takes the slice netlist with
 # the slice SPEF on every instance.
-switch $level {
-  merlin_slice {
+switch $view {
+  slice {
     read_verilog $::env(SLICE_NETLIST)
     link_design merlin_slice
     read_spef $::env(SLICE_SPEF)
   }
-  merlin_oit {
+  top {
     read_liberty $::env(SLICE_LIB)
     read_verilog $::env(TOP_NETLIST)
     link_design merlin_oit
@@ -46,7 +47,7 @@ switch $level {
     }
   }
   default {
-    puts "clock_slew: no level $level"
+    puts "clock_slew: no view $view"
     exit 2
   }
 }

@@ -11,12 +11,15 @@ export TOP_NETLIST="${TOP_FINAL:-build/merlin_oit/final/merlin_oit.v}"
 export SLICE_SPEF="${SLICE_SPEF:-build/merlin_slice/final/merlin_slice.spef}"
 export TOP_SPEF="${TOP_SPEF:-build/merlin_oit/final/merlin_oit.spef}"
 export REPORTS="${FLAT_BUILD:-build/flat}"
+declare -A sdc=(
+  [func]="${TOP_FUNC_SDC:-constraints/merlin_oit.func.sdc}"
+  [shift]="${TOP_SHIFT_SDC:-constraints/merlin_oit.shift.sdc}"
+)
 mkdir -p "$REPORTS"
 
 # Fail on a missing input
 missing=0
-for input in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF" \
-    constraints/merlin_oit.func.sdc constraints/merlin_oit.shift.sdc; do
+for input in "$SLICE_NETLIST" "$TOP_NETLIST" "$SLICE_SPEF" "$TOP_SPEF" "${sdc[func]}" "${sdc[shift]}"; do
   if [[ ! -r $input ]]; then
     echo "flat: cannot run, $input is missing"
     missing=1
@@ -35,7 +38,7 @@ for mode in func shift; do
 
     # Time one mode at one corner
     echo "flat: $mode at $corner, log in $log"
-    MODE=$mode CORNER=$corner SDC=constraints/merlin_oit.$mode.sdc "${timer[@]}" scripts/flat_timing.tcl > "$log" 2>&1
+    MODE=$mode CORNER=$corner SDC="${sdc[$mode]}" "${timer[@]}" scripts/flat_timing.tcl > "$log" 2>&1
     status=$?
     setup=$(awk '/^worst slack max/ {value = $4} END {print value}' "$log")
     hold=$(awk '/^worst slack min/ {value = $4} END {print value}' "$log")

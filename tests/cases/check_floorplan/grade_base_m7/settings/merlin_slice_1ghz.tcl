@@ -1,0 +1,3 @@
+# Slice settings of the grade
+
+source [file join [file dirname [info script]] merlin_slice.tcl]
