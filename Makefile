@@ -18,6 +18,7 @@ include flow/backend.mk
 -include scripts/budget.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/grade.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
 

@@ -1,7 +1,7 @@
 # Timing ECO on a routed level
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] settings backend_$level.tcl]
+source [file join [file dirname [info script]] settings backend_$settings.tcl]
 
 # Read the routed level at the slow and fast corners. The extracted
 # parasitics are read for every scene, the shift mode's included, which

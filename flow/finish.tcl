@@ -1,7 +1,7 @@
 # Finishing stage
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] settings backend_$level.tcl]
+source [file join [file dirname [info script]] settings backend_$settings.tcl]
 
 # Read the routed level, or its ECO, at the slow and fast corners
 read_corners

@@ -27,6 +27,20 @@ MACRO_MASTER = "fakeram_256x128"
 SLICE_MASTER = "merlin_slice"
 MACRO_PIN_OFFSET = 60  # centre of the lowest M4 pin above the macro's edge, nm
 
+# Top floorplan options (um), which a level's settings may change
+TOP_OPTIONS = {
+    "channel": 6.0,
+    "edge": 6.0,
+    "band_below": 20.0,
+    "band_above": 28.0,
+    "bank_channel": 12.0,
+    "pair_gap": 4.0,
+    "bump_pitch": 50.0,
+    "bump_size": 16.0,
+    "pairs_under_columns": 0,
+    "pair_inset": 0.0,
+}
+
 
 def nm(value):
     return int(round(value * DBU))
@@ -213,10 +227,18 @@ def top_layout(args):
         (column_x[0] + slice_width + column_x[1]) // 2,
         (column_x[2] + slice_width + column_x[3]) // 2,
     ]
+    pair_width = 2 * macro_width + bank_channel
     macro_sites = []
     for bank, centre in enumerate(bank_centres):
         left = snap_up(centre - bank_width // 2, nm(SITE_WIDTH))
-        pair_left = [left, left + 2 * macro_width + bank_channel + pair_gap]
+        pair_left = [left, left + pair_width + pair_gap]
+        if args.pairs_under_columns:
+            # each pair centred under a column of slices that the bank serves
+            # and moved in toward the bank's centre by the inset
+            inset = nm(args.pair_inset)
+            pair_left = [snap_up(column_x[2 * bank + pair] + (slice_width - pair_width) // 2 + (inset if pair == 0 else -inset),
+                                 nm(SITE_WIDTH))
+                         for pair in range(2)]
         for pair in range(2):
             x0 = pair_left[pair]
             # pins on the left edge: the left macro is mirrored to face right
@@ -261,7 +283,23 @@ def top_layout(args):
     }
 
 
+def apply_settings(args):
+    # Take the floorplan options that a level's settings give in TOP_FLOORPLAN
+    if not args.settings:
+        return
+    words = read_tcl_settings(args.settings).get("TOP_FLOORPLAN", [])
+    if len(words) % 2:
+        raise SystemExit(f"floorplan: TOP_FLOORPLAN in {args.settings} needs option and value pairs")
+    for name, value in zip(words[0::2], words[1::2]):
+        key = name.replace("-", "_")
+        if key not in TOP_OPTIONS:
+            raise SystemExit(f"floorplan: no option {name} in TOP_FLOORPLAN of {args.settings}")
+        setattr(args, key, type(TOP_OPTIONS[key])(value))
+        print(f"floorplan: {name} {value} from {args.settings}")
+
+
 def write_top(args):
+    apply_settings(args)
     layout = top_layout(args)
     instances = read_instances(args.netlist)
     slices = sorted((name for master, name in instances if master == SLICE_MASTER), key=natural_key)
@@ -342,14 +380,9 @@ def main():
     top_parser.add_argument("--lef", nargs="+", required=True)
     top_parser.add_argument("--out", required=True)
     top_parser.add_argument("--blocks", required=True)
-    top_parser.add_argument("--channel", type=float, default=6.0)
-    top_parser.add_argument("--edge", type=float, default=6.0)
-    top_parser.add_argument("--band-below", type=float, default=20.0)
-    top_parser.add_argument("--band-above", type=float, default=28.0)
-    top_parser.add_argument("--bank-channel", type=float, default=12.0)
-    top_parser.add_argument("--pair-gap", type=float, default=4.0)
-    top_parser.add_argument("--bump-pitch", type=float, default=50.0)
-    top_parser.add_argument("--bump-size", type=float, default=16.0)
+    top_parser.add_argument("--settings")
+    for key, default in TOP_OPTIONS.items():
+        top_parser.add_argument("--" + key.replace("_", "-"), type=type(default), default=default)
     args = parser.parse_args()
     if args.level == "slice":
         return write_slice_outline(args)

@@ -24,7 +24,11 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {[info exists ::env(OUTLINE_TCL)]} {
   source $::env(OUTLINE_TCL)
 }
-source [file join [file dirname [info script]] settings $level.tcl]
+# A level's settings are those of its own name, unless SETTINGS names
+# another set: a speed grade builds the same design from settings of its
+# own.
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : $level}]
+source [file join [file dirname [info script]] settings $settings.tcl]
 set_thread_count $::env(THREADS)
 file mkdir $results/reports
 

@@ -22,7 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-if {$level eq "merlin_oit"} {
+# A level that holds hardened blocks gets the upper grid to the bumps.
+if {[llength $BLOCK_NAMES]} {
   # Upper straps, with M8 and M9 centred on the bumps of their own net
   lassign $BUMP_ORIGIN bump_x bump_y
   set m8_offset [expr {$bump_y - [$core yMin] / double($dbu)}]

@@ -1,7 +1,7 @@
 # Hand-off views of a routed level
 
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] settings backend_$level.tcl]
+source [file join [file dirname [info script]] settings backend_$settings.tcl]
 read_libraries
 read_db $results/07_final.odb
 set block [ord::get_db_block]

@@ -1,0 +1,16 @@
+# Merlin-OIT block top layout settings, 1 GHz grade
+#
+# Those of the 800 MHz grade, with SLVT cells free for the repairs, the
+# grade's floorplan and pins, and a stronger grid.
+
+source [file join [file dirname [info script]] merlin_oit.tcl]
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# Floorplan options of flow/floorplan.py, in um. Each macro pair sits under
+# a column of the slices that its bank serves, with 20 um between its pin
+# edges and 28 um of rows above and below the banks.
+set TOP_FLOORPLAN {pairs_under_columns 1 bank_channel 20 band_below 28 band_above 28}
+
+# Pins: the 800 MHz grade's edges and order, each block starting the same
+# distance above the spine's south edge
+set PIN_EDGE_START {left 117.596 right 122.204}
