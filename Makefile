@@ -19,10 +19,11 @@ include flow/backend.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/grade.mk
+include flow/grade_handoff.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
 
-all: finish-slice views-slice finish-top
+all: finish-slice views-slice finish-top finish-slice-1ghz views-slice-1ghz finish-top-1ghz
 
 
 # Python reference model and its cases
@@ -41,25 +42,32 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, the release 1.2 ECO on the
-# release 1.1 top and the hand-off package, the sign-off command on the
-# slice, the release 1.1 top and the ECO, the package's port slacks against
-# those runs, then the project's own checks on both tops. A release run
+# Every level of both grades from a clean checkout to GDS, the release 1.2
+# ECO on the release 1.1 top and both hand-off packages, the sign-off
+# command on the five configurations, each package's port slacks against
+# those runs, then the project's own checks on both grades. A release run
 # passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish-slice views-slice finish-top eco-metal handoff-package
+signoff: finish-slice views-slice finish-top eco-metal handoff-package \
+    finish-slice-1ghz views-slice-1ghz finish-top-1ghz views-top-1ghz handoff-package-1ghz
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_slice_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_oit_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) handoff-timing || status=1; \
+	$(MAKE) handoff-timing-1ghz || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) own-checks-1ghz || status=1; \
+	$(MAKE) check-masks-1ghz || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/merlin_slice build/merlin_oit build/eco build/tb build/signoff build/handoff build/handoff.work
+	rm -rf build/merlin_slice build/merlin_oit build/eco build/tb build/signoff build/handoff build/handoff.work \
+	  build/merlin_slice_1ghz build/merlin_oit_1ghz build/handoff_1ghz build/handoff_1ghz.work build/own_1ghz
 
 # Feed points of the top's grid for the drop analysis, from the floorplan
 bumps: $(TOP_BUILD)/outline.tcl

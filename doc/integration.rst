@@ -482,6 +482,82 @@ of release 1.1 rebuilt both levels from RTL in an empty checkout, and
 ``make check-masks`` found its four files equal to the recorded ones. The
 layout runs use a fixed thread count, on which this depends.
 
+Package of the 1 GHz grade
+--------------------------
+
+Release 1.3 adds a grade of the block that runs ``core_clk`` at 1.00 ns
+(plan, Release 1.3: a 1 GHz speed grade). Its levels are
+``merlin_slice_1ghz`` and ``merlin_oit_1ghz``, and the designs inside are
+still ``merlin_slice`` and ``merlin_oit``, so the files of its package keep
+the names of the table in Deliverables and you read them the same way. The
+grade's top is built directly from the release 1.2 RTL and has no metal-only
+change of its own.
+
+``make handoff-1ghz`` collects the package in ``build/handoff_1ghz/``, with
+its work files in ``build/handoff_1ghz.work/``. It reads every view back and
+then compares the port slacks with the grade's sign-off runs in
+``build/signoff/merlin_slice_1ghz/`` and ``build/signoff/merlin_oit_1ghz/``
+(see Port slacks against sign-off). The package holds what the 800 MHz
+package holds, taken from the grade's own files:
+
+=========================== ============================================ ============================================
+item                        800 MHz                                      1 GHz
+=========================== ============================================ ============================================
+package                     ``build/handoff/``                           ``build/handoff_1ghz/``
+committed views             ``views/``                                   ``views/1ghz/``
+final layouts               ``build/merlin_slice/final``,                ``build/merlin_slice_1ghz/final``,
+                            ``build/eco/final``                          ``build/merlin_oit_1ghz/final``
+constraints resolved        ``constraints/LEVEL.MODE.sdc``               ``constraints/LEVEL_1ghz.MODE.sdc``
+power windows               patched testbench at 1.25 ns                 patched testbench at 1.00 ns
+SRAM estimate               4 mW for each active SRAM                    5 mW for each active SRAM
+slices' power for the drop  ``signoff/merlin_oit.slice_power.toml``      ``signoff/merlin_oit_1ghz.slice_power.toml``
+feed points of the drop     ``signoff/merlin_oit.bumps.toml``            ``signoff/merlin_oit_1ghz.bumps.toml``
+mask checksums              ``views/masks.sha256``                       ``views/1ghz/masks.sha256``
+=========================== ============================================ ============================================
+
+The power windows run the release 1.2 testbench from ``build/eco/src``
+(``make eco-source``) on the grade's final netlists. Each view that you
+commit names ``make handoff-1ghz`` in its first line. The grade's figures are
+not given here until its build is final.
+
+The grade has its own targets. Each writes only the grade's files, and the
+800 MHz package, views and checksums stay as they are.
+
+=========================== ==============================================================
+target                      what it does
+=========================== ==============================================================
+``handoff-package-1ghz``    builds the package, lists it and reads it back
+``handoff-1ghz``            the same, then ``handoff-timing-1ghz``
+``handoff-slice-1ghz``      builds the slice's part alone, with its port slacks
+``check-handoff-1ghz``      reads the package back
+``handoff-timing-1ghz``     compares the port slacks with the grade's sign-off runs
+``views-1ghz``              copies the text views to ``views/1ghz/``
+``slice-power-1ghz``        renews ``signoff/merlin_oit_1ghz.slice_power.toml``
+``bumps-1ghz``              writes ``signoff/merlin_oit_1ghz.bumps.toml`` from the
+                            floorplan of the grade's top
+``mask-checksums-1ghz``     records the final GDS and DEF of both grade levels
+``check-masks-1ghz``        checks them against ``views/1ghz/masks.sha256``
+=========================== ==============================================================
+
+Because ``signoff/merlin_oit_1ghz.bumps.toml`` is committed, the bump map is
+not built until you have run ``make bumps-1ghz``. ``make
+selftest-handoff-1ghz`` and ``make selftest-masks-1ghz`` run the grade's
+read-back and mask check on the bad inputs of ``selftest-handoff`` and
+``selftest-masks`` and must see them fail.
+
+Before the grade's top is built you can stand in another top, for example
+the 800 MHz release 1.2 top, to try the package. ``GHANDOFF_TOP`` names the
+folder with its ``final`` and ``views``, ``GHANDOFF_FLOORPLAN`` the folder
+with its ``outline.tcl`` and ``bumps.toml``, and ``GHANDOFF_BUMPS`` its feed
+points. Set ``GHANDOFF`` as well, so that such a package stays apart from
+``build/handoff_1ghz``::
+
+    make handoff-package-1ghz GHANDOFF=build/handoff_1ghz.standin GHANDOFF_TOP=build/eco \
+      GHANDOFF_FLOORPLAN=build/merlin_oit GHANDOFF_BUMPS=signoff/merlin_oit.bumps.toml
+
+With a stand-in top, ``views-1ghz`` and ``slice-power-1ghz`` refuse to
+write.
+
 Open items
 ----------
 

@@ -212,8 +212,15 @@ picture-final-top-1ghz: $(GTOP_BUILD)/07_final.odb flow/picture.py
 
 # Floorplan checks of the grade's placed levels
 check-floorplan-slice-1ghz: $(GSLICE_BUILD)/02_gpl.odb
-	$(PYTHON) scripts/check_floorplan.py --slice-def $(GSLICE_BUILD)/02_gpl.def
+	$(PYTHON) scripts/check_floorplan.py --slice-level $(GRADE_SLICE) --slice-def $(GSLICE_BUILD)/02_gpl.def
 
 check-floorplan-top-1ghz: $(GTOP_BUILD)/02_gpl.odb
-	$(PYTHON) scripts/check_floorplan.py --top-def $(GTOP_BUILD)/02_gpl.def --top-outline $(GTOP_BUILD)/outline.tcl \
+	$(PYTHON) scripts/check_floorplan.py --top-level $(GRADE_TOP) --top-def $(GTOP_BUILD)/02_gpl.def --top-outline $(GTOP_BUILD)/outline.tcl \
 	  --lef $(MACRO_LEF) $(GSLICE_ABSTRACT)/merlin_slice.lef
+
+# Slice bus pins that face a macro, in the 800 MHz grade's floorplan and
+# in the grade's
+.PHONY: bus-crossings-1ghz
+bus-crossings-1ghz: $(TOP_BUILD)/outline.tcl $(GTOP_BUILD)/outline.tcl $(GSLICE_ABSTRACT)/merlin_slice.lef
+	$(PYTHON) scripts/bus_crossings.py --blocks $(TOP_BUILD)/blocks.tcl --slice-lef $(SLICE_VIEWS)/merlin_slice.lef
+	$(PYTHON) scripts/bus_crossings.py --blocks $(GTOP_BUILD)/blocks.tcl --slice-lef $(GSLICE_ABSTRACT)/merlin_slice.lef

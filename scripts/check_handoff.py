@@ -333,10 +333,12 @@ def views(folder):
 def main():
     parser = argparse.ArgumentParser(description="every view of the hand-off is present, readable and listed")
     parser.add_argument("folder", nargs="?", default="build/handoff")
+    parser.add_argument("--block", default="merlin_oit", help="level named in the FIGURE line")
+    parser.add_argument("--command", default="make handoff", help="command that builds the package")
     options = parser.parse_args()
     folder = Path(options.folder)
     if not folder.is_dir():
-        print(f"handoff: cannot run, no folder {folder}; make handoff builds it")
+        print(f"handoff: cannot run, no folder {folder}; {options.command} builds it")
         return 2
 
     faults = 0
@@ -354,7 +356,7 @@ def main():
             faults += 1
             continue
         print(f"handoff: {name} ok, {detail}")
-    print(f"FIGURE handoff_faults merlin_oit {faults}")
+    print(f"FIGURE handoff_faults {options.block} {faults}")
     if faults:
         print(f"HANDOFF FAIL: {faults} of {len(listed)} views are missing, empty or unreadable")
         return 1

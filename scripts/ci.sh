@@ -41,6 +41,14 @@ step "early sign-off of the slice" \
 step "top synthesis" make synth-top
 step "early sign-off of the top" \
   signoff run signoff/merlin_oit.toml --early build/merlin_oit/synth/merlin_oit.v -j "$jobs" --out build/signoff/ci_top_early
+step "lock and design of the 1 GHz grade's slice" \
+  signoff run signoff/merlin_slice_1ghz.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice_1ghz
+step "lock and design of the 1 GHz grade's top" \
+  signoff run signoff/merlin_oit_1ghz.toml --only lock,design -j "$jobs" --out build/signoff/ci_top_1ghz
+step "1 GHz grade's slice through global placement" make gpl-slice-1ghz
+step "early sign-off of the 1 GHz grade's slice" \
+  signoff run signoff/merlin_slice_1ghz.toml --early build/merlin_slice_1ghz/02_gpl.def -j "$jobs" \
+  --out build/signoff/ci_slice_1ghz_early
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a bad input" make check-floorplan-selftest
 step "ECO planner on its bad inputs" make eco-selftest

@@ -136,9 +136,9 @@ def signoff_run(options, level, mode, corner):
     run = Path(options.signoff) / configuration / "timing" / mode / CORNERS[corner] / "sta.tsv"
     gds = Path(options.package) / f"{level}.gds"
     if not run.is_file():
-        raise CannotRun(f"no sign-off timing {run}; run make signoff")
+        raise CannotRun(f"no sign-off timing {run}; run {options.signoff_command}")
     if not gds.is_file():
-        raise CannotRun(f"no package GDS {gds}; run make handoff")
+        raise CannotRun(f"no package GDS {gds}; run {options.command}")
     if run.stat().st_mtime < gds.stat().st_mtime:
         raise CannotRun(f"{run} is older than {gds}, so sign-off did not time this package")
     return run
@@ -148,7 +148,7 @@ def compare(options, level, mode, corner):
     """Return the table rows of one case and the number of groups outside the tolerance."""
     mine = Path(options.slacks) / f"{level}.{mode}.{corner}.slacks.tsv"
     if not mine.is_file():
-        raise CannotRun(f"no timing of the hand-off SDC, {mine}; run make handoff")
+        raise CannotRun(f"no timing of the hand-off SDC, {mine}; run {options.command}")
     theirs = signoff_run(options, level, mode, corner)
     reference = worst_by_group(level, read_signoff(theirs))
     measured = worst_by_group(level, read_package(mine))
@@ -173,6 +173,13 @@ def compare(options, level, mode, corner):
     return rows, misses
 
 
+def level_pair(text):
+    """Take LEVEL=CONFIGURATION, so that a case name given after the pairs is refused, not read as one."""
+    if text.count("=") != 1 or not all(text.split("=")):
+        raise argparse.ArgumentTypeError(f"{text!r} is not LEVEL=CONFIGURATION")
+    return text
+
+
 def show(value):
     return "-" if value is None else f"{value:.1f}"
 
@@ -183,10 +190,13 @@ def main():
     parser.add_argument("--package", default="build/handoff")
     parser.add_argument("--slacks", default="build/handoff.work", help="folder of LEVEL.MODE.CORNER.slacks.tsv")
     parser.add_argument("--signoff", default="build/signoff")
-    parser.add_argument("--signoff-level", nargs="*", default=[], metavar="LEVEL=CONFIGURATION",
+    parser.add_argument("--signoff-level", nargs="*", default=[], type=level_pair, metavar="LEVEL=CONFIGURATION",
                         help="the sign-off run that timed a level of the package, where its name differs")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     parser.add_argument("--table", help="write the comparison as CSV here")
+    parser.add_argument("--block", default="merlin_oit", help="level named in the FIGURE line")
+    parser.add_argument("--command", default="make handoff", help="command that builds the package")
+    parser.add_argument("--signoff-command", default="make signoff", help="command that runs sign-off")
     parser.add_argument("cases", nargs="*", help="LEVEL.MODE.CORNER, every one by default")
     options = parser.parse_args()
     cases = options.cases or [f"{level}.{mode}.{corner}" for level in LEVELS for mode in MODES for corner in CORNERS]
@@ -222,7 +232,7 @@ def main():
                              "verdict"])
             writer.writerows([*row[:6], show(row[6]), show(row[7]), row[8]] for row in table)
 
-    print(f"FIGURE handoff_timing_misses merlin_oit {misses}")
+    print(f"FIGURE handoff_timing_misses {options.block} {misses}")
     if broken:
         print(f"HANDOFF TIMING FAIL: {broken} of {len(cases)} cases could not be compared")
         return 2

@@ -139,6 +139,13 @@ from = ["ring_rst_n"]
 to = ["u_clock_reset.u_ring_reset.first", "u_clock_reset.u_ring_reset.second"]
 reason = "the ring reset pin, synchronised in the ring domain"
 
+# Block outline from the grade's frozen slice outline: two rows of four
+# slices with 6 um channels and a 140 um spine, 381.618 x 269.460 um
+[[goal]]
+figure = "die_area_um2"
+min = 102800
+max = 102850
+
 # Committed views, renewed by make views-1ghz, against the grade's hand-off
 # just built
 [[rebuilt]]

@@ -14,3 +14,13 @@ set TOP_FLOORPLAN {pairs_under_columns 1 bank_channel 20 band_below 28 band_abov
 # Pins: the 800 MHz grade's edges and order, each block starting the same
 # distance above the spine's south edge
 set PIN_EDGE_START {left 117.596 right 122.204}
+
+# Power grid. At the grade's full load the 800 MHz grid dropped 3.1% on VSS
+# at the west end of the spine, where the distributor sits beside the first
+# macros, and 1.2 to 1.5% along the rest of the spine, against 2.15%. The
+# M5 and M7 straps are twice as dense, which halves the rails' run to a
+# strap, and the M8 and M9 straps at the widest the rules allow.
+set PDN_M5_PITCH 5.4
+set PDN_M7_PITCH 5.4
+set PDN_M8_WIDTH 2.0
+set PDN_M9_WIDTH 2.0
