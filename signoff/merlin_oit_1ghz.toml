@@ -181,14 +181,17 @@ committed = "signoff/merlin_oit_1ghz.slice_power.toml"
 built = "build/handoff_1ghz/merlin_oit.slice_power.toml"
 
 # Faults of the block's own risks
+# The grade's design reads release 1.2's patched copy, so each fault planted
+# in rtl/ is carried into the copy again before its check.
 [[fault]]
 name = "macro_always_enabled"
 patch = "tests/faults/macro_always_enabled.patch"
+build = "make -B eco-source"
 fails = "bench"
 
 # The crossings are judged on the resynthesized top, linked but not laid out.
 [[fault]]
 name = "one_flop_ack_sync"
 patch = "tests/faults/one_flop_ack_sync.patch"
-build = "bash tests/faults/top_netlist.sh"
+build = "bash tests/faults/top_netlist_1ghz.sh"
 fails = "crossings"
