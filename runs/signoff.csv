@@ -23,6 +23,30 @@ merlin_oit,setup_slack_ns,0.094761
 merlin_oit,synth_cells,20468
 merlin_oit,timed_endpoints,34896
 merlin_oit,wire_length_um,966230
+merlin_oit_1ghz,bench_cycles,3903
+merlin_oit_1ghz,bench_fragment_rate,3.492
+merlin_oit_1ghz,bench_full_load_end_ns,2653
+merlin_oit_1ghz,bench_full_load_slice_rate,0.439
+merlin_oit_1ghz,bench_full_load_start_ns,653
+merlin_oit_1ghz,bench_idle_end_ns,2473
+merlin_oit_1ghz,bench_idle_start_ns,473
+merlin_oit_1ghz,bench_quarter_end_ns,5148
+merlin_oit_1ghz,bench_quarter_slice_rate,0.439
+merlin_oit_1ghz,bench_quarter_start_ns,3148
+merlin_oit_1ghz,bench_resolve_cycles,253
+merlin_oit_1ghz,cell_area_um2,7476.16
+merlin_oit_1ghz,core_area_um2,53043.9
+merlin_oit_1ghz,die_area_um2,102831
+merlin_oit_1ghz,excepted_endpoints,1252
+merlin_oit_1ghz,exceptions,14
+merlin_oit_1ghz,hold_slack_ns,0.010856
+merlin_oit_1ghz,max_delays_ns,11
+merlin_oit_1ghz,period_ns,1
+merlin_oit_1ghz,power_mw,96.0481
+merlin_oit_1ghz,setup_slack_ns,0.056579
+merlin_oit_1ghz,synth_cells,20450
+merlin_oit_1ghz,timed_endpoints,34900
+merlin_oit_1ghz,wire_length_um,971009
 merlin_oit_eco,bench_cycles,3226
 merlin_oit_eco,bench_fragment_rate,3.498
 merlin_oit_eco,bench_full_load_end_ns,2704
@@ -70,3 +94,26 @@ merlin_slice,setup_slack_ns,0.034032
 merlin_slice,synth_cells,17555
 merlin_slice,timed_endpoints,15078
 merlin_slice,wire_length_um,131770
+merlin_slice_1ghz,bench_cycles,3903
+merlin_slice_1ghz,bench_fragment_rate,3.492
+merlin_slice_1ghz,bench_full_load_end_ns,2653
+merlin_slice_1ghz,bench_full_load_slice_rate,0.439
+merlin_slice_1ghz,bench_full_load_start_ns,653
+merlin_slice_1ghz,bench_idle_end_ns,2473
+merlin_slice_1ghz,bench_idle_start_ns,473
+merlin_slice_1ghz,bench_quarter_end_ns,5148
+merlin_slice_1ghz,bench_quarter_slice_rate,0.439
+merlin_slice_1ghz,bench_quarter_start_ns,3148
+merlin_slice_1ghz,bench_resolve_cycles,253
+merlin_slice_1ghz,cell_area_um2,3459.13
+merlin_slice_1ghz,core_area_um2,4959.55
+merlin_slice_1ghz,die_area_um2,5147.6
+merlin_slice_1ghz,excepted_endpoints,0
+merlin_slice_1ghz,exceptions,2
+merlin_slice_1ghz,hold_slack_ns,0.009692
+merlin_slice_1ghz,period_ns,1
+merlin_slice_1ghz,power_mw,4.23512
+merlin_slice_1ghz,setup_slack_ns,0.029365
+merlin_slice_1ghz,synth_cells,18153
+merlin_slice_1ghz,timed_endpoints,15078
+merlin_slice_1ghz,wire_length_um,133003
