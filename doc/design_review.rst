@@ -9,7 +9,8 @@ found while the plan was written out as the specification, and rows F1 to
 F16 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
-change. Rows
+change. Rows G1 and G2 come from the review of the release 1.3 plan, the
+1 GHz grade. Rows
 M1 to M9 answer the mutants that the sign-off command's draws left uncaught (slice or top and the mutant's
 number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
@@ -582,6 +583,39 @@ here.
        driver's read and clear.
      - ``+test=ring`` (answer of the clearing write, and a merge in the
        clear's cycle)
+   * - G1
+     - The 1 GHz grade needs SLVT in repair, more grid metal, new pin
+       starts and other macro places, all set in the top's settings and
+       floorplan script, on which the released top depends. Edited there,
+       the rebuilt 800 MHz top no longer matches its checksums. Run as a
+       level of its own, the grade's top got no top grid, because the grid
+       script chose its branch by the level name.
+     - serious
+     - Each grade level has settings, outline and constraint files of its
+       own, which source the 800 MHz settings and change what the grade
+       needs. The stages take the design's name and the settings' name
+       apart, the grid picks the upper straps by the level's hardened
+       blocks, and the floorplan script takes its options from the
+       settings. The released files stay byte for byte, and a commit that
+       changes ``flow/``, ``constraints/``, ``tools/`` or ``eco/`` lands
+       after a rebuild of the 800 MHz grade passes ``make check-masks``.
+     - ``make check-masks`` on rebuilds of the 800 MHz grade from commits
+       f370960 and 5fc11f3 (6 files), sign-off ``grid`` of
+       ``merlin_oit_1ghz``
+   * - G2
+     - The port budgets count from the port registers' mean clock arrival
+       (about 604 ps at SS), which does not scale with the period. At
+       1.00 ns the period falls by 250 ps but the input delays by only
+       125 ps (results) and 112 ps (fragments), so on the released
+       structure ``result_ready`` to the collector's data gate enable falls
+       to about -31 ps and the fragment inputs to about -25 ps.
+     - serious
+     - The grade's top is synthesized with LVT, RVT and SLVT and its
+       repairs may use SLVT, so these paths take SLVT and sizing. A skid
+       register at the result port is the named grade-only RTL change if
+       the routed grade still misses.
+     - sign-off ``slack`` and ``sdc`` of ``merlin_oit_1ghz``, run record
+       "1 GHz grade"
    * - F14
      - Software cannot tell whether a tile's results include merged,
        approximate pixels without reading ``MERGES`` before and after.

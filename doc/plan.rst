@@ -4,9 +4,10 @@ Merlin-OIT plan
 Merlin-OIT sorts the transparent fragments of one 32 x 16 pixel screen tile by
 depth, keeps the eight nearest layers of every pixel and, when the tile ends,
 composites each pixel front to back into an RGBA8 result. It is built in ASAP7
-for 800 MHz as eight identical hardened slices (``merlin_slice``, instances
-``u_slice0`` to ``u_slice7``) in two rows beside a spine that belongs to the
-top (``merlin_oit``). The spine holds the layer store and the units that all
+for 800 MHz, and from release 1.3 in a second grade for 1 GHz, as eight
+identical hardened slices (``merlin_slice``, instances ``u_slice0`` to
+``u_slice7``) in two rows beside a spine that belongs to the top
+(``merlin_oit``). The spine holds the layer store and the units that all
 slices share. What you see at the ports and registers is defined in the
 interface specification (Merlin-OIT interface), which this plan does not
 repeat and which rules if the two ever disagree.
@@ -755,6 +756,182 @@ path. At least 90% of the flip-flops of each level must sit behind gates of
 that level. The root gates count for neither level. Each macro's chip enable
 and clock gate are active only in cycles that access it (a fill read, an
 evict write or a resolve read).
+
+Release 1.3: a 1 GHz speed grade
+--------------------------------
+
+Release 1.3 adds a speed grade that runs at 1 GHz. It is the same design,
+built from settings, constraints and an outline of its own into two levels
+of its own, ``merlin_slice_1ghz`` and ``merlin_oit_1ghz``, whose modules are
+still ``merlin_slice`` and ``merlin_oit``. The grade's make targets end in
+``-1ghz`` (``synth-slice-1ghz`` to ``views-top-1ghz``) and write to
+``build/merlin_slice_1ghz`` and ``build/merlin_oit_1ghz``. The layout stages
+run with ``LEVEL`` set to the design and ``SETTINGS`` to the grade's level.
+The grade's slice is synthesized from ``rtl/`` and its top from the release
+1.2 RTL, the patched copy that ``make eco-source`` writes.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=============================== =================== ===================
+target                          800 MHz             1 GHz
+=============================== =================== ===================
+core clock, setup at SS, hold   1.25 ns             1.00 ns
+at FF
+uncertainty, setup and hold     35 and 8 ps         35 and 8 ps
+fragment ports, outside delay   560 ps (44.8%)      448 ps (44.8%)
+result ports, outside delay     625 ps (50%)        500 ps (50%)
+ring ports                      4 ns                4 ns
+each active SRAM, over its      4 mW                5 mW
+Liberty power
+static IR at full load, top and 2.0% and 0.4%       2.15% and 0.25%
+slice
+=============================== =================== ===================
+
+The SRAM figure keeps the energy of an access, 5 pJ a cycle. The two IR
+shares still add up to 3% a rail at 1.25 times the grade's own full load.
+
+Everything else stays as in the 800 MHz grade: the ring clock, scan shift at
+100 MHz, SLVT at most 35% of the cells of each level, 56% utilization and a
+3:2 slice outline frozen from the grade's own first synthesis, channels of
+at most 10 um, the routing layers, the bump array, idle at most 15% and
+quarter load at most 40% of the grade's own full load, at least 90% of the
+flops gated, the one-cycle insert, the seven-cycle fill, the 256-cycle
+resolve, full scan, spares of about 1% with a reach of 15 um in the slice
+and 30 um in the top, and the revision ties.
+
+Paths that fail at 1.00 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the grade come from the 800 MHz layout. ``make
+slack-histogram`` times both levels of it at SS in the functional mode,
+each level on its own, and sorts every setup endpoint by slack into
+``build/budget/`` (run record "1 GHz grade budget"). A register path loses
+the 250 ps by which the period falls. A port path loses less, because its
+outside delay falls by 20% with the period: 138 ps at the fragment ports and
+125 ps at the result ports. The delays count from the port registers' mean
+clock arrival (about 604 ps at SS, integration notes, Constraints for each
+corner), which does not shrink with the period, and neither does the
+uncertainty. The time left inside the block therefore falls by more than
+the period's share, from 655 to 517 ps for the fragments and from 590 to
+465 ps for the results. The ring ports keep their 5,965 ps.
+
+By that count 2,024 slice endpoints and 671 top endpoints fail at 1.00 ns:
+
+=============================== ========== ========== ==========
+paths                           endpoints  800 MHz    1.00 ns
+=============================== ========== ========== ==========
+slice, resolve unit             108        +18.7 ps   -231.3 ps
+slice, merge unit               167        +32.8 ps   -217.2 ps
+slice, slot arrays              1,624      +33.0 ps   -217.0 ps
+slice, result registers         24         +36.3 ps   -213.7 ps
+slice, window, fill and evict   101        +71.1 ps   -178.9 ps
+top, layer store                182        +110.0 ps  -140.0 ps
+top, collector                  45         +143.8 ps  -106.2 ps
+top, distributor                298        +146.3 ps  -103.7 ps
+top, clocks and resets          9          +176.3 ps  -73.7 ps
+top, ring node registers        20         +182.9 ps  -67.1 ps
+top, fill beats to the slices   110        +195.1 ps  -54.9 ps
+top, ``result_ready``           5          +93.5 ps   -31.5 ps
+top, fragment inputs            1          +108.6 ps  -29.4 ps
+top, ``result_valid``           1          +100.0 ps  -25.0 ps
+=============================== ========== ========== ==========
+
+The slack at 1.00 ns is estimated from the same paths. No slice port path
+fails, nor does any fragment output or other result output of the top. The
+figures are the flow's timer's, which reads the slice's worst path 15 ps
+lower than the sign-off command (+18.7 against +34.0 ps).
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+The slice's register paths miss by up to 231 ps on the 800 MHz netlist, so
+the grade's slice is synthesized again at 1.00 ns, with LVT, RVT and SLVT. With LVT and RVT alone its first synthesis missed
+1.00 ns by 10 ps on the synthesis's estimate of the layout (19,226 cells,
+2,902.7 um2). With SLVT it met with 1 ps to spare (18,153 cells,
+2,773.8 um2, 13.4% SLVT), the worst path running from
+``u_resolve.layer_color`` to ``u_resolve.color`` (run record "1 GHz grade
+budget"). The grade's slice therefore takes SLVT from synthesis on, and the
+layout's repairs may use SLVT too, within the 35%. Its outline, frozen from
+that netlist, is 87.858 x 58.590 um (the 800 MHz slice: 87.102 x 58.050 um).
+The insert loop (Budgets, Insert loop) keeps 820 ps for logic and wire at
+1.00 ns, about 780 ps with the derate.
+
+The grade's top is synthesized at 1.00 ns with the same three Vts. Its port
+paths lose more than the period's share, as shown above. ``result_ready`` to
+the enable of the collector's data gate (+93.9 ps at 625 ps in release 1.2,
+run record "Release 1.2 ECO") falls to about -31 ps at 500 ps, and the
+fragment inputs (+112.6 ps at 560 ps at sign-off, integration notes, Port
+slacks against sign-off) to about -25 ps at 448 ps, or -29.4 ps from the
+flow's timer. These paths and the core reset's path
+to ``result_valid`` take SLVT and sizing.
+
+If the first routed top of the grade still shows the gate path negative, you
+add a skid register at the result port. It is the one named RTL change of
+the grade: the data gate's enable then no longer depends on
+``result_ready`` in the same cycle, and the port's valid and ready rules
+stay as they are. It is applied as a patch to the grade's copy of the RTL,
+after the release 1.2 patch. Any other RTL change is made only where a
+timing report shows that a path cannot close by cells and placement, and
+must keep every cycle count that the specification fixes. The resolve has
+3 cycles to spare at 253 (run record "Release 1.1").
+
+Floorplan of the grade's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the structure of the 800 MHz top (Floorplan), with the
+grade's slice outline, but places the layer store from the buses' data
+flow. Each slice's fill and evict pins span most of its spine edge, so in
+the 800 MHz arrangement every bit of each slice's 512-bit bus ran along the
+band in front of the bank to its centre, and the grade's top overflowed the
+global route by 414 tracks there. In the grade each macro pair sits under
+the column of slices that one half of the bank serves, with 20 um between
+the pin edges of the pair and 28 um of rows above and below the macros. A
+slice's bus drops into the channel beneath it for its own column's pair,
+and only the bits for the other pair run along the band. The distributor
+and the collector keep the ends of the spine, and each bank's logic lies in
+the 40 um between its pairs. ``flow/floorplan.py`` takes these options from
+``TOP_FLOORPLAN`` in the grade's settings:
+
+========================== ============== ==============
+item                       800 MHz        1 GHz
+========================== ============== ==============
+slice outline              87.102 x       87.858 x
+                           58.050 um      58.590 um
+pair positions             bank centre,   under the
+                           4 um apart     columns
+channel between pin edges  12 um          20 um
+rows below / above macros  20 / 28 um     28 / 28 um
+spine height               132 um         140 um
+block outline              378.702 x      381.618 x
+                           260.280 um     269.460 um
+========================== ============== ==============
+
+Run record "1 GHz grade top floorplan" gives the maps before and after and
+the attempts. The grade's top still overflows by a few tracks in single
+gcells, and detailed routing closes with no violation.
+
+Grids of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade slice's M5 straps are 2.7 um apart (800 MHz: 5.4 um), because the
+800 MHz grid read 0.264% on VDD at a leaf clock buffer against the slice's
+0.25%. The grade top's M5 and M7 straps are 5.4 um apart (800 MHz: 10.8 um)
+and its M8 and M9 straps 2.0 um wide (1.6 um), because the 800 MHz top grid
+read 3.1% on VSS at the west end of the spine, where the distributor and
+the clock root sit beside the first macros, and 1.2 to 1.5% along the rest
+of the spine. Each slice counts at the busiest grade slice's power in the
+full-load window (``signoff/merlin_oit_1ghz.slice_power.toml``) and each
+active SRAM at 5 mW.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's top drop of 1.724% on VSS (run record "Release 1.1"), scaled
+by the grade's slice power and the 5 mW SRAMs, gives an estimate of about
+2.2%, above the top's 2.15% share. The top's grid therefore needs more metal where the drop
+map peaks. The leakage of the SLVT cells counts in the idle and quarter-load
+runs, whose limits are shares of the grade's own full load.
 
 Resolve rate
 ------------

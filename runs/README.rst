@@ -38,6 +38,14 @@ release 1.1               merlin_oit   final      +94.8  0       +11.5 n/r      
 release 1.2 ECO, tap      merlin_oit   eco        +94.7  0       +11.5 n/r        0     7,551      eco_1_2.rst
 release 1.2 ECO, buffers  merlin_oit   eco        +93.9  0       +11.5 n/r        0     7,551      eco_1_2.rst
 800 MHz slack histogram   both         slack      +18.7  0       n/r   n/r        n/r   n/r        grade_budget.rst
+1 GHz synthesis, LVT RVT  merlin_slice synthesis  -64.6  n/r     n/a   n/a        n/a   2,903      grade_1ghz.rst
+1 GHz synthesis, SLVT     merlin_slice synthesis  -63.3  n/r     n/a   n/a        n/a   2,774      grade_1ghz.rst
+1 GHz synthesis           merlin_oit   synthesis  -21.0  n/r     n/a   n/a        n/a   n/r        grade_1ghz.rst
+1 GHz placement 1         merlin_slice placement  +42.6  0       n/a   n/r        n/a   n/r        grade_1ghz.rst
+1 GHz 800 MHz floorplan   merlin_oit   grt        -4.7   n/r     +12.0 n/r        n/a   n/r        grade_floorplan.rst
+1 GHz sign-off 1          merlin_slice final      +27.8  0       +10.8 n/r        0     3,449      grade_1ghz.rst
+1 GHz pairs under columns merlin_oit   final      +56.6  0       +10.9 n/r        0     7,476      grade_floorplan.rst
+1 GHz sign-off            merlin_slice final      +29.4  0       +9.7  n/r        0     3,459      grade_1ghz.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
