@@ -624,7 +624,9 @@ here.
        change of the top, an RTL change after freeze made as a patch in
        ``eco/``. ``ID`` reads 0x4D4F0012.
      - ``+test=ring`` on the patched testbench, sign-off of
-       ``merlin_oit_eco``
+       ``merlin_oit_eco`` (open on the goals ``cells_added`` and
+       ``cells_removed``, which count the swapped revision ties and which
+       the ``frozen`` table's ``except`` was seen not to reach)
    * - F15
      - The spare check paired each revision bit with the nearest tie of the
        other value, so two bits could share one partner and a release

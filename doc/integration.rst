@@ -359,6 +359,14 @@ leaves near the change were routed again. The clock arrivals that the
 constraints count from moved by at most 1.5 ps (see Constraints for each
 corner).
 
+The release 1.2 top is not signed off at the release bars. The sign-off
+command counts the two revision ties that now drive bits 0 and 1 as added
+cells and the two that drove them as removed, although every cell keeps
+its master and place. The frozen table's ``except`` does not reach those
+two goals: listing the four ties there left the goals at 2 and failed an
+item of ``frozen`` of its own, so the list was taken out again (run record
+"Release 1.2 ECO").
+
 Power grid and bumps
 --------------------
 
@@ -517,8 +525,8 @@ mask checksums              ``views/masks.sha256``                       ``views
 
 The power windows run the release 1.2 testbench from ``build/eco/src``
 (``make eco-source``) on the grade's final netlists. Each view that you
-commit names ``make handoff-1ghz`` in its first line. The grade's figures are
-not given here until its build is final.
+commit names ``make handoff-1ghz`` in its first line. The grade's figures
+are in Taking the 1 GHz grade.
 
 The grade has its own targets. Each writes only the grade's files, and the
 800 MHz package, views and checksums stay as they are.
@@ -558,6 +566,42 @@ points. Set ``GHANDOFF`` as well, so that such a package stays apart from
 With a stand-in top, ``views-1ghz`` and ``slice-power-1ghz`` refuse to
 write.
 
+Taking the 1 GHz grade
+----------------------
+
+The 1 GHz grade is a drop-in for the 800 MHz block with these changes for
+the chip (figures from the release run of commit 7edac5f, run record
+"1 GHz grade"):
+
+=============================== ============================== ==============================
+item                            800 MHz grade                  1 GHz grade
+=============================== ============================== ==============================
+``clk`` period                  1.25 ns                        1.00 ns
+fragment budget outside         560 ps                         448 ps
+result budget outside           625 ps                         500 ps
+ring ports                      4 ns                           4 ns
+block outline                   378.702 x 260.280 um           381.618 x 269.460 um
+slice outline                   87.102 x 58.050 um             87.858 x 58.590 um
+west pins from, east pins from  y = 117.084 and 121.692 um     y = 117.612 and 122.220 um
+bumps, VDD and VSS              40 and 35                      48 and 35
+full-load power, with SRAMs     76.3 mW                        95.9 mW
+SLVT cells                      none                           10.4% slice, 7.3% top
+views and checksums             ``views/``                     ``views/1ghz/``
+=============================== ============================== ==============================
+
+The pin edges, the order of the pins on them and their pitch are those of
+the 800 MHz grade. Both pin blocks start 0.528 um further north, because the
+slices of the grade are taller, so the chip's routes to the block end that
+much higher and the block is 2.9 um wider and 9.2 um taller. The bump array
+keeps its pitch and stays centred on the block, which gains a row of VDD
+bumps. The budgets count from the mean clock arrival at the block's port
+registers, as for the 800 MHz grade (Timing budgets), so the chip's logic to
+these ports keeps the same share of the shorter period. The SDC of each mode
+and corner in ``views/1ghz`` gives the resolved delays. Leakage rises with
+the SLVT cells, which the idle and quarter-load figures include (6.4% and
+31.3% of the grade's full load). Both grades read ``ID`` 0x4D4F0012, so
+software must take the grade from the chip's own configuration.
+
 Open items
 ----------
 
@@ -570,8 +614,9 @@ Open items
 * The timing views leave out path exceptions given with ``-through`` or
   ``-to``, which can only make them tighter than the block.
 * The block's global route is over the capacity that the router plans with
-  where the slices' buses cross the banks (129 tracks on the first pass),
-  although detailed routing closes clean.
+  where the slices' buses cross the banks (129 tracks on the first pass;
+  in the 1 GHz grade 33 tracks after repair, in single gcells), although
+  detailed routing closes clean in both grades.
 * Six mutant survivors remain over both levels, within the specification's
   bars (design review, rows M1 to M9).
 

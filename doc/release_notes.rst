@@ -1,6 +1,83 @@
 Merlin-OIT release notes
 ========================
 
+Release 1.3
+-----------
+
+Merlin-OIT 1.3 adds a second speed grade of the block, which runs
+``core_clk`` at 1.00 ns. It is release 1.2's design, with the same ports,
+registers, pin edges and order, bump pitch and supplies, built anew from
+settings, constraints and outlines of its own (levels ``merlin_slice_1ghz``
+and ``merlin_oit_1ghz``). The 800 MHz grade stays as released and rebuilds
+to its recorded checksums. A chip takes one grade or the other. The figures
+below come from the release run of commit 7edac5f, ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty checkout (run records "1 GHz grade"
+and "1 GHz grade top floorplan"). In it both levels of the grade gave
+SIGNOFF PASS, the 800 MHz slice and release 1.1 top gave SIGNOFF PASS as
+before, and the release 1.2 top failed only on its two 'tool:' goals, as in
+its last release run.
+
+Changes
+~~~~~~~
+
+* Fragment budgets of 448 ps and result budgets of 500 ps outside the block,
+  the same shares of the period as at 800 MHz. The ring ports keep 4 ns.
+* The slice is synthesized at 1.00 ns with LVT, RVT and SLVT. Its outline,
+  frozen from that netlist, is 87.858 x 58.590 um, and its M5 straps are
+  2.7 um apart.
+* The top places each pair of SRAM macros under a column of the slices that
+  its bank serves, with 20 um channels and 28 um of rows above and below the
+  macros. The block is 381.618 x 269.460 um (800 MHz: 378.702 x 260.280 um),
+  with 48 VDD and 35 VSS bumps on the same 50 um array.
+* The top's M5 and M7 straps are 5.4 um apart and its M8 and M9 straps
+  2.0 um wide.
+* Each active SRAM counts 5 mW in the drop analysis, the same energy per
+  access at the faster clock.
+* The package is in ``build/handoff_1ghz``, its text views in
+  ``views/1ghz`` and its mask checksums in ``views/1ghz/masks.sha256``.
+* ``ID`` reads 0x4D4F0012 in both grades, so software cannot tell them apart
+  by the register.
+
+Figures
+~~~~~~~
+
+=================================== ============================== ====================
+figure                              1 GHz grade                    limit
+=================================== ============================== ====================
+setup slack at SS                   +29.4 ps slice, +56.6 ps       0
+                                    block, +24.7 ps flat
+hold slack at FF                    +9.7 ps slice, +10.9 ps        0
+                                    block, +10.3 ps flat
+clock transition at SS              56.3 ps slice and flat,        60 ps
+                                    44.0 ps block
+skew at the port registers at SS    18.3 ps functional             50 ps
+static IR drop at full load         slice 0.102% VDD, 0.113% VSS;  0.25% slice, 2.15%
+                                    block 1.065% VDD, 1.810% VSS   block
+SLVT share                          10.4% slice, 7.3% block        35%
+idle and quarter-load power         6.4% and 31.3% of full load    15% and 40%
+full-load power                     47.7 mW of cells, 95.9 mW      none
+                                    with the SRAMs at 5 mW each
+flops behind clock gates            94.1% slice, 93.4% block       90%
+tile resolve                        253 cycles                     256
+hand-off port slacks within 20 ps   182 of 182 groups              all
+=================================== ============================== ====================
+
+The block's worst setup path runs from ``result_ready`` to the enable of the
+collector's data gate, the path that the plan expected to miss at 1.00 ns
+on the 800 MHz structure. SLVT and sizing in the grade's top closed it, so
+the skid register that the plan held in reserve is not in the RTL.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The grade's top still overflows the global route by 33 tracks after
+  repair, in single tracks near the write pins of bank 0 and the collector,
+  against a goal of none. Detailed routing closes with no violation.
+* The slice's clock tree reaches 56.3 ps at SS, 3.7 ps inside the 60 ps
+  limit (800 MHz: 47.8 ps).
+* The limitations of release 1.2 hold for both grades: the SRAM's
+  typical-only view, and the mutant survivors of the shared RTL.
+
 Release 1.2
 -----------
 
@@ -73,7 +150,10 @@ Known limitations
 * The sign-off command reads 2 cells added and 2 removed where the change
   adds and removes none, counting the revision ties that swapped which one
   drives a bit. The two goals stand open with a 'tool:' reason, so the
-  release 1.2 top is not signed off at the release bars.
+  release 1.2 top is not signed off at the release bars. The four ties were
+  also listed under the ``frozen`` table's ``except``. The goals still read
+  2, and the list failed an item of ``frozen`` because it matched no
+  change, so it was taken out again (run record "Release 1.2 ECO").
 * The limitations of release 1.1 below still hold.
 
 Release 1.1

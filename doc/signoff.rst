@@ -124,8 +124,9 @@ power windows run the patched testbench of release 1.2 at 1.00 ns, and the
 reset check reads the patched RTL, both from ``build/eco/src``. The limits
 are those of the 800 MHz grade, and idle and quarter load are shares of the
 grade's own full load. The grade's 5 mW for each active SRAM does not enter,
-because the ratio check leaves the macros out. The mask checksums are not
-checked, since the grade has no released record yet. Each check writes its
+because the ratio check leaves the macros out. ``make signoff`` checks the
+grade's masks apart, with ``make check-masks-1ghz`` against
+``views/1ghz/masks.sha256``. Each check writes its
 log and its folder under ``build/own_1ghz``. The target hands its files to
 the checks through ``TOP_FUNC_SDC``, ``POWER_PERIOD_NS`` and the like, and
 you can point it at other builds with ``GRADE_SLICE_BUILD``,

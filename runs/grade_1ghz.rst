@@ -38,6 +38,9 @@ netlist, which is also the smaller. Its outline, frozen from it at 56%
 utilization and 3:2, is 87.858 x 58.590 um
 (``flow/settings/merlin_slice_1ghz.outline.tcl``).
 
+``RESOLVE_LAYERS`` stays 2: the resolve multiply met 1.00 ns with SLVT, and
+the tile resolve keeps its 253 cycles. No RTL was changed for the grade.
+
 The top, release 1.2's patched RTL synthesized at 1.00 ns with the same
 three Vts (``make synth-top-1ghz``), has 20,450 cells, 6,666 flops of which
 93.4% are gated, 66 SLVT cells (0.3%), and met the layout estimate by 3 ps,
@@ -119,3 +122,29 @@ was not needed::
 ``make handoff-timing-1ghz`` found all 182 port groups of the grade's
 package within 20 ps of these sign-off runs. Both levels at 1.25 times the
 grade's full load add to 1.46% on VDD and 2.40% on VSS, against 3% a rail.
+
+Release run
+-----------
+
+In an empty checkout of commit 7edac5f, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level of both grades, release 1.2's
+change and both packages from RTL, then ran the sign-off command at the
+release bars on the five configurations and the own checks of both grades,
+2 hours 1 minute in all at eight threads. Excerpts::
+
+    SIGNOFF PASS merlin_slice: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS merlin_oit: 32 passed; not applicable: frozen, antenna
+    SIGNOFF FAIL merlin_oit_eco (not signed off): 31 passed; failed: goals; not applicable: antenna, faults
+    SIGNOFF PASS merlin_slice_1ghz: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS merlin_oit_1ghz: 32 passed; not applicable: frozen, antenna
+    HANDOFF TIMING PASS: 182 port group slacks within 20.0 ps of sign-off   (both packages)
+    MASKS PASS: 6 files match views/masks.sha256
+    MASKS PASS: 4 files match views/1ghz/masks.sha256
+    own_1ghz: PASS
+
+The grade's figures equal those above to the tenth of a picosecond or
+percent, and its rebuilt GDS and DEF match the checksums recorded from the
+working build. ``merlin_oit_eco`` failed only the goals ``cells_added`` and
+``cells_removed`` (2 each, 'tool:' rows), as in its last release run. CI
+(``.ci/run``, 22 steps, empty home) passed on a fresh clone of the same
+commit while the release run shared the machine.
