@@ -15,11 +15,14 @@ include flow/physical.mk
 include flow/backend.mk
 -include scripts/checks.mk
 -include scripts/grade_checks.mk
+-include scripts/lowpower_checks.mk
 -include scripts/budget.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/grade.mk
 include flow/grade_handoff.mk
+include flow/lowpower.mk
+include flow/lowpower_handoff.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
 

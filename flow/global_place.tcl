@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 01_floorplan
 set_wire_values
 set_dont_use $DONT_USE_CELLS
+source_hook
 
 # Place for wire length alone, to stitch the chains by location
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED

@@ -10,6 +10,7 @@ read_modes
 set_wire_values
 set_wire_rc -clock -layer $CTS_CLOCK_LAYER
 set_dont_use $DONT_USE_CELLS
+source_hook
 
 # Route
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {

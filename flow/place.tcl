@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage 02_spares
 set_wire_values
 set_dont_use $DONT_USE_CELLS
+source_hook
 
 # Repair slew, load and fanout. The scan enable is held at 0 by case
 # analysis, which keeps repair off its net, so it is freed for the repair.

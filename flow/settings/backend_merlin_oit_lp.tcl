@@ -1,0 +1,12 @@
+# Merlin-OIT block top back-end settings, low-power build of the 800 MHz
+# grade
+#
+# Those of the 800 MHz grade, without the router's repeaters against
+# switching neighbours. On release 1.2's top they were 11,445 buffers on
+# nets into and over the slices, put in at global route, for no limit of
+# the sign-off: 1.69 mW of the block's 37.75 mW at full load, before their
+# wire.
+
+source [file join [file dirname [info script]] backend_merlin_oit.tcl]
+
+set CROSSTALK_CURES 0
