@@ -104,9 +104,16 @@ check-flat-timing:
 	  TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) FLAT_STA="$(FLAT_STA)" scripts/flat_timing.sh
 
 # Clock tree slew of each level and of both as one
+# A build with a slew target of its own sets CLOCK_LIMIT_PS, and GATE_PINS
+# with GATE_LIMIT_PS for the top's gates.
+CLOCK_LIMIT_PS ?=
+GATE_PINS ?=
+GATE_LIMIT_PS ?=
+
 check-clock-slew:
 	$(FINAL_NETLISTS) SLICE_SPEF=$(SLICE_SPEF) TOP_SPEF=$(TOP_SPEF) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(LEVEL_SDCS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" scripts/clock_slew.sh
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLAT_STA="$(FLAT_STA)" CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) GATE_PINS='$(GATE_PINS)' \
+	  GATE_LIMIT_PS=$(GATE_LIMIT_PS) scripts/clock_slew.sh
 
 # Spare groups of the final layouts. The top places the slice from its
 # built abstract when there is one, else from the committed view.

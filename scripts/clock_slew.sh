@@ -57,7 +57,13 @@ for view in slice top flat; do
 
       # Measure one level in one mode at one corner
       echo "clock_slew: ${level[$view]} $mode at $corner, log in $log"
-      LEVEL="${level[$view]}" VIEW=$view MODE=$mode CORNER=$corner SDC="${sdc[$sdc_view.$mode]}" \
+      # The top's own gates, where a tighter limit holds them (GATE_PINS
+      # and GATE_LIMIT_PS), are on the top and the flat block
+      gates=""
+      if [[ $view != slice ]]; then
+        gates="${GATE_PINS:-}"
+      fi
+      GATE_PINS="$gates" LEVEL="${level[$view]}" VIEW=$view MODE=$mode CORNER=$corner SDC="${sdc[$sdc_view.$mode]}" \
         SLICE_LIB="${slice_lib[$corner]}" REPORT="$reports/$run.rpt" "${timer[@]}" scripts/clock_slew.tcl > "$log" 2>&1
       status=$?
       summary=$(grep '^clock_slew: measured ' "$log" | tail -n 1)
@@ -72,6 +78,16 @@ for view in slice top flat; do
       # Judge every pin against its clock's limit
       echo "FIGURE clock_tree_slew_ps $run $worst"
       grep '^clock_slew: worst ' "$log" | sed 's/^clock_slew: /    /'
+      gate_worst=$(sed -nE 's/^clock_slew: gates worst ([0-9.]+) ps.*/\1/p' "$log" | tail -n 1)
+      if [[ -n $gates ]]; then
+        if [[ -z $gate_worst ]]; then
+          echo "clock_slew: $run FAIL, no slew of the gates $gates"
+          broken=1
+          continue
+        fi
+        echo "FIGURE clock_gate_slew_ps $run $gate_worst"
+        grep '^clock_slew: gates worst ' "$log" | sed 's/^clock_slew: /    /'
+      fi
       if ((over > 0)); then
         echo "clock_slew: $run FAIL, $over of $pins clock tree pins over the limit, see $reports/$run.rpt"
         failed=1

@@ -150,7 +150,15 @@ foreach entry $tree {
   }
 }
 
-# Read the slew of every tree pin against the tightest limit of its clocks
+# Read the slew of every tree pin against the tightest limit of its clocks.
+# Pins that GATE_PINS names (a pattern of full pin names) are held to
+# GATE_LIMIT_PS as well, where that is tighter.
+# CLOCK_LIMIT_PS holds every tree pin to a tighter limit than the
+# constraints give, where a build has a target of its own.
+set clock_limit [expr {[info exists ::env(CLOCK_LIMIT_PS)] && $::env(CLOCK_LIMIT_PS) ne "" ? $::env(CLOCK_LIMIT_PS) : 1e9}]
+set gate_pattern [expr {[info exists ::env(GATE_PINS)] ? $::env(GATE_PINS) : ""}]
+set gate_limit [expr {[info exists ::env(GATE_LIMIT_PS)] && $::env(GATE_LIMIT_PS) ne "" ? $::env(GATE_LIMIT_PS) : 1e9}]
+set gate_rows {}
 set rows {}
 foreach entry $tree {
   lassign $entry pin clocks cell
@@ -159,7 +167,11 @@ foreach entry $tree {
     puts "clock_slew: no slew at [get_full_name $pin] ('$slew')"
     exit 2
   }
-  set limit [tcl::mathfunc::min {*}[lmap clock $clocks {dict get $limits $clock}]]
+  set limit [tcl::mathfunc::min $clock_limit {*}[lmap clock $clocks {dict get $limits $clock}]]
+  if {$gate_pattern ne "" && [string match $gate_pattern [get_full_name $pin]]} {
+    set limit [expr {min($limit, $gate_limit)}]
+    lappend gate_rows [list [get_full_name $pin] $slew]
+  }
   lappend rows [list [get_full_name $pin] $slew $limit [join $clocks ,] $cell]
 }
 set rows [lsort -real -decreasing -index 1 $rows]
@@ -187,6 +199,14 @@ foreach {title list} [list "Over the limit" $over "Worst pins" [lrange $rows 0 1
 }
 close $output
 
+if {$gate_pattern ne ""} {
+  if {![llength $gate_rows]} {
+    puts "clock_slew: no clock tree pin matches $gate_pattern"
+    exit 2
+  }
+  lassign [lindex [lsort -real -decreasing -index 1 $gate_rows] 0] name slew
+  puts "clock_slew: gates worst [format %.1f $slew] ps at $name, [llength $gate_rows] pins, limit [format %.1f $gate_limit] ps"
+}
 lassign [lindex $rows 0] name slew limit clocks cell
 puts "clock_slew: worst [format %.1f $slew] ps at $name ($cell), limit [format %.1f $limit] ps"
 puts "clock_slew: measured [llength $rows] pins, worst [format %.1f $slew] ps, [llength $over] over"
