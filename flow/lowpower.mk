@@ -12,11 +12,14 @@ LP_SLICE := merlin_slice_lp
 LP_TOP := merlin_oit_lp
 
 # The attempts of the run record "Low-power build" stand in the settings:
-# 1 takes the crosstalk repeaters off the top, 2 adds power-priced placement
-# and repair, 3 (the build) adds the slice's RTL patch. LP_ATTEMPT=1 or 2
-# rebuilds an earlier one into folders of its own.
-LP_ATTEMPT ?= 3
-LP_FOLDER := $(if $(filter 3,$(LP_ATTEMPT)),,_attempt$(LP_ATTEMPT))
+# 1 places the top anew without the repeaters against crosstalk, 2 adds
+# power-priced placement and repair at both levels, 3 adds the slice's RTL
+# patch, and 4, the build, takes the slice of 3 and, in place of a new top,
+# release 1.2's routed top with its repair buffers taken out and repaired
+# (flow/recover.tcl), which keeps its port paths and clock trees.
+# LP_ATTEMPT=1, 2 or 3 rebuilds an earlier one into folders of its own.
+LP_ATTEMPT ?= 4
+LP_FOLDER := $(if $(filter 4,$(LP_ATTEMPT)),,_attempt$(LP_ATTEMPT))
 LSLICE_BUILD := build/$(LP_SLICE)$(LP_FOLDER)
 LTOP_BUILD := build/$(LP_TOP)$(LP_FOLDER)
 LSLICE_SDC := constraints/$(LP_SLICE).func.sdc
@@ -34,7 +37,7 @@ LTOP_VIEWS := $(LTOP_BUILD)/views
 # release 1.2's patched copy, which the build's patch leaves alone.
 LP_SOURCE_DIR := build/lp/src
 LP_PATCH := lowpower/data_gates.patch
-LSLICE_RTL := $(if $(filter 3,$(LP_ATTEMPT)),$(addprefix $(LP_SOURCE_DIR)/,$(SLICE_RTL)),$(SLICE_RTL))
+LSLICE_RTL := $(if $(filter 3 4,$(LP_ATTEMPT)),$(addprefix $(LP_SOURCE_DIR)/,$(SLICE_RTL)),$(SLICE_RTL))
 
 .PHONY: lp-source lp-bench
 
@@ -71,7 +74,7 @@ LSLICE_BACKEND_INPUTS := $(LSLICE_INPUTS) constraints/$(LP_SLICE).shift.sdc \
 .PHONY: views-slice-lp picture-final-slice-lp
 
 # Slice synthesis of the build's RTL
-$(LSLICE_NETLIST): $(if $(filter 3,$(LP_ATTEMPT)),$(LP_SOURCE_DIR)/.patched,$(SLICE_RTL)) $(LSLICE_SDC) $(SYNTH_SCRIPT)
+$(LSLICE_NETLIST): $(if $(filter 3 4,$(LP_ATTEMPT)),$(LP_SOURCE_DIR)/.patched,$(SLICE_RTL)) $(LSLICE_SDC) $(SYNTH_SCRIPT)
 	$(call synthesize,merlin_slice,$(LSLICE_RTL),$(LSLICE_SDC),$(LSLICE_BUILD)/synth,vt "$(LSLICE_VT)")
 
 synth-slice-lp: $(LSLICE_NETLIST)
@@ -147,7 +150,7 @@ LTOP_BACKEND_INPUTS := $(LTOP_INPUTS) constraints/$(LP_TOP).shift.sdc \
   flow/settings/backend_$(LP_TOP).tcl flow/settings/backend_merlin_oit.tcl
 
 .PHONY: synth-top-lp floorplan-top-lp gpl-top-lp spares-top-lp place-top-lp cts-top-lp grt-top-lp
-.PHONY: route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
+.PHONY: recover-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
 .PHONY: picture-final-top-lp check-floorplan-slice-lp check-floorplan-top-lp
 
 # Top synthesis of release 1.2's patched RTL
@@ -190,8 +193,23 @@ $(LTOP_BUILD)/05_grt.odb: $(LTOP_BUILD)/04_cts.odb flow/grt.tcl
 $(LTOP_BUILD)/06_route.odb: $(LTOP_BUILD)/05_grt.odb flow/route.tcl
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV),flow/route.tcl)
 
+ifeq ($(LP_ATTEMPT),4)
+# The build's top: release 1.2's routed top, as make eco-metal builds it and
+# its checksums record, with the buffers of RECOVER_BUFFERS taken out off
+# its port paths and clock trees, repaired against the build's slice and
+# routed again where nets changed
+$(LTOP_BUILD)/08_recover.odb: $(METAL_BUILD)/07_final.odb $(METAL_BUILD)/final/merlin_oit.gds $(LTOP_BUILD)/outline.tcl \
+    $(LSLICE_LIBS) flow/recover.tcl $(LTOP_BACKEND_INPUTS)
+	grep -E ' $(METAL_BUILD)/final/' views/masks.sha256 | sha256sum --check --strict
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) START_ODB=$(METAL_BUILD)/07_final.odb \
+	  START_SPEF=$(METAL_BUILD)/final/merlin_oit.spef,flow/recover.tcl)
+
+$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_recover.odb flow/finish.tcl
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_recover,flow/finish.tcl)
+else
 $(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/06_route.odb flow/finish.tcl
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV),flow/finish.tcl)
+endif
 
 $(LTOP_BUILD)/final/merlin_oit.gds: $(LTOP_BUILD)/07_final.odb $(LSLICE_BUILD)/final/merlin_slice.gds flow/gds.py
 	$(PYTHON) flow/gds.py --def $(LTOP_BUILD)/final/merlin_oit.def --top merlin_oit --lyt $(LYT) \
@@ -206,6 +224,7 @@ $(LTOP_VIEWS)/merlin_oit.lef: $(LTOP_BUILD)/07_final.odb flow/views.tcl
 	$(call run_stage,$(LP_TOP),$(LTOP_BUILD)/views_TT.odb,$(LTOP_BACKEND_ENV) \
 	  BLOCK_LIBS=$(LSLICE_VIEWS)/merlin_slice_typical.lib CORNER=TT,flow/views.tcl)
 
+recover-top-lp: $(LTOP_BUILD)/08_recover.odb
 floorplan-top-lp: $(LTOP_BUILD)/01_floorplan.odb
 gpl-top-lp: $(LTOP_BUILD)/02_gpl.odb
 spares-top-lp: $(LTOP_BUILD)/02_spares.odb

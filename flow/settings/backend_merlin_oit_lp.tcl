@@ -10,3 +10,10 @@
 source [file join [file dirname [info script]] backend_merlin_oit.tcl]
 
 set CROSSTALK_CURES 0
+
+# The build's top is release 1.2's routed top with these buffers taken out
+# off the port paths and the clock trees (flow/recover.tcl), then repaired
+# without the repeaters against crosstalk: those of the crosstalk repair
+# (load_slew) and of the setup repair (rebuffer), 11,245 and 23,034 cells
+# in release 1.2.
+set RECOVER_BUFFERS {load_slew* rebuffer*}

@@ -16,9 +16,9 @@ set TRACK_OFFSETS [dict create M5 $SLICE_M5_OFFSET]
 # slices, at the same worst slack of the flow's timer (run record
 # "Low-power build").
 #
-# LP_ATTEMPT (make's variable, 3 unless given) rebuilds an earlier attempt of
+# LP_ATTEMPT (make's variable, 4 unless given) rebuilds an earlier attempt of
 # the run record: these lines hold from attempt 2 on.
-set attempt [expr {[info exists ::env(LP_ATTEMPT)] && $::env(LP_ATTEMPT) ne "" ? $::env(LP_ATTEMPT) : 3}]
+set attempt [expr {[info exists ::env(LP_ATTEMPT)] && $::env(LP_ATTEMPT) ne "" ? $::env(LP_ATTEMPT) : 4}]
 if {$attempt >= 2} {
   set CLOCK_POWER_PLACEMENT 1
   set POWER_AWARE_REPAIR 1
