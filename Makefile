@@ -26,7 +26,8 @@ include flow/lowpower_handoff.mk
 
 .PHONY: all model-test bench model ci signoff bumps clean
 
-all: finish-slice views-slice finish-top finish-slice-1ghz views-slice-1ghz finish-top-1ghz
+all: finish-slice views-slice finish-top finish-slice-1ghz views-slice-1ghz finish-top-1ghz finish-slice-lp \
+  views-slice-lp finish-top-lp
 
 
 # Python reference model and its cases
@@ -45,32 +46,40 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Every level of both grades from a clean checkout to GDS, the release 1.2
-# ECO on the release 1.1 top and both hand-off packages, the sign-off
-# command on the five configurations, each package's port slacks against
-# those runs, then the project's own checks on both grades. A release run
-# passes SIGNOFF_FLAGS=--release.
+# Every level of both grades and of the low-power build from a clean
+# checkout to GDS, the release 1.2 ECO on the release 1.1 top and the three
+# hand-off packages, the sign-off command on the seven configurations, each
+# package's port slacks against those runs, then the project's own checks
+# on both grades and the build, with the build's drop-in checks. A release
+# run passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
 signoff: finish-slice views-slice finish-top eco-metal handoff-package \
-    finish-slice-1ghz views-slice-1ghz finish-top-1ghz views-top-1ghz handoff-package-1ghz
+    finish-slice-1ghz views-slice-1ghz finish-top-1ghz views-top-1ghz handoff-package-1ghz \
+    finish-slice-lp views-slice-lp finish-top-lp views-top-lp handoff-package-lp
 	status=0; \
 	signoff run signoff/merlin_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_slice_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/merlin_oit_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_slice_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/merlin_oit_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) handoff-timing || status=1; \
 	$(MAKE) handoff-timing-1ghz || status=1; \
+	$(MAKE) handoff-timing-lp || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) own-checks-1ghz || status=1; \
 	$(MAKE) check-masks-1ghz || status=1; \
+	$(MAKE) own-checks-lp || status=1; \
+	$(MAKE) check-masks-lp || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/merlin_slice build/merlin_oit build/eco build/tb build/signoff build/handoff build/handoff.work \
-	  build/merlin_slice_1ghz build/merlin_oit_1ghz build/handoff_1ghz build/handoff_1ghz.work build/own_1ghz
+	  build/merlin_slice_1ghz build/merlin_oit_1ghz build/handoff_1ghz build/handoff_1ghz.work build/own_1ghz \
+	  build/merlin_slice_lp build/merlin_oit_lp build/handoff_lp build/handoff_lp.work build/own_lp build/lp
 
 # Feed points of the top's grid for the drop analysis, from the floorplan
 bumps: $(TOP_BUILD)/outline.tcl

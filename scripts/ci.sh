@@ -49,6 +49,16 @@ step "1 GHz grade's slice through global placement" make gpl-slice-1ghz
 step "early sign-off of the 1 GHz grade's slice" \
   signoff run signoff/merlin_slice_1ghz.toml --early build/merlin_slice_1ghz/02_gpl.def -j "$jobs" \
   --out build/signoff/ci_slice_1ghz_early
+step "lock and design of the low-power build's slice" \
+  signoff run signoff/merlin_slice_lp.toml --only lock,design -j "$jobs" --out build/signoff/ci_slice_lp
+step "lock and design of the low-power build's top" \
+  signoff run signoff/merlin_oit_lp.toml --only lock,design -j "$jobs" --out build/signoff/ci_top_lp
+step "release 1.2 testbench on the low-power build's RTL" make lp-bench
+step "low-power build's slice through global placement" make gpl-slice-lp
+step "early sign-off of the low-power build's slice" \
+  signoff run signoff/merlin_slice_lp.toml --early build/merlin_slice_lp/02_gpl.def -j "$jobs" \
+  --out build/signoff/ci_slice_lp_early
+step "drop-in checks on their bad inputs" make selftest-dropin
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a bad input" make check-floorplan-selftest
 step "ECO planner on its bad inputs" make eco-selftest

@@ -1,11 +1,11 @@
 # Own checks of the low-power build, and its drop-in checks against release 1.2
 
-LP_OWN ?= build/own_lp
+LP_OWN ?= build/own_lp$(LP_FOLDER)
 LP_SOURCE ?= build/lp/src
 
 # Final layout and views of each level of the build
-LP_SLICE_BUILD ?= build/merlin_slice_lp
-LP_TOP_BUILD ?= build/merlin_oit_lp
+LP_SLICE_BUILD ?= $(LSLICE_BUILD)
+LP_TOP_BUILD ?= $(LTOP_BUILD)
 LP_SLICE_FINAL ?= $(LP_SLICE_BUILD)/final/merlin_slice.v
 LP_SLICE_SPEF ?= $(LP_SLICE_BUILD)/final/merlin_slice.spef
 LP_SLICE_DEF ?= $(LP_SLICE_BUILD)/final/merlin_slice.def
@@ -16,7 +16,9 @@ LP_TOP_DEF ?= $(LP_TOP_BUILD)/final/merlin_oit.def
 
 # Placed layout for the floorplan check
 LP_SLICE_PLACED ?= $(LP_SLICE_BUILD)/02_gpl.def
-LP_TOP_PLACED ?= $(LP_TOP_BUILD)/02_gpl.def
+# The build's top (attempt 4) keeps release 1.2's placement, whose first
+# global placement is the 800 MHz top's
+LP_TOP_PLACED ?= $(if $(filter 4,$(LP_ATTEMPT)),build/merlin_oit/02_gpl.def,$(LP_TOP_BUILD)/02_gpl.def)
 LP_TOP_OUTLINE ?= $(LP_TOP_BUILD)/outline.tcl
 
 # Constraints and level names
@@ -29,13 +31,18 @@ LP_CONSTRAINTS = SLICE_LEVEL=merlin_slice_lp TOP_LEVEL=merlin_oit_lp \
 LP_LIMITS = POWER_PERIOD_NS=1.25 VT_LIMIT_PCT=0 GATED_LIMIT_PCT=90 IDLE_LIMIT_PCT=15 QUARTER_LIMIT_PCT=40 \
   SLICE_REACH_UM=15 TOP_REACH_UM=30 REVISION_BITS=8 CLOCK_LIMIT_PS=55 GATE_PINS='*u_root_gate*' GATE_LIMIT_PS=50
 
+# The build's top (attempt 4) is release 1.2's, whose metal-only change
+# used 14 spares of the release 1.1 top; a top placed anew uses none
+LP_TOP_SPARES = $(if $(filter 4,$(LP_ATTEMPT)),TOP_SPARE_BASE=build/merlin_oit/final/merlin_oit.def \
+  TOP_SPARES_USED=$(METAL_SPARES_USED),TOP_SPARE_BASE= TOP_SPARES_USED=0)
+
 # The build slice's LEF is given to the spare check by name, because the
 # check falls back to the 800 MHz slice's committed LEF when none is built.
 LP_CHECK_VARS = $(LP_CONSTRAINTS) $(LP_LIMITS) \
   SLICE_FINAL=$(LP_SLICE_FINAL) TOP_FINAL=$(LP_TOP_FINAL) SLICE_SPEF=$(LP_SLICE_SPEF) \
   TOP_SPEF=$(LP_TOP_SPEF) SLICE_DEF=$(LP_SLICE_DEF) TOP_DEF=$(LP_TOP_DEF) CHECK_SLICE_VIEWS=$(LP_SLICE_VIEWS) \
-  SPARE_SLICE_LEF=$(LP_SLICE_VIEWS)/merlin_slice.lef SLICE_SPARE_BASE= TOP_SPARE_BASE= \
-  SLICE_SPARES_USED=0 TOP_SPARES_USED=0 SOURCE_DIR=$(LP_SOURCE) XCHECK_VIEWS="rtl netlist" \
+  SPARE_SLICE_LEF=$(LP_SLICE_VIEWS)/merlin_slice.lef SLICE_SPARE_BASE= \
+  SLICE_SPARES_USED=0 $(LP_TOP_SPARES) SOURCE_DIR=$(LP_SOURCE) XCHECK_VIEWS="rtl netlist" \
   POWER_BUILD=$(LP_OWN)/power XCHECK_BUILD=$(LP_OWN)/xcheck SCAN_BUILD=$(LP_OWN)/scan \
   FLAT_BUILD=$(LP_OWN)/flat SLEW_BUILD=$(LP_OWN)/clock_slew
 
@@ -155,7 +162,7 @@ power-split:
 	$(call power_split,release 1.2's package,$(HANDOFF_WORK),$(HANDOFF_POWER),$(SLICE_BUILD)/final/merlin_slice.v,$(HANDOFF_TOP_NETLIST),constraints/merlin_oit.func.sdc,build/power_split/release_1_2)
 
 power-split-lp:
-	$(call power_split,the low-power build's package,$(LHANDOFF_WORK),$(LHANDOFF_ACTIVITY),$(LSLICE_FINAL),$(LHANDOFF_TOP_NETLIST),constraints/merlin_oit_lp.func.sdc,build/power_split/lp)
+	$(call power_split,the low-power build's package (attempt $(LP_ATTEMPT)),$(LHANDOFF_WORK),$(LHANDOFF_ACTIVITY),$(LSLICE_FINAL),$(LHANDOFF_TOP_NETLIST),constraints/merlin_oit_lp.func.sdc,build/power_split/lp$(LP_FOLDER))
 
 # The power comparison fails on a build that draws what release 1.2 draws,
 # and the slew check on the build's final layout with every tree pin held
@@ -178,3 +185,24 @@ selftest-clock-limits-lp:
 	  scripts/clock_slew.sh)
 
 selftest-lp: selftest-dropin selftest-power-lp selftest-clock-limits-lp
+
+# Figures of one attempt of the run record "Low-power build" (LP_ATTEMPT,
+# 4 unless given): its package's power, split, flat timing, clock slew at
+# every corner and the drop-in checks, each log in the attempt's own
+# folder and the figures together in figures.txt. A check that misses still
+# gives its figures; one that cannot run gives none, and the list says so.
+.PHONY: lp-figures
+
+lp-figures: handoff-package-lp
+	@mkdir -p $(LP_OWN)
+	@for check in check-flat-timing check-clock-slew check-dropin check-power-lp; do \
+	  echo "lp-figures: $$check of attempt $(LP_ATTEMPT), log in $(LP_OWN)/$$check.log"; \
+	  $(MAKE) --no-print-directory $(LP_CHECK_VARS) $$check > $(LP_OWN)/$$check.log 2>&1; \
+	  grep -E '(PASS|FAIL)' $(LP_OWN)/$$check.log | tail -n 1; \
+	done
+	$(MAKE) --no-print-directory power-split-lp > $(LP_OWN)/power-split.log 2>&1
+	@for check in check-flat-timing check-clock-slew check-dropin check-power-lp; do \
+	  grep -q '^FIGURE' $(LP_OWN)/$$check.log || echo "lp-figures: $$check gave no figures"; \
+	done
+	grep -h '^FIGURE' $(LP_OWN)/check-*.log > $(LP_OWN)/figures.txt
+	@echo "lp-figures: $(LP_OWN)/figures.txt and build/power_split/lp$(LP_FOLDER)"
