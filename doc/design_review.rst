@@ -4,13 +4,14 @@ Merlin-OIT design review
 Each row is a fault in the plan that was shown with a concrete case, with its
 severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
-plan and S1 to S5 from the review of the revised plan. Rows P1 to P5 were
+plan and S1 to S5 from the review of the revised plan. Rows W1 to W5 were
 found while the plan was written out as the specification, and rows F1 to
 F16 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows G1 and G2 come from the review of the release 1.3 plan, the
-1 GHz grade. Rows
+1 GHz grade, and rows P1 to P5 from the review of the release 1.4 plan, the
+low-power build. Rows
 M1 to M9 answer the mutants that the sign-off command's draws left uncaught (slice or top and the mutant's
 number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
@@ -174,7 +175,7 @@ here.
      - ``fill_req_read``, which allows an evict without a fill (read 0,
        dirty 1).
      - ``dirty_quads``
-   * - P1
+   * - W1
      - Slice 3 is idle when ``rst_n`` rises. Its root gate closes as the
        top's synchroniser releases, while the reset registers in the spine
        and the slice still hold it in reset. The first fragment for slice 3
@@ -187,7 +188,7 @@ here.
      - ``reset_core`` and ``reset_both`` with a transfer to every slice in
        the first ready cycle, signoff gatesim, assertion in
        ``oit_clock_reset``
-   * - P2
+   * - W2
      - The type of the ring-to-core handshake was open. With a toggle
        handshake, a core reset alone clears the core's toggle while the ring
        node's stays 1. After the reset the core sees a new request and repeats
@@ -198,7 +199,7 @@ here.
        reach the core before it leaves reset.
      - ``reset_core`` with the reset start swept over the cycles of one ring
        access
-   * - P3
+   * - W3
      - The top held a root gate open only in the cycle of a send. A slice
        whose ``status_busy`` is low between its drain and the resolve takes
        each resolve pulse at one edge and gets no edge after the last one,
@@ -209,7 +210,7 @@ here.
        top's copy.
      - ``tiles`` and ``quarter`` (slices that go idle between tiles);
        assertion in ``oit_clock_reset``
-   * - P4
+   * - W4
      - The collector's room was not sized. With four beats a bank and slices
        at the 12-cycle result limit, each beat entry is held 17 cycles, so a
        bank starts a beat every 4.25 cycles and the resolve takes about 272
@@ -217,7 +218,7 @@ here.
      - serious
      - At least five beat entries a bank, six planned.
      - ``workload`` (``FIGURE resolve_cycles``)
-   * - P5
+   * - W5
      - With ``RESOLVE_LAYERS`` at 3 the pulse spacing of 8 / 3 cycles is not
        a whole number, so neither the slice nor the schedule has a defined
        rate.
@@ -616,6 +617,80 @@ here.
        the routed grade still misses.
      - sign-off ``slack`` and ``sdc`` of ``merlin_oit_1ghz``, run record
        "1 GHz grade"
+   * - P1
+     - The chip's port budgets count from the block's own mean clock
+       arrival at its port registers, which the hand-off constraints turn
+       into plain numbers (518.11 ps early and 604.13 ps late at SS in
+       release 1.2). A new placement and tree move it and the port arcs
+       with it, yet the build's own port budgets, its hand-off comparison
+       and a LEF comparison all pass. The top placed anew in the build's
+       first attempts read the late arrival 18.7 ps earlier at SS, and port
+       arcs up to 142 ps worse (``result_data``), 306 ps on the scan ports.
+     - serious
+     - Drop-in checks against release 1.2's views: the core clock's early
+       and late arrival within 5 ps at SS and FF, every port arc of the
+       block's timing models at SS, TT and FF no worse by more than 5 ps,
+       no input capacitance more than 10% higher, and the LEF pins,
+       outlines and bump map equal. The build's top is release 1.2's
+       routed top with its repair buffers taken out off the port paths and
+       the clock trees, and repaired (``flow/recover.tcl``), so that its
+       port paths, scan stitch and trees stay as released. The arrival,
+       pins, outlines and bump map pass; the timing models still fail on
+       the scan ports of the chains through the re-placed slices (up to
+       74.7 ps) and on five functional port groups (up to 13.1 ps), which
+       stays open.
+     - ``make check-dropin``, ``make selftest-dropin``, run record
+       "Low-power build"
+   * - P2
+     - The slices' trees are already built to 60 ps (47.8 ps reached) and
+       the top's to 45 ps for the root gates, so the slew lever is nearly
+       empty and spends the margins: the same settings reached 56.3 ps in
+       the 1 GHz slice.
+     - serious
+     - Clock slew at most 55 ps at SS on every tree pin of both levels, and
+       the top's root gates at most 50 ps, are targets of the build,
+       measured on every attempt. Slew is not a lever: a slice tree built
+       to 55 ps drew 0.45 mW more on the released placement.
+     - own clock slew check with ``CLOCK_LIMIT_PS=55`` and
+       ``GATE_LIMIT_PS=50`` (``make own-checks-lp``), ``make
+       selftest-clock-limits-lp``
+   * - P3
+     - The 10% target rested on a misreading of two run records: the
+       placed estimate had no wire at all, and release 1.1's record put
+       only the top's 0.63 mW rise to the trees and larger gates. At TT
+       leakage is negligible, so Vt and sizing return almost nothing.
+     - serious
+     - The first step splits each level's power on the released databases
+       into clock network, register clock pins, registers, logic and
+       repair buffers by unit, hold and scan-stitch buffers, spares and
+       signal wire, and names the three largest recoverable consumers; the
+       changes follow from it.
+     - ``make power-split``, run record "Power split of release 1.2"
+   * - P4
+     - An RTL change leaves the drop-in's "same function" unproven: the
+       sign-off command's ``equiv`` and ``rtl`` checks compare the build
+       with its own RTL, and a finer enable that changes a register's next
+       state fails a comparison with release 1.2's RTL by construction.
+     - serious
+     - The build's one RTL change (``lowpower/data_gates.patch``) only adds
+       clock gates whose enables keep every register's next state: a gate
+       on an existing load enable, or the released enable with a
+       difference between the register's next value and its value. The
+       build's slice configuration names release 1.2's RTL as its design,
+       so its ``rtl`` check proves the build against release 1.2. No
+       change that alters a register's value where it is unused was made.
+     - sign-off ``rtl`` and ``equiv`` of ``merlin_slice_lp``, ``make
+       lp-bench`` (release 1.2's testbench on the build's RTL)
+   * - P5
+     - The slice's worst path reads +34.0 ps alone but +18.7 ps in the flat
+       block, so a slice repair that spends its own slack breaks flat
+       timing, which only the flat check sees.
+     - serious
+     - The build is judged on flat timing, recorded for every attempt; the
+       power-priced repair keeps the flow's setup aim and margins as
+       released.
+     - own flat timing check of ``make own-checks-lp``, run record
+       "Low-power build"
    * - F14
      - Software cannot tell whether a tile's results include merged,
        approximate pixels without reading ``MERGES`` before and after.

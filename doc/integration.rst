@@ -602,6 +602,69 @@ the SLVT cells, which the idle and quarter-load figures include (6.4% and
 31.3% of the grade's full load). Both grades read ``ID`` 0x4D4F0012, so
 software must take the grade from the chip's own configuration.
 
+Package of the low-power build
+------------------------------
+
+Release 1.4 is a build of release 1.2 at 800 MHz that draws less power
+(plan, Release 1.4: power recovery, a drop-in build of the 800 MHz grade).
+Its levels are ``merlin_slice_lp`` and ``merlin_oit_lp``, with the designs
+``merlin_slice`` and ``merlin_oit`` inside, so its package keeps the file
+names of Deliverables. Its slice is built from ``rtl/`` with the build's
+patch ``lowpower/data_gates.patch`` (``make lp-source``), and its top is
+release 1.2's routed top with its setup and crosstalk repair buffers taken
+out off the port paths and clock trees, then repaired and routed again where
+nets changed (``make recover-top-lp``).
+
+``make handoff-lp`` collects the package in ``build/handoff_lp/``, reads it
+back and compares its port slacks with the build's sign-off runs. It reads
+the three power figures as release 1.2's package does, with release 1.2's
+testbench at 1.25 ns and 4 mW for each active SRAM, so that
+``make check-power-lp`` can compare them row by row. The committed views are
+in ``views/lp/``, the mask checksums in ``views/lp/masks.sha256``, the
+slices' power for the drop in ``signoff/merlin_oit_lp.slice_power.toml``
+and the feed points in ``signoff/merlin_oit_lp.bumps.toml``, the same as
+release 1.2's. ``make check-dropin`` compares the build's views with
+release 1.2's in ``views/``.
+
+Taking the low-power build
+--------------------------
+
+The build is meant to go into a chip closed on release 1.2's views without
+a change to the chip's floorplan, routing or timing. From the runs of run
+record "Low-power build" (checkout of commit 5b15848):
+
+=============================== ============================== ==============================
+item                            release 1.2                    release 1.4
+=============================== ============================== ==============================
+ports, registers, function      as specified                   the same; the slice's RTL patch
+                                                               keeps every register's next
+                                                               state
+block and slice outlines        378.702 x 260.280 um,          the same (check passes)
+                                87.102 x 58.050 um
+pins: names, layers, shapes     ``views/merlin_oit.lef``       the same (check passes)
+bump map and power pins         ``views/merlin_oit.bumps.csv`` the same (check passes)
+core clock arrival at the port  518.11 / 604.13 ps at SS,      519.71 / 605.92 ps at SS,
+registers, early / late         282.61 / 327.14 ps at FF       284.23 / 327.29 ps at FF
+functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but ``result_data``
+                                                               (13.1 ps at SS), ``frag_valid``
+                                                               hold (10.8 ps), ``result_last``
+                                                               (8.4 ps), ``frag_pixel`` and
+                                                               ``frag_end_ready`` (5.3 ps)
+scan port arcs                  ``views/merlin_oit_*.lib``     up to 74.7 ps worse at SS on
+                                                               the chains through the slices
+standard-cell power, full load  37.749 mW                      33.743 mW
+idle, quarter load              2.395, 11.775 mW               2.388, 10.756 mW
+=============================== ============================== ==============================
+
+The clock arrival is within 5 ps, and the outlines, pins and bump map are
+equal, so the chip's floorplan and routes stay and its port budgets, which
+count from the arrival, still hold. The port arcs are not all within the
+5 ps of the plan: a chip closed with less than the margins above on the
+listed functional ports, or closed on the scan ports in shift mode with less
+than 75 ps of hold margin at SS (30 ps at FF), must time them again with the
+build's views. The build is not signed off as a drop-in until these are
+closed; the README lists it as open.
+
 Open items
 ----------
 

@@ -933,6 +933,132 @@ by the grade's slice power and the 5 mW SRAMs, gives an estimate of about
 map peaks. The leakage of the SLVT cells counts in the idle and quarter-load
 runs, whose limits are shares of the grade's own full load.
 
+Release 1.4: power recovery, a drop-in build of the 800 MHz grade
+-----------------------------------------------------------------
+
+Release 1.4 is a build of release 1.2's design at 800 MHz that draws less
+power and that a chip closed on release 1.2's views can take in its place
+without touching its own floorplan, routing or timing: the same ports,
+register map and function, the same block and slice outlines, the same pin
+shapes, layers and order, the same bump map and power pins, and port timing
+models and clock arrival that the chip's timing, closed on release 1.2's
+views, still meets. It is built into two levels of its own,
+``merlin_slice_lp`` and ``merlin_oit_lp``, whose modules are still
+``merlin_slice`` and ``merlin_oit``, from settings, outline and constraint
+files of its own, into ``build/merlin_slice_lp`` and ``build/merlin_oit_lp``,
+by make targets that end in ``-lp``. As in the 1 GHz grade, a shared script
+chooses by a setting, never by a level's name, and the released settings,
+outlines and constraints stay byte for byte. Releases 1.1, 1.2 and 1.3 keep
+their checksums and the verdicts of their last release run.
+
+Targets of the build
+~~~~~~~~~~~~~~~~~~~~
+
+=============================== ================= ==========================
+figure                          release 1.2       release 1.4
+=============================== ================= ==========================
+block standard-cell power at    37.749 mW         at most 33.97 mW (-10%)
+full load
+idle                            2.395 mW          at most 2.395 mW and 15%
+                                                  of the build's full load
+quarter load                    11.775 mW         at most 11.775 mW and 40%
+                                                  of the build's full load
+clock slew at SS, every tree    47.8 / 43.8 ps    at most 55 ps
+pin, slice / top                (limit 60 ps)
+the top's root gates at SS      at most 50 ps     at most 50 ps
+threshold voltages              LVT, RVT          LVT, RVT
+=============================== ================= ==========================
+
+Every other target of the 800 MHz grade holds as released: timing in both
+modes at SS and FF with the same uncertainty and derates, the IR drop of
+both levels and their sum at 1.25 times the build's own full load, at least
+90% of flops gated, the SRAM enables, the one-cycle insert, the seven-cycle
+fill, 256 resolve cycles, full scan, the spares and revision ties,
+utilisation and channels. Timing is judged flat across the hierarchy, not
+per level: the slice alone reads +34.0 ps on its worst path, but the same
+path reads +18.7 ps in the flat block, so a repair of the slice keeps a
+setup margin of at least that gap. The build keeps LVT and RVT alone,
+because the power figures are read at TT, where SLVT's leakage would not
+show.
+
+Drop-in bounds
+~~~~~~~~~~~~~~
+
+The port budgets of a chip count from the block's own mean clock arrival at
+its port registers, which the hand-off constraints state as plain numbers,
+and a new tree moves it. Each of these is an own check
+(``make check-dropin``) that fails on any difference beyond its bound, and
+``make selftest-dropin`` shows each failing on a bad input made from
+release 1.2's views:
+
+- the core clock's early and late arrival at the port registers within
+  5 ps of release 1.2's, at SS (518.11 and 604.13 ps) and FF (282.61 and
+  327.14 ps), read from the headers of the build's hand-off constraints;
+- every port arc of the block's timing models at SS, TT and FF (setup and
+  hold at inputs, clock to output at outputs, the early arc with the early
+  sense) no worse than release 1.2's by more than 5 ps at any point of its
+  table, and no input pin's capacitance more than 10% above release 1.2's;
+- the pins of both LEFs (names, directions, layers, shapes), the outlines
+  of block and slice, and the bump map equal to release 1.2's.
+
+Baseline and split
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 37.749 mW of standard-cell power at full load: 26.900 mW
+in the eight slices and 10.849 mW in the top, at TT, with the extracted
+parasitics of both levels and the activity of the ``workload`` run (seed 1,
+704 to 2704 ns) on the final netlists, as its hand-off package reads it.
+Before any change, the power of the released databases is split into the
+clock network (tree buffers, clock gates and their wire), register clock
+pins, register internal power, combinational logic by unit, repair
+buffers, hold and scan-stitch buffers, spares and signal wire, from the
+sign-off command's own power figures and instance lists and from the
+package's figures read once with and once without wires (run record
+"Power split of release 1.2"). The three largest consumers that an
+implementation or RTL change could recover are named there with their
+figures, and each attempt changes one of them.
+
+How each figure is measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build's hand-off package (``make handoff-lp``) reads its three power
+figures exactly as release 1.2's package does: release 1.2's patched
+testbench runs the ``workload``, ``idle`` and ``quarter`` tests with seed 1
+on the build's final netlists at 1.25 ns, and the power analysis reads each
+2,000 ns window at TT with both levels' SPEF, each active SRAM at its
+Liberty power plus 4 mW. ``make check-power-lp`` compares the package's
+figures row by row with release 1.2's, checks the targets, and checks that
+the full-load run keeps release 1.2's fragment rate (3.498 a cycle), cycle
+count (3,226) and resolve (253 cycles). Flat setup and hold slack come from
+the flat timing of the own checks, the clock slew of every tree pin and of
+the root gates from the clock slew check at SS, TT and FF, and the clock
+arrival from the hand-off constraints' headers.
+
+RTL
+~~~
+
+A change to the RTL is made only where the split shows its power, as a
+patch applied after release 1.2's to a copy, with its reason. ``rtl/``,
+``tb/`` and ``eco/`` stay as released, and the testbench is release 1.2's
+patched testbench, unchanged, whose gate checks bind the root gates and the
+resolve unit's gate by name. A change that keeps every register's next
+state, such as a clock gate on an existing load enable, is proved by the
+configuration's ``rtl`` check naming release 1.2's patched RTL. A change
+that alters a register's value in cycles where it is not used needs a
+sequential proof at the ports from reset against release 1.2's patched RTL;
+an undecided proof fails, and without a proof the change is not made.
+
+Judged by
+~~~~~~~~~
+
+SIGNOFF PASS at the release bars on ``merlin_slice_lp`` and
+``merlin_oit_lp``; the three power figures of the build's package against
+release 1.2's; the own checks on the build; the drop-in checks; and the
+800 MHz and 1 GHz configurations at their recorded checksums and last
+verdicts. If the power target is missed after three different attempts at
+named causes, the build is released with its best figure and what limits
+it.
+
 Resolve rate
 ------------
 

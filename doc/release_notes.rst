@@ -1,6 +1,51 @@
 Merlin-OIT release notes
 ========================
 
+Release 1.4 (not yet released)
+------------------------------
+
+Merlin-OIT 1.4 is a build of release 1.2 at 800 MHz that draws less power,
+for a chip closed on release 1.2's views (levels ``merlin_slice_lp`` and
+``merlin_oit_lp``). It is not yet released: no release run has been made of
+it, and the drop-in check of its port timing models fails (below). The
+figures come from the runs of run record "Low-power build" in the checkout
+of commit 5b15848.
+
+Changes
+~~~~~~~
+
+* The slice's RTL patch ``lowpower/data_gates.patch`` gives the fill beat
+  register, the window's age order, the touched and stored maps and the
+  fragment data registers clock gates that open only when a register's
+  value changes, and each stage of the merge unit a gate on its own load
+  enable. Every register keeps release 1.2's next state; release 1.2's
+  testbench passes on it (``make lp-bench``).
+* The slice is placed with its registers drawn together, and its placement
+  and repair price power.
+* The top is release 1.2's routed top with 30,787 of its setup and crosstalk
+  repair buffers taken out off the port paths and clock trees, repaired
+  without repeaters against crosstalk and routed again where nets changed.
+* Ports, registers, outlines, pins, bump map and supplies are release 1.2's.
+
+Figures
+~~~~~~~
+
+=================================== ============================== ====================
+figure                              release 1.4                    target
+=================================== ============================== ====================
+standard-cell power, full load      33.743 mW (release 1.2:        at most 33.97 mW
+                                    37.749 mW, -10.6%)
+idle, quarter load                  2.388 and 10.756 mW, 7.1% and  no higher than
+                                    31.9% of full load             2.395 and 11.775 mW
+flat setup at SS, hold at FF        +16.8 ps, +11.6 ps             0
+clock slew at SS                    53.3 ps slice, 43.9 ps top,    55 ps, root gates
+                                    38.0 ps root gates             50 ps
+clock arrival at the port registers within 2.6 ps of release 1.2   5 ps
+port arcs of the timing models      up to 13.1 ps worse on         5 ps (not met)
+                                    functional ports, 74.7 ps on
+                                    scan ports
+=================================== ============================== ====================
+
 Release 1.3
 -----------
 

@@ -134,6 +134,39 @@ you can point it at other builds with ``GRADE_SLICE_BUILD``,
 shows the flat timing and clock slew checks failing on their small bad
 inputs under the grade's constraints.
 
+``make own-checks-lp`` runs the same checks on the low-power build (plan,
+Release 1.4: power recovery, a drop-in build of the 800 MHz grade), from
+``build/merlin_slice_lp`` and ``build/merlin_oit_lp`` and the build's own
+constraints, with the reset check on the build's RTL (``build/lp/src``).
+Its limits differ: no SLVT cell at all, every clock tree pin at most 55 ps
+(``CLOCK_LIMIT_PS``) and the top's root gates at most 50 ps
+(``GATE_PINS``, ``GATE_LIMIT_PS``), at every corner. The spare check takes
+the release 1.1 DEF and 14 spares used, as for release 1.2, since the
+build's top is release 1.2's. It adds two checks of its own:
+
+- ``check-power-lp`` (``scripts/power_compare.py``): the build package's
+  power against release 1.2's, row by row; full load at most 90% of
+  release 1.2's, idle and quarter load no higher than release 1.2's and
+  within 15% and 40% of the build's own full load, the same test, seed,
+  corner and window, and the fragment rate, cycles and resolve of release
+  1.2's workload.
+- ``check-dropin`` (``scripts/dropin_check.py``) against release 1.2's
+  views in ``views/``: the core clock's early and late arrival at the port
+  registers from the headers of the hand-off constraints at SS and FF,
+  within 5 ps; every setup, hold and clock-to-output table entry of the
+  block's timing models at SS, TT and FF no worse by more than 5 ps (the
+  early clock-to-output arc judged by how much sooner it comes), each
+  entry read at release 1.2's index points with the build's table
+  interpolated there, and no input pin's capacitance more than 10% higher;
+  and both LEFs' pins (direction, use, layer and every rectangle), both
+  outlines and the bump map equal.
+
+``make selftest-lp`` shows them failing: the drop-in checks on release
+1.2's views with an arrival 6 ps late, one setup entry 6 ps worse and one
+pin moved, the power comparison on release 1.2's own figures, and the slew
+check on the build with 40 ps and 30 ps limits. ``make lp-figures`` runs the
+figures of one attempt of run record "Low-power build".
+
 Clock tree slew
 ~~~~~~~~~~~~~~~
 

@@ -46,11 +46,22 @@ release 1.2 ECO, buffers  merlin_oit   eco        +93.9  0       +11.5 n/r      
 1 GHz sign-off 1          merlin_slice final      +27.8  0       +10.8 n/r        0     3,449      grade_1ghz.rst
 1 GHz pairs under columns merlin_oit   final      +56.6  0       +10.9 n/r        0     7,476      grade_floorplan.rst
 1 GHz sign-off            merlin_slice final      +29.4  0       +9.7  n/r        0     3,459      grade_1ghz.rst
+release 1.2 power split   both         power      n/a    n/a     n/a   n/a        n/a   n/r        power_split_1_2.rst
+low power, attempt 1      both         final      +18.7  0       +8.8  n/r        0     n/r        lowpower_build.rst
+low power, attempt 2      both         final      +19.3  0       +7.6  n/r        0     n/r        lowpower_build.rst
+low power, attempt 3      both         final      +16.8  0       +11.0 n/r        0     n/r        lowpower_build.rst
+low power, attempt 4      both         final      +16.8  0       +11.6 n/r        0     n/r        lowpower_build.rst
+low power sign-off        merlin_slice final      +33.0  0       +10.7 n/r        0     3,504      lowpower_build.rst
+low power sign-off        merlin_oit   final      +40.9  0       +12.1 n/r        0     5,884      lowpower_build.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
 stage's estimate, summed over the layers; n/a means the figure does not exist
 at that stage and n/r that the run did not record it.
+
+The low-power attempts' slack is the flat timing of both levels by the
+flow's timer (setup at SS, hold at FF, functional mode); their sign-off rows
+are the sign-off command's readings of each level.
 
 Synthesis slack is the synthesis tool's own report (ideal wires, a 1.10 late
 derate on cells); n/a means the figure does not exist at that stage.
