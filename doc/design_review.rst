@@ -677,8 +677,11 @@ here.
        on an existing load enable, or the released enable with a
        difference between the register's next value and its value. The
        build's slice configuration names release 1.2's RTL as its design,
-       so its ``rtl`` check proves the build against release 1.2. No
-       change that alters a register's value where it is unused was made.
+       so its ``rtl`` check compares the build with release 1.2. It
+       proves 10,824 of 11,133 compare points; the other 309, on the
+       resolve unit's colour arithmetic, rest on 20,000 random cycles, as
+       in release 1.1's slice (307 of 11,109). No change that alters a
+       register's value where it is unused was made.
      - sign-off ``rtl`` and ``equiv`` of ``merlin_slice_lp``, ``make
        lp-bench`` (release 1.2's testbench on the build's RTL)
    * - P5

@@ -1042,8 +1042,10 @@ patch applied after release 1.2's to a copy, with its reason. ``rtl/``,
 ``tb/`` and ``eco/`` stay as released, and the testbench is release 1.2's
 patched testbench, unchanged, whose gate checks bind the root gates and the
 resolve unit's gate by name. A change that keeps every register's next
-state, such as a clock gate on an existing load enable, is proved by the
-configuration's ``rtl`` check naming release 1.2's patched RTL. A change
+state, such as a clock gate on an existing load enable, is checked by the
+configuration's ``rtl`` check naming release 1.2's patched RTL (by proof,
+and by random cycles where the proof is incomplete, as for the released
+slice's colour arithmetic). A change
 that alters a register's value in cycles where it is not used needs a
 sequential proof at the ports from reset against release 1.2's patched RTL;
 an undecided proof fails, and without a proof the change is not made.

@@ -166,7 +166,11 @@ holds them):
   then wrote them. Its figures: setup +33.0 ps at SS, hold +10.7 ps at FF,
   18,343 synthesized cells, ``power_mw`` 2.975 (release 1.1's slice:
   3.293), static drop 0.181%, mutants 93.3% and 90% (control), coverage
-  100% of lines and 99.3% of branches.
+  100% of lines and 99.3% of branches. Its ``rtl`` check, against
+  ``rtl/`` (release 1.2's slice), passed with 309 of 11,133 compare points,
+  on the resolve unit's colour arithmetic, resting on 20,000 random cycles
+  rather than proof, as in release 1.1's slice (307 of 11,109); ``equiv``
+  proved the final netlist equal to the build's synthesis.
 - ``signoff run signoff/merlin_oit_lp.toml --record`` passed 30 checks,
   wrote the top's figures, and failed ``levels`` alone, since the slice's
   report above says FAIL (24 minutes). Its figures: setup +40.9 ps at SS,
@@ -181,7 +185,16 @@ modes at SS (286.6 against 308.0 ps, and 5,046.6 against 5,068.0 ps). The
 cause was not looked into.
 
 Neither is the build's sign-off: that is the release run from an empty
-checkout, which had not been read when this record was written.
+checkout. In an empty checkout of commit 677123f, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt every level of both grades and of the
+build, release 1.2's change and the three packages in 42 minutes, and ran
+the sign-off command on the seven configurations. When this record was
+written it had given SIGNOFF PASS on ``merlin_slice_lp`` (30 checks, with
+the figures above to the last digit), on ``merlin_slice``, ``merlin_oit``,
+``merlin_slice_1ghz`` and ``merlin_oit_1ghz``, and FAIL on
+``merlin_oit_eco`` only on its two 'tool:' goals, as in its last release
+run, and then SIGNOFF PASS on ``merlin_oit_lp`` (32 checks). Its hand-off timing comparisons, own checks and mask checks
+had not been read.
 
 Not checked
 -----------
