@@ -7,9 +7,11 @@ Release 1.4 (not yet released)
 Merlin-OIT 1.4 is a build of release 1.2 at 800 MHz that draws less power,
 for a chip closed on release 1.2's views (levels ``merlin_slice_lp`` and
 ``merlin_oit_lp``). It is not yet released: the drop-in check of its port
-timing models fails (below). In the release run of commit 677123f, still
-running when this was written, ``merlin_slice_lp`` gave SIGNOFF PASS at the
-release bars, and so did ``merlin_oit_lp``. The figures come from the runs of run record
+timing models fails (below). In the release run of commit 677123f from an
+empty checkout, ``merlin_slice_lp`` and ``merlin_oit_lp`` gave SIGNOFF PASS
+at the release bars, and every own check of the build passed but the
+drop-in check; the hand-off timing comparison agreed on 180 of 182 port
+groups. The figures come from the runs of run record
 "Low-power build" in the checkout of commit 5b15848.
 
 Changes

@@ -188,13 +188,15 @@ Neither is the build's sign-off: that is the release run from an empty
 checkout. In an empty checkout of commit 677123f, ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt every level of both grades and of the
 build, release 1.2's change and the three packages in 42 minutes, and ran
-the sign-off command on the seven configurations. When this record was
-written it had given SIGNOFF PASS on ``merlin_slice_lp`` (30 checks, with
+the sign-off command on the seven configurations and the own checks, 180
+minutes in all. It gave SIGNOFF PASS on ``merlin_slice_lp`` (30 checks, with
 the figures above to the last digit), on ``merlin_slice``, ``merlin_oit``,
 ``merlin_slice_1ghz`` and ``merlin_oit_1ghz``, and FAIL on
 ``merlin_oit_eco`` only on its two 'tool:' goals, as in its last release
-run, and then SIGNOFF PASS on ``merlin_oit_lp`` (32 checks). Its hand-off timing comparisons, own checks and mask checks
-had not been read.
+run, and then SIGNOFF PASS on ``merlin_oit_lp`` (32 checks). Its hand-off timing comparison of the build agreed on 180 of
+182 port groups, as above; the build's own checks passed but
+``check-dropin``, with the same figures as in this record; and its masks
+matched ``views/lp/masks.sha256``.
 
 Not checked
 -----------
