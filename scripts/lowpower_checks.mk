@@ -46,8 +46,10 @@ LP_CHECK_VARS = $(LP_CONSTRAINTS) $(LP_LIMITS) \
   POWER_BUILD=$(LP_OWN)/power XCHECK_BUILD=$(LP_OWN)/xcheck SCAN_BUILD=$(LP_OWN)/scan \
   FLAT_BUILD=$(LP_OWN)/flat SLEW_BUILD=$(LP_OWN)/clock_slew
 
+# The package's port slacks against sign-off's are among them, so that a
+# port group more than 20 ps apart fails the build
 LP_CHECKS := check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio \
-  check-spares check-dropin check-power-lp
+  check-spares check-dropin check-power-lp handoff-timing-lp
 
 .PHONY: own-checks-lp selftest-own-checks-lp
 
@@ -86,24 +88,35 @@ selftest-own-checks-lp:
 
 # Drop-in checks against release 1.2's committed views: the core clock's
 # arrival at the port registers, the port arcs and input capacitance of the
-# block's timing models, and the pins, outlines and bump map
+# block's timing models by port and side, and the pins, outlines and bump
+# map. The setup side of the scan ports is held to positive slack under the
+# package's own hand-off timing, so LP_PACKAGE_WORK must follow LP_PACKAGE.
 LP_PACKAGE ?= $(LHANDOFF)
+LP_PACKAGE_WORK ?= $(if $(filter $(LHANDOFF),$(LP_PACKAGE)),$(LHANDOFF_WORK),$(LP_PACKAGE).work)
 RELEASE_VIEWS ?= views
 DROPIN := $(PYTHON) scripts/dropin_check.py
 comma := ,
-DROPIN_CASE := tests/cases/dropin
+
+# $(call dropin_models,RELEASE FOLDER,BUILD FOLDER): the block's timing models at SS, TT and FF
+dropin_models = SS=$(1)/merlin_oit_slow.lib,$(2)/merlin_oit_slow.lib \
+  TT=$(1)/merlin_oit_typical.lib,$(2)/merlin_oit_typical.lib FF=$(1)/merlin_oit_fast.lib,$(2)/merlin_oit_fast.lib
+
+# Keep the largest exit, so that a check that cannot run (2) is not hidden
+# by a later one that only misses (1)
+dropin_status = || { code=$$?; [ $$code -lt $$status ] || status=$$code; }
 
 .PHONY: check-dropin check-power-lp selftest-dropin
 
 check-dropin:
+	@mkdir -p $(LP_OWN)
 	status=0; \
 	$(DROPIN) arrival SS=$(RELEASE_VIEWS)/merlin_oit.func.slow.sdc,$(LP_PACKAGE)/merlin_oit.func.slow.sdc \
-	  FF=$(RELEASE_VIEWS)/merlin_oit.func.fast.sdc,$(LP_PACKAGE)/merlin_oit.func.fast.sdc || status=$$?; \
-	$(DROPIN) liberty $(foreach corner,slow typical fast,$(corner)=$(RELEASE_VIEWS)/merlin_oit_$(corner).lib,$(LP_PACKAGE)/merlin_oit_$(corner).lib) \
-	  || status=$$?; \
+	  FF=$(RELEASE_VIEWS)/merlin_oit.func.fast.sdc,$(LP_PACKAGE)/merlin_oit.func.fast.sdc $(dropin_status); \
+	$(DROPIN) liberty --slacks $(LP_PACKAGE_WORK) --table $(LP_OWN)/dropin_scan_setup.rst \
+	  $(call dropin_models,$(RELEASE_VIEWS),$(LP_PACKAGE)) $(dropin_status); \
 	$(DROPIN) abstract --lef merlin_oit=$(RELEASE_VIEWS)/merlin_oit.lef,$(LP_PACKAGE)/merlin_oit.lef \
 	  merlin_slice=$(RELEASE_VIEWS)/merlin_slice.lef,$(LP_PACKAGE)/merlin_slice.lef \
-	  --bumps $(RELEASE_VIEWS)/merlin_oit.bumps.csv,$(LP_PACKAGE)/merlin_oit.bumps.csv || status=$$?; \
+	  --bumps $(RELEASE_VIEWS)/merlin_oit.bumps.csv,$(LP_PACKAGE)/merlin_oit.bumps.csv $(dropin_status); \
 	exit $$status
 
 # Power of the build's package against release 1.2's, row by row. The
@@ -116,24 +129,72 @@ check-power-lp:
 	  --build $(LP_PACKAGE)/merlin_oit.power.csv --release-bench $(RELEASE_BENCH) \
 	  --build-bench $(LP_PACKAGE)/power/workload.bench.log --rst $(LP_OWN)/power_compare.rst
 
-# Each drop-in check fails on a bad input, made from release 1.2's views: an
-# arrival 6 ps late at SS, one setup arc 6 ps worse, and one pin moved by
-# two tracks
-DROPIN_CASE := build/dropin_selftest
+# Each drop-in check fails on a bad input, made from release 1.2's views:
+# an arrival 6 ps late at SS, a functional setup arc, a scan_in hold arc and
+# a scan_en setup arc each 6 ps worse, a scan input left with negative setup
+# slack, and one pin moved by two tracks. Release 1.2 against itself passes.
+# The scan rows of release 1.2's hand-off timing are kept in DROPIN_CASE,
+# because the selftest runs where no package is built.
+DROPIN_CASE := tests/cases/dropin
+DROPIN_SELFTEST := build/dropin_selftest
+
+# $(call raise_arc,PIN,TIMING TYPE,OUTPUT): release 1.2's SS model with the
+# first entry of the pin's first such arc 6 ps larger
+raise_arc = awk -v pin='pin("$(1)")' -v type='timing_type : $(2)' \
+  'index($$0, pin) {inside = 1} inside && index($$0, type) {hit = 1} \
+  hit && !done && match($$0, /values\("-?[0-9.]+/) {value = substr($$0, RSTART + 8, RLENGTH - 8); \
+  $$0 = substr($$0, 1, RSTART + 7) sprintf("%.2f", value + 6) substr($$0, RSTART + RLENGTH); done = 1} {print}' \
+  $(RELEASE_VIEWS)/merlin_oit_slow.lib > $(3)
+
+# $(call dropin_miss,CASE,RULE,COMMAND): exit 1, with the one miss in RULE
+dropin_miss = status=0; $(3) > $(DROPIN_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+  grep '^DROPIN' $(DROPIN_SELFTEST)/$(1).log; \
+  if [ $$status -eq 1 ] && grep -q '^DROPIN LIBERTY $(2) FAIL' $(DROPIN_SELFTEST)/$(1).log \
+    && grep -q '^DROPIN LIBERTY FAIL: 1 of' $(DROPIN_SELFTEST)/$(1).log; then \
+    echo "selftest: $(1) failed the $(2) rule as it should"; \
+  else echo "selftest: $(1) FAIL, exit $$status where 1 with a $(2) miss alone was expected"; exit 1; fi
+
+# $(call dropin_pass,CASE,COMMAND)
+dropin_pass = status=0; $(2) > $(DROPIN_SELFTEST)/$(1).log 2>&1 || status=$$?; \
+  grep '^DROPIN' $(DROPIN_SELFTEST)/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "selftest: $(1) passes as it should"; \
+  else echo "selftest: $(1) FAIL, exit $$status where 0 was expected"; exit 1; fi
+
+DROPIN_LIBERTY = $(DROPIN) liberty --slacks $(DROPIN_CASE)
 
 selftest-dropin:
-	@mkdir -p $(DROPIN_CASE)
+	@mkdir -p $(DROPIN_SELFTEST)/negative_slack
 	sed -E 's/^(#   core_clk +[0-9.]+ +)604\.13$$/\1610.13/' $(RELEASE_VIEWS)/merlin_oit.func.slow.sdc \
-	  > $(DROPIN_CASE)/late_arrival.sdc
-	awk '/timing_type : setup_rising/ && !done {hit = 1} \
-	  hit && !done && match($$0, /values\("-?[0-9.]+/) {value = substr($$0, RSTART + 8, RLENGTH - 8); \
-	  $$0 = substr($$0, 1, RSTART + 7) sprintf("%.2f", value + 6) substr($$0, RSTART + RLENGTH); done = 1} {print}' \
-	  $(RELEASE_VIEWS)/merlin_oit_slow.lib > $(DROPIN_CASE)/worse_setup.lib
+	  > $(DROPIN_SELFTEST)/late_arrival.sdc
+	$(call raise_arc,frag_end_valid,setup_rising,$(DROPIN_SELFTEST)/worse_setup.lib)
+	$(call raise_arc,scan_in[34],hold_rising,$(DROPIN_SELFTEST)/worse_scan_hold.lib)
+	$(call raise_arc,scan_en,setup_rising,$(DROPIN_SELFTEST)/worse_scan_enable.lib)
+	cp $(DROPIN_CASE)/*.slacks.tsv $(DROPIN_SELFTEST)/negative_slack/
+	awk -F'\t' -v OFS='\t' '$$1 == "max" && $$4 == "scan_in[29]" {$$2 = sprintf("%.3f", -$$2)} {print}' \
+	  $(DROPIN_CASE)/merlin_oit.shift.fast.slacks.tsv > $(DROPIN_SELFTEST)/negative_slack/merlin_oit.shift.fast.slacks.tsv
 	sed -E '/PIN frag_valid\[0\]/,/END frag_valid\[0\]/s/RECT 0.000 157.200 0.084 157.224/RECT 0.000 157.344 0.084 157.368/' \
-	  $(RELEASE_VIEWS)/merlin_oit.lef > $(DROPIN_CASE)/moved_pin.lef
-	@$(call expect_miss,$(DROPIN) arrival SS=$(RELEASE_VIEWS)/merlin_oit.func.slow.sdc$(comma)$(DROPIN_CASE)/late_arrival.sdc)
-	@$(call expect_miss,$(DROPIN) liberty SS=$(RELEASE_VIEWS)/merlin_oit_slow.lib$(comma)$(DROPIN_CASE)/worse_setup.lib)
-	@$(call expect_miss,$(DROPIN) abstract --lef merlin_oit=$(RELEASE_VIEWS)/merlin_oit.lef$(comma)$(DROPIN_CASE)/moved_pin.lef)
+	  $(RELEASE_VIEWS)/merlin_oit.lef > $(DROPIN_SELFTEST)/moved_pin.lef
+	@$(call expect_miss,$(DROPIN) arrival \
+	  SS=$(RELEASE_VIEWS)/merlin_oit.func.slow.sdc$(comma)$(DROPIN_SELFTEST)/late_arrival.sdc)
+	@$(call dropin_miss,worse_setup,FUNCTIONAL,$(DROPIN_LIBERTY) \
+	  SS=$(RELEASE_VIEWS)/merlin_oit_slow.lib$(comma)$(DROPIN_SELFTEST)/worse_setup.lib)
+	@$(call dropin_miss,worse_scan_hold,SCAN HOLD,$(DROPIN_LIBERTY) \
+	  SS=$(RELEASE_VIEWS)/merlin_oit_slow.lib$(comma)$(DROPIN_SELFTEST)/worse_scan_hold.lib)
+	@$(call dropin_miss,worse_scan_enable,SCAN CONTROL,$(DROPIN_LIBERTY) \
+	  SS=$(RELEASE_VIEWS)/merlin_oit_slow.lib$(comma)$(DROPIN_SELFTEST)/worse_scan_enable.lib)
+	@$(call dropin_miss,negative_slack,SCAN SETUP,$(DROPIN) liberty --slacks $(DROPIN_SELFTEST)/negative_slack \
+	  SS=$(RELEASE_VIEWS)/merlin_oit_slow.lib$(comma)$(RELEASE_VIEWS)/merlin_oit_slow.lib)
+	@$(call expect_miss,$(DROPIN) abstract \
+	  --lef merlin_oit=$(RELEASE_VIEWS)/merlin_oit.lef$(comma)$(DROPIN_SELFTEST)/moved_pin.lef)
+	@$(call dropin_pass,release_arrival,$(DROPIN) arrival \
+	  SS=$(RELEASE_VIEWS)/merlin_oit.func.slow.sdc$(comma)$(RELEASE_VIEWS)/merlin_oit.func.slow.sdc \
+	  FF=$(RELEASE_VIEWS)/merlin_oit.func.fast.sdc$(comma)$(RELEASE_VIEWS)/merlin_oit.func.fast.sdc)
+	@$(call dropin_pass,release_liberty,$(DROPIN_LIBERTY) --table $(DROPIN_SELFTEST)/release_scan_setup.rst \
+	  $(call dropin_models,$(RELEASE_VIEWS),$(RELEASE_VIEWS)))
+	@$(call dropin_pass,release_abstract,$(DROPIN) abstract \
+	  --lef merlin_oit=$(RELEASE_VIEWS)/merlin_oit.lef$(comma)$(RELEASE_VIEWS)/merlin_oit.lef \
+	  merlin_slice=$(RELEASE_VIEWS)/merlin_slice.lef$(comma)$(RELEASE_VIEWS)/merlin_slice.lef \
+	  --bumps $(RELEASE_VIEWS)/merlin_oit.bumps.csv$(comma)$(RELEASE_VIEWS)/merlin_oit.bumps.csv)
 
 # Split of each window's power into where it goes, from a package's report
 # by instance, read again without wires, and the final netlists. For
