@@ -206,6 +206,82 @@ proc repair_stage {} {
   check_placement -verbose
 }
 
+# Edits on a routed level
+#
+# A stage that edits a routed level legalizes its new and resized cells
+# alone, with the others locked where they stand, and routes again only the
+# nets whose pins changed.
+
+# Each net's pins, to find the nets that an edit touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Each cell's master, to find the new and resized cells
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize the cells that are new or resized since the masters were taken,
+# and those named movable; return the counts of the cells that could move
+# and of those locked
+proc legalize_changed {masters {movable {}}} {
+  set moving 0
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && $name ni $movable} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr moving
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [list $moving [llength $locked]]
+}
+
+# Take the wires off every net whose pins changed between two signatures,
+# and return how many nets changed
+proc unroute_changed {before after} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  return $changed
+}
+
 # Options that only some tools take come from their hook
 proc source_hook {} {
   if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {

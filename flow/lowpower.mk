@@ -70,7 +70,7 @@ LSLICE_BACKEND_INPUTS := $(LSLICE_INPUTS) constraints/$(LP_SLICE).shift.sdc \
   flow/settings/backend_$(LP_SLICE).tcl flow/settings/backend_merlin_slice.tcl
 
 .PHONY: synth-slice-lp floorplan-slice-lp gpl-slice-lp spares-slice-lp
-.PHONY: place-slice-lp abstract-slice-lp cts-slice-lp grt-slice-lp route-slice-lp finish-slice-lp
+.PHONY: place-slice-lp abstract-slice-lp cts-slice-lp grt-slice-lp route-slice-lp ports-slice-lp finish-slice-lp
 .PHONY: views-slice-lp picture-final-slice-lp
 
 # Slice synthesis of the build's RTL
@@ -108,8 +108,32 @@ $(LSLICE_BUILD)/05_grt.odb: $(LSLICE_BUILD)/04_cts.odb flow/grt.tcl
 $(LSLICE_BUILD)/06_route.odb: $(LSLICE_BUILD)/05_grt.odb flow/route.tcl
 	$(call run_stage,$(LP_SLICE),$@,$(LSLICE_BACKEND_ENV),flow/route.tcl)
 
+ifeq ($(LP_ATTEMPT),4)
+# The build's slice: its scan ports held to release 1.2's slice, whose arcs
+# are read from its final netlist and parasitics at SS and FF
+LSLICE_PORTS := $(LSLICE_BUILD)/release_ports
+LSLICE_PORT_ENV := LEVEL=merlin_slice SETTINGS=$(LP_SLICE) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PORT_SDC=constraints/$(LP_SLICE).ports.sdc NETLIST=$(SLICE_BUILD)/final/merlin_slice.v \
+  SPEF=$(SLICE_BUILD)/final/merlin_slice.spef
+
+$(LSLICE_PORTS)/SS.tsv $(LSLICE_PORTS)/FF.tsv: $(LSLICE_PORTS)/%.tsv: $(SLICE_BUILD)/final/merlin_slice.spef \
+    flow/port_arcs.tcl constraints/$(LP_SLICE).ports.sdc flow/settings/backend_$(LP_SLICE).tcl
+	@mkdir -p $(@D)
+	$(LSLICE_PORT_ENV) CORNER=$* PORT_ARCS=$@ $(PNR) flow/port_arcs.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -n 5 $(@:.tsv=.log); rm -f $@; exit 2; }
+	@tail -n 1 $(@:.tsv=.log)
+
+$(LSLICE_BUILD)/06_ports.odb: $(LSLICE_BUILD)/06_route.odb $(LSLICE_PORTS)/SS.tsv $(LSLICE_PORTS)/FF.tsv \
+    flow/port_match.tcl flow/port_arcs.tcl constraints/$(LP_SLICE).ports.sdc
+	$(call run_stage,$(LP_SLICE),$@,$(LSLICE_BACKEND_ENV) MATCH_FROM=06_route MATCH_STAGE=06_ports MATCH_SPEF=$(LSLICE_BUILD)/06_route.spef \
+	  PORT_SDC=constraints/$(LP_SLICE).ports.sdc MATCH_REFERENCE="SS $(LSLICE_PORTS)/SS.tsv FF $(LSLICE_PORTS)/FF.tsv",flow/port_match.tcl)
+
+$(LSLICE_BUILD)/07_final.odb: $(LSLICE_BUILD)/06_ports.odb flow/finish.tcl
+	$(call run_stage,$(LP_SLICE),$@,$(LSLICE_BACKEND_ENV) FROM_STAGE=06_ports,flow/finish.tcl)
+else
 $(LSLICE_BUILD)/07_final.odb: $(LSLICE_BUILD)/06_route.odb flow/finish.tcl
 	$(call run_stage,$(LP_SLICE),$@,$(LSLICE_BACKEND_ENV),flow/finish.tcl)
+endif
 
 $(LSLICE_BUILD)/final/merlin_slice.gds: $(LSLICE_BUILD)/07_final.odb flow/gds.py
 	$(PYTHON) flow/gds.py --def $(LSLICE_BUILD)/final/merlin_slice.def --top merlin_slice --lyt $(LYT) \
@@ -130,6 +154,7 @@ abstract-slice-lp: $(LSLICE_ABSTRACT)/merlin_slice.lef
 cts-slice-lp: $(LSLICE_BUILD)/04_cts.odb
 grt-slice-lp: $(LSLICE_BUILD)/05_grt.odb
 route-slice-lp: $(LSLICE_BUILD)/06_route.odb
+ports-slice-lp: $(LSLICE_BUILD)/06_ports.odb
 finish-slice-lp: $(LSLICE_BUILD)/final/merlin_slice.gds
 views-slice-lp: $(LSLICE_VIEWS)/merlin_slice.lef
 
@@ -150,7 +175,7 @@ LTOP_BACKEND_INPUTS := $(LTOP_INPUTS) constraints/$(LP_TOP).shift.sdc \
   flow/settings/backend_$(LP_TOP).tcl flow/settings/backend_merlin_oit.tcl
 
 .PHONY: synth-top-lp floorplan-top-lp gpl-top-lp spares-top-lp place-top-lp cts-top-lp grt-top-lp
-.PHONY: recover-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
+.PHONY: recover-top-lp ports-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
 .PHONY: picture-final-top-lp check-floorplan-slice-lp check-floorplan-top-lp
 
 # Top synthesis of release 1.2's patched RTL
@@ -199,13 +224,34 @@ ifeq ($(LP_ATTEMPT),4)
 # its port paths and clock trees, repaired against the build's slice and
 # routed again where nets changed
 $(LTOP_BUILD)/08_recover.odb: $(METAL_BUILD)/07_final.odb $(METAL_BUILD)/final/merlin_oit.gds $(LTOP_BUILD)/outline.tcl \
-    $(LSLICE_LIBS) flow/recover.tcl $(LTOP_BACKEND_INPUTS)
+    $(LSLICE_LIBS) flow/recover.tcl flow/neighbours.py $(LTOP_BACKEND_INPUTS)
 	grep -E ' $(METAL_BUILD)/final/' views/masks.sha256 | sha256sum --check --strict
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) START_ODB=$(METAL_BUILD)/07_final.odb \
-	  START_SPEF=$(METAL_BUILD)/final/merlin_oit.spef,flow/recover.tcl)
+	  START_SPEF=$(METAL_BUILD)/final/merlin_oit.spef START_DEF=$(METAL_BUILD)/final/merlin_oit.def \
+	  TECH_LEF=$(TECH_LEF) PYTHON=$(PYTHON),flow/recover.tcl)
 
-$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_recover.odb flow/finish.tcl
-	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_recover,flow/finish.tcl)
+# Its ports then held to release 1.2's top, whose arcs are read from its
+# final netlist and parasitics with release 1.2's slice views, at SS and FF
+LTOP_PORTS := $(LTOP_BUILD)/release_ports
+corner_view = $(if $(filter SS,$(1)),slow,fast)
+
+$(LTOP_PORTS)/SS.tsv $(LTOP_PORTS)/FF.tsv: $(LTOP_PORTS)/%.tsv: $(METAL_BUILD)/final/merlin_oit.spef \
+    $(SLICE_VIEWS)/merlin_slice.lef flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc flow/settings/backend_$(LP_TOP).tcl
+	@mkdir -p $(@D)
+	LEVEL=merlin_oit SETTINGS=$(LP_TOP) PLATFORM_DIR=$(PLATFORM_DIR) PORT_SDC=constraints/$(LP_TOP).ports.sdc \
+	  NETLIST=$(METAL_BUILD)/final/merlin_oit.v SPEF=$(METAL_BUILD)/final/merlin_oit.spef \
+	  MACRO_LIBS="$(SRAM_LIB) $(SLICE_VIEWS)/merlin_slice_$(call corner_view,$*).lib" CORNER=$* PORT_ARCS=$@ \
+	  $(PNR) flow/port_arcs.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); rm -f $@; exit 2; }
+	@tail -n 1 $(@:.tsv=.log)
+
+$(LTOP_BUILD)/08_ports.odb: $(LTOP_BUILD)/08_recover.odb $(LTOP_PORTS)/SS.tsv $(LTOP_PORTS)/FF.tsv \
+    flow/port_match.tcl flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) MATCH_FROM=08_recover MATCH_STAGE=08_ports \
+	  MATCH_SPEF=$(LTOP_BUILD)/08_recover.spef PORT_SDC=constraints/$(LP_TOP).ports.sdc \
+	  MATCH_REFERENCE="SS $(LTOP_PORTS)/SS.tsv FF $(LTOP_PORTS)/FF.tsv",flow/port_match.tcl)
+
+$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_ports.odb flow/finish.tcl
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_ports,flow/finish.tcl)
 else
 $(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/06_route.odb flow/finish.tcl
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV),flow/finish.tcl)
@@ -225,6 +271,7 @@ $(LTOP_VIEWS)/merlin_oit.lef: $(LTOP_BUILD)/07_final.odb flow/views.tcl
 	  BLOCK_LIBS=$(LSLICE_VIEWS)/merlin_slice_typical.lib CORNER=TT,flow/views.tcl)
 
 recover-top-lp: $(LTOP_BUILD)/08_recover.odb
+ports-top-lp: $(LTOP_BUILD)/08_ports.odb
 floorplan-top-lp: $(LTOP_BUILD)/01_floorplan.odb
 gpl-top-lp: $(LTOP_BUILD)/02_gpl.odb
 spares-top-lp: $(LTOP_BUILD)/02_spares.odb

@@ -1,6 +1,5 @@
 # Layout stages of the slice and the top
 
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PNR_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON ?= python3

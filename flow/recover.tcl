@@ -1,12 +1,14 @@
 # Power recovery on a routed level
 #
-# Reads a routed database (START_ODB) and takes out the buffers whose names
-# RECOVER_BUFFERS gives, off the clock trees and off the paths between the
-# ports and the first registers. Those paths, their wires, the clock trees,
-# the scan stitch and every other cell stay where they are, so that the
-# level's port timing and clock arrival stay as they were. The level is
+# Reads a routed database (START_ODB, with START_DEF and START_SPEF) and
+# takes out the buffers whose names RECOVER_BUFFERS gives, off the clock
+# trees and off the paths between the ports and the first registers. Those
+# paths, their wires, the clock trees, the scan stitch and every other cell
+# stay where they are, and the router keeps new wires off the tracks beside
+# the port paths and gives way on the kept nets last, so that the level's
+# port timing and clock arrival move as little as they can. The level is
 # then repaired with the build's options and routed again where nets
-# changed, and written as 08_recover for the finishing stage.
+# changed, and written as 08_recover for the next stage.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings backend_$settings.tcl]
@@ -85,22 +87,6 @@ proc port_path_cells {} {
   return [dict values $cells]
 }
 
-# Each net's pins, to find the nets that the change touches
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # Keep the port paths, their nets, and every cell on those nets, the
 # registers at the ends and the side loads included: a cell resized or
 # taken out beside a port path changes that path's load, and with it the
@@ -132,6 +118,94 @@ foreach inst $path_cells {
     }
   }
 }
+
+# Find the clock nets from the port registers up to the clock ports. A
+# buffer taken out beside a port path or one of these nets, and its nets
+# routed anew, changes the coupling of the kept wires, and with it the port
+# arcs (2.3 fF more on a result_data net, and 3.9 ps more arrival at the
+# port registers, when only the port paths' cells were kept).
+set port_registers {}
+foreach inst $kept_cells {
+  if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    lappend port_registers $inst
+  }
+}
+set clock_nets [dict create]
+foreach inst $port_registers {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+            lappend frontier [$input getNet]
+          }
+        }
+      }
+    }
+  }
+}
+# Write the kept port and clock nets, for the router and the checks below
+proc write_names {path names} {
+  set file [open $path w]
+  puts $file [join $names \n]
+  close $file
+}
+write_names $results/08_recover_ports.txt [lmap net $kept_nets {$net getName}]
+write_names $results/08_recover_clocks.txt [dict keys $clock_nets]
+write_names $results/08_recover_kept.txt [concat [lmap net $kept_nets {$net getName}] [dict keys $clock_nets]]
+
+# Keep the nets that run beside them too, with every cell on them, where
+# RECOVER_NEIGHBOUR_LENGTH gives the least length run beside them (um) and
+# the RECOVER_*NEIGHBOUR_TRACKS settings how far. The build keeps none:
+# those of 5 um and more, a track from the port nets and two from the clock
+# nets, kept 2,412 buffers in and cost 0.11 mW at full load and 0.003 mW at
+# idle, over release 1.2's idle power, and moved the worst port arc by
+# 3 ps alone (run record "Low-power build").
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set neighbours {}
+if {[info exists RECOVER_NEIGHBOUR_LENGTH]} {
+  foreach {list tracks} [list ports $RECOVER_NEIGHBOUR_TRACKS clocks $RECOVER_CLOCK_NEIGHBOUR_TRACKS] {
+    puts [exec $python [file join [file dirname [info script]] neighbours.py] near --def $::env(START_DEF) \
+      --lef $::env(TECH_LEF) --nets $results/08_recover_$list.txt --tracks $tracks \
+      --length $RECOVER_NEIGHBOUR_LENGTH --out $results/08_recover_near_$list.txt 2>@ stderr]
+    set file [open $results/08_recover_near_$list.txt]
+    lappend neighbours {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+}
+set kept_names [dict create]
+foreach name [concat [lmap net $kept_nets {$net getName}] [dict keys $clock_nets]] {
+  dict set kept_names $name 1
+}
+set neighbours [lsort -unique [lmap name $neighbours {expr {[dict exists $kept_names $name] ? [continue] : $name}}]]
+write_names $results/08_recover_neighbours.txt $neighbours
+foreach name $neighbours {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      keep_cell [$iterm getInst]
+    }
+  }
+}
+puts "recover: [dict size $clock_nets] clock nets reach [llength $port_registers] port registers,\
+  [llength $neighbours] nets beside them kept"
 
 # Keep the registers, clock gates and tree buffers too: a register resized
 # anywhere changes the load of its leaf of the tree, and with it the clock's
@@ -185,10 +259,7 @@ report_design_area
 # is freed for the slew repair, as in the flow's repair stage.
 set before [net_signatures]
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -202,52 +273,55 @@ set_case_analysis 0 [get_ports $SCAN_ENABLE]
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
-# Legalize the new and resized cells alone: the others are locked where
-# they stand
-set moving 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    incr moving
-  }
-}
-puts "recover: $moving new or resized cells to legalize, [llength $locked] locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Legalize the new and resized cells alone
+lassign [legalize_changed $masters] moving locked
+puts "recover: $moving new or resized cells legalized, $locked locked"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route again every net whose pins changed, and every new one
-set after [net_signatures]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
+set rerouted [unroute_changed $before [net_signatures]]
 puts "recover: $rerouted nets changed"
+
+# Hold the kept routes as they are, where the settings ask. With
+# RECOVER_KEPT_FIRST, the kept port, clock and neighbour nets are the
+# router's first nets, which give way last, so that its repairs rip up
+# others before them. With RECOVER_GUARD_LOWEST, blockages on the free
+# stretches of the tracks beside the port nets, from that layer up, keep
+# new wires from running next to them, where they would add coupling
+# (2.0 fF more on one result_data net without them); the layers below are
+# left free for pin access, and the blockages stay until the last route.
+set guards {}
+if {[info exists RECOVER_GUARD_LOWEST]} {
+  write_def $results/08_recover_unrouted.def
+  puts [exec $python [file join [file dirname [info script]] neighbours.py] guard \
+    --def $results/08_recover_unrouted.def --lef $::env(TECH_LEF) --nets $results/08_recover_ports.txt \
+    --lowest $RECOVER_GUARD_LOWEST --out $results/08_recover_guard.txt 2>@ stderr]
+  file delete $results/08_recover_unrouted.def
+  set tech [ord::get_db_tech]
+  set file [open $results/08_recover_guard.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    lappend guards [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  close $file
+  puts "recover: [llength $guards] blockages beside the kept port nets"
+}
+set route_options {}
+if {[info exists RECOVER_KEPT_FIRST] && $RECOVER_KEPT_FIRST} {
+  set first_nets {}
+  foreach list {kept neighbours} {
+    set file [open $results/08_recover_$list.txt]
+    lappend first_nets {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+  set route_options [list -first_nets $first_nets]
+}
 global_route -end_incremental -congestion_report_file $results/reports/08_recover_congestion.rpt
 set start [clock seconds]
 detailed_route -output_drc $results/reports/08_recover_drc.rpt -bottom_routing_layer $DRT_BOTTOM_LAYER \
-  -top_routing_layer $DRT_TOP_LAYER -verbose 1
+  -top_routing_layer $DRT_TOP_LAYER {*}$route_options -verbose 1
 puts [format "recover: detailed route took %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 check_antennas -report_file $results/reports/08_recover_antenna.rpt
 
@@ -263,46 +337,30 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set before [net_signatures]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [cell_masters]
   remove_fillers
   global_route -start_incremental
   repair_timing -hold -hold_margin $HOLD_MARGIN
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set after [net_signatures]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
+  legalize_changed $masters
+  unroute_changed $before [net_signatures]
   global_route -end_incremental
   detailed_route -output_drc $results/reports/08_recover_drc.rpt -bottom_routing_layer $DRT_BOTTOM_LAYER \
-    -top_routing_layer $DRT_TOP_LAYER -verbose 1
+    -top_routing_layer $DRT_TOP_LAYER {*}$route_options -verbose 1
   check_antennas -report_file $results/reports/08_recover_antenna.rpt
   extract_to $results/08_recover_$round.spef
 }
+
+# Take the blockages out again
+foreach guard $guards {
+  odb::dbObstruction_destroy $guard
+}
+
+# Count the kept nets whose routes the stage changed
+write_def $results/08_recover_routes.def
+puts [exec $python [file join [file dirname [info script]] neighbours.py] compare --def $::env(START_DEF) \
+  --other $results/08_recover_routes.def --nets $results/08_recover_kept.txt $results/08_recover_neighbours.txt \
+  2>@ stderr]
+file delete $results/08_recover_routes.def
 
 # Let go of the marks that this stage set
 foreach inst $kept_cells {

@@ -1,6 +1,5 @@
 # Own sign-off checks
 
-PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PYTHON ?= python3
 
 SLICE_FINAL ?= build/merlin_slice/final/merlin_slice.v

@@ -17,3 +17,30 @@ set CROSSTALK_CURES 0
 # (load_slew) and of the setup repair (rebuffer), 11,245 and 23,034 cells
 # in release 1.2.
 set RECOVER_BUFFERS {load_slew* rebuffer*}
+
+# The recovery can also keep the nets beside the port paths
+# (RECOVER_NEIGHBOUR_LENGTH and the RECOVER_*NEIGHBOUR_TRACKS settings), let
+# the router give way on the kept nets last (RECOVER_KEPT_FIRST 1), and
+# keep new wires off the tracks beside the port nets (RECOVER_GUARD_LOWEST,
+# a layer). The build takes none of them: each was built and judged (run
+# record "Low-power build"), and none brought the functional port arcs
+# within 5 ps, while the neighbours took the idle power over release 1.2's
+# and the other two moved the port registers' clock arrival by 6.6 ps.
+
+# Hold the hold side of the scan ports to release 1.2's (flow/port_match.tcl)
+# after the recovery: chains 0 to 31 run through the slices, whose own scan
+# ports are held the same way, and the top's chains 32 to 39 through the
+# top's own registers. Only the hold side is repaired, by buffers on the
+# chains, since the setup side has the shift budget's nanoseconds to spare;
+# an arc more than this far worse (ps, a negative margin) is repaired.
+set MATCH_PORTS {}
+for {set bit 0} {$bit < 39} {incr bit} {
+  lappend MATCH_PORTS [list "scan_in\[$bit\]" hold core_clk] [list "scan_out\[$bit\]" early core_clk]
+}
+lappend MATCH_PORTS {scan_in[39] hold ring_clk} {scan_out[39] early ring_clk}
+set MATCH_PERIOD 10000
+set MATCH_MARGIN -1
+set MATCH_ROUNDS 3
+set MATCH_LIBRARIES {SS {*_SS_* fakeram_256x128 merlin_slice_slow} FF {*_FF_* fakeram_256x128 merlin_slice_fast}}
+set MATCH_PAD_CELL BUFx2_ASAP7_75t_R
+set MATCH_PAD_DELAY {SS 24 FF 11}
