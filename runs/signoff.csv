@@ -82,19 +82,19 @@ merlin_oit_lp,bench_quarter_end_ns,5329
 merlin_oit_lp,bench_quarter_slice_rate,0.439
 merlin_oit_lp,bench_quarter_start_ns,3329
 merlin_oit_lp,bench_resolve_cycles,253
-merlin_oit_lp,cell_area_um2,5883.95
+merlin_oit_lp,cell_area_um2,5884.63
 merlin_oit_lp,core_area_um2,49684.3
 merlin_oit_lp,die_area_um2,98568.6
 merlin_oit_lp,excepted_endpoints,1252
 merlin_oit_lp,exceptions,14
-merlin_oit_lp,hold_slack_ns,0.012056
+merlin_oit_lp,hold_slack_ns,0.012069
 merlin_oit_lp,max_delays_ns,11.25
 merlin_oit_lp,period_ns,1.25
-merlin_oit_lp,power_mw,72.5411
-merlin_oit_lp,setup_slack_ns,0.040905
+merlin_oit_lp,power_mw,72.5468
+merlin_oit_lp,setup_slack_ns,0.013411
 merlin_oit_lp,synth_cells,20445
 merlin_oit_lp,timed_endpoints,34900
-merlin_oit_lp,wire_length_um,940568
+merlin_oit_lp,wire_length_um,940069
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704
@@ -152,15 +152,15 @@ merlin_slice_lp,bench_quarter_end_ns,5329
 merlin_slice_lp,bench_quarter_slice_rate,0.439
 merlin_slice_lp,bench_quarter_start_ns,3329
 merlin_slice_lp,bench_resolve_cycles,253
-merlin_slice_lp,cell_area_um2,3504.49
+merlin_slice_lp,cell_area_um2,3505.75
 merlin_slice_lp,core_area_um2,4869.91
 merlin_slice_lp,die_area_um2,5056.27
 merlin_slice_lp,excepted_endpoints,0
 merlin_slice_lp,exceptions,2
 merlin_slice_lp,hold_slack_ns,0.010739
 merlin_slice_lp,period_ns,1.25
-merlin_slice_lp,power_mw,2.9752
-merlin_slice_lp,setup_slack_ns,0.033031
+merlin_slice_lp,power_mw,2.97542
+merlin_slice_lp,setup_slack_ns,0.03303
 merlin_slice_lp,synth_cells,18343
 merlin_slice_lp,timed_endpoints,15160
-merlin_slice_lp,wire_length_um,131266
+merlin_slice_lp,wire_length_um,131278
