@@ -11,7 +11,10 @@ come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows G1 and G2 come from the review of the release 1.3 plan, the
 1 GHz grade, and rows P1 to P5 from the review of the release 1.4 plan, the
-low-power build. Rows
+low-power build. Rows D1 to D5 come from the review of the release 1.4
+drop-in bound after the first build: D1, D2, D4 and D5 are closed by the
+build of commit 900eefe, and D3 stays open (run record "Low-power build",
+Drop-in repair). Rows
 M1 to M9 answer the mutants that the sign-off command's draws left uncaught (slice or top and the mutant's
 number), and rows K1 to K4 are faults of this block that the command plants
 in a copy of the project (sign-off ``faults``).
@@ -694,6 +697,75 @@ here.
        released.
      - own flat timing check of ``make own-checks-lp``, run record
        "Low-power build"
+   * - D1
+     - One 5 ps bound on every port arc cannot hold on the scan ports of
+       chains 0 to 31, which start and end on slice flops and fan out
+       through the slice's scan enable tree. The slice placed anew for its
+       power moved ``scan_out``'s early clock to output by up to 74.7 ps,
+       ``scan_en`` setup by 56.4 ps and ``scan_in`` hold by 30.2 ps at SS.
+       Keeping the slice as an ECO of release 1.2's would leave the top
+       alone to recover about 4%.
+     - serious
+     - The bound is set by port and side (plan, Drop-in, corrected after
+       the first build). The functional ports, ``scan_en``, ``scan_mode``
+       and the hold side of ``scan_in`` and ``scan_out`` stay within 5 ps
+       at SS, TT and FF. The setup side of ``scan_in`` and ``scan_out``
+       must meet the published shift-mode budgets with positive slack at
+       SS and FF, and each arc's change is listed with the slack left.
+     - ``make check-dropin`` (its rules by port and side), the scan setup
+       table of the integration notes (Taking the low-power build)
+   * - D2
+     - The top's own chains 34 to 37 miss the hold bound too:
+       ``scan_in[34]`` hold 16.5 ps worse at SS and 7.2 ps at FF,
+       ``scan_out[35]`` to ``scan_out[37]`` early by 12.6 to 14.9 ps at SS.
+       The check printed its first 20 failing entries in pin order, all
+       functional, and its log hid these.
+     - serious
+     - The drop-in check reports the worst change for every port and arc
+       class. The top's scan paths are mended together with the slices'.
+     - ``make check-dropin``, run record "Low-power build"
+   * - D3
+     - The recovery keeps the cells on the port nets but not their routes,
+       and no clock net at all. The router moved wires on and beside the
+       kept nets (2.3 fF more on a net of ``result_data[1]``) and the
+       leaves over port registers gained up to 3.9 ps, so ``result_data``
+       clock to output moved by 13.1 ps at SS, ``frag_valid`` hold by
+       10.8 ps and ``ring_in_data[12]``'s capacitance by 10.5%.
+     - serious
+     - The recovery keeps the route and the neighbouring wires of every
+       port net, and the arrival of the clock leaves over port registers
+       as well as their cells. Open: keeping the neighbours brought the
+       arcs within a few ps but kept their buffers, over the power target
+       or release 1.2's idle power; the router's first nets and blockages
+       beside the port nets moved the clock arrival 6.6 ps instead. The
+       build keeps the cells and routes alone, and its functional arcs
+       move by up to 13.9 ps at SS, which the README and integration notes
+       list.
+     - ``make check-dropin``, run record "Low-power build"
+   * - D4
+     - ``scan_en`` has no published budget, because both modes' hand-off
+       constraints hold it constant, and no check. Its setup arc (about
+       2.5 ns at SS, 56.4 ps worse in the first build) still times every
+       change between shift and capture, and a chip's scan enable is a
+       high-fanout net across the die.
+     - serious
+     - ``scan_en`` and ``scan_mode`` arcs are bounded at 5 ps on both
+       sides, to both clocks, at SS, TT and FF. A faster scan enable tree
+       costs only leakage in the functional mode, and it is counted in the
+       power figures.
+     - ``make check-dropin``
+   * - D5
+     - The parasitics behind the scan verdicts disagree with sign-off: the
+       package reads the top's scan-input setup slack 21.3 ps below
+       sign-off at SS in both modes (286.6 against 308.0 ps in the
+       functional mode), where release 1.2 differed by 12.5 ps. The
+       hand-off timing comparison was not among the build's own checks,
+       and the release run passed it by.
+     - serious
+     - The hand-off timing comparison (20 ps a port group) is one of the
+       build's own checks, so a difference beyond 20 ps fails the build.
+     - ``make handoff-timing-lp`` in ``make own-checks-lp``, the cause in
+       run record "Low-power build"
    * - F14
      - Software cannot tell whether a tile's results include merged,
        approximate pixels without reading ``MERGES`` before and after.

@@ -630,8 +630,12 @@ Taking the low-power build
 --------------------------
 
 The build is meant to go into a chip closed on release 1.2's views without
-a change to the chip's floorplan, routing or timing. From the runs of run
-record "Low-power build" (checkout of commit 5b15848):
+a change to the chip's floorplan, routing or timing. It keeps release 1.2's
+outlines, pins, bump map and clock arrival, and its scan ports' hold side
+and scan enable, but not all of its functional port arcs, so it is not a
+drop-in: you must time the ports listed below again with the build's views.
+From the build of commit 900eefe (run record "Low-power build", Drop-in
+repair):
 
 =============================== ============================== ==============================
 item                            release 1.2                    release 1.4
@@ -643,27 +647,61 @@ block and slice outlines        378.702 x 260.280 um,          the same (check p
                                 87.102 x 58.050 um
 pins: names, layers, shapes     ``views/merlin_oit.lef``       the same (check passes)
 bump map and power pins         ``views/merlin_oit.bumps.csv`` the same (check passes)
-core clock arrival at the port  518.11 / 604.13 ps at SS,      519.71 / 605.92 ps at SS,
-registers, early / late         282.61 / 327.14 ps at FF       284.23 / 327.29 ps at FF
-functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but ``result_data``
-                                                               (13.1 ps at SS), ``frag_valid``
-                                                               hold (10.8 ps), ``result_last``
-                                                               (8.4 ps), ``frag_pixel`` and
-                                                               ``frag_end_ready`` (5.3 ps)
-scan port arcs                  ``views/merlin_oit_*.lib``     up to 74.7 ps worse at SS on
-                                                               the chains through the slices
-standard-cell power, full load  37.749 mW                      33.743 mW
-idle, quarter load              2.395, 11.775 mW               2.388, 10.756 mW
+core clock arrival at the port  518.11 / 604.13 ps at SS,      520.15 / 606.25 ps at SS,
+registers, early / late         282.61 / 327.14 ps at FF       283.81 / 328.03 ps at FF
+``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 1.9 ps at every corner
+arcs
+hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 0.8 ps at every corner
+setup side of the scan chains   4 ns outside, 0 minimum        262 ps of slack or more (table
+                                                               below)
+functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the ports
+                                                               listed below
+standard-cell power, full load  37.749 mW                      33.750 mW
+idle, quarter load              2.395, 11.775 mW               2.390, 10.759 mW
 =============================== ============================== ==============================
 
 The clock arrival is within 5 ps, and the outlines, pins and bump map are
 equal, so the chip's floorplan and routes stay and its port budgets, which
-count from the arrival, still hold. The port arcs are not all within the
-5 ps of the plan: a chip closed with less than the margins above on the
-listed functional ports, or closed on the scan ports in shift mode with less
-than 75 ps of hold margin at SS (30 ps at FF), must time them again with the
-build's views. The build is not signed off as a drop-in until these are
-closed; the README lists it as open.
+count from the arrival, still hold. Chains stitched between your units keep
+their shift-mode hold, because every chain's hold side is within 5 ps of
+release 1.2's. These functional arcs are more than 5 ps worse than release
+1.2's (worst at SS, and at TT where it also misses; at FF every arc is
+within 4.8 ps):
+
+=================================== ===================== ================================
+port and arc                        worse than release    where it comes from
+                                    1.2
+=================================== ===================== ================================
+``frag_valid`` hold                 13.9 ps SS, 8.9 ps TT the coupling of new wires and
+                                                          the clock arrival at the
+                                                          capture registers
+``result_data`` clock to output,    10.0 ps SS, 6.3 ps TT the coupling of new wires on
+late and early                                            the kept nets and their clock
+                                                          leaves
+``result_last`` early clock to      6.8 ps SS             as ``result_data``
+output
+``frag_pixel``, ``frag_depth``,     5.7 to 7.5 ps SS      the clock arrival at the
+``frag_color``, ``frag_coverage``                         fragment registers
+hold
+``ring_in_data[12]`` input          +10.6% (4.56 against  a new wire beside the kept
+capacitance                         4.13 fF)              input net
+=================================== ===================== ================================
+
+If your chip closed these ports with less margin than the figures above, time
+them again with the build's views before you take it. The setup side of the
+scan ports is held to the published shift budget, not to release 1.2's arcs.
+Each arc's change from release 1.2 and the slack left against the budgets,
+from ``make check-dropin`` on the build's package:
+
+.. include:: dropin_scan_setup.rst
+
+The build is not checked for crosstalk. No crosstalk analysis is run by
+sign-off or by the flow, for the build or for the released grades. Release
+1.2's top carries 11,445 buffers that the router placed against crosstalk on
+the nets into and over the slices (run record "Power split of release
+1.2"), and the build's top carries none, so its noise margins on those nets
+are not known. If your chip's sign-off includes a crosstalk analysis, run
+it on the build's views and SPEF.
 
 Open items
 ----------

@@ -1001,6 +1001,110 @@ release 1.2's views:
 - the pins of both LEFs (names, directions, layers, shapes), the outlines
   of block and slice, and the bump map equal to release 1.2's.
 
+The first build showed that the second of these cannot hold on the scan
+ports. It is corrected by port and side below (Drop-in, corrected after the
+first build), and the other two stand as written.
+
+Drop-in, corrected after the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build (run record "Low-power build") drew 33.743 mW at full load,
+10.6% below release 1.2's 37.749 mW, and passed the arrival, pin, outline
+and bump checks. It missed the 5 ps bound on the port arcs for three
+causes:
+
+- The scan ports of chains 0 to 31 start and end on slice flops and fan
+  out through the slice's scan enable tree. A slice placed anew for its
+  power therefore moves their arcs. Keeping the slice as an ECO of release
+  1.2's would leave the top alone to recover about 4%.
+- The top's own chains 34 to 37 moved as well. The check printed its first
+  20 failing entries in pin order, all on functional pins, and these did
+  not show.
+- The recovery kept the cells on the port nets (don't-touch) but left the
+  router free to move their routes and the wires beside them, and it kept
+  no clock net at all. The functional port arcs moved by the new load.
+
+The largest changes against release 1.2, worse by:
+
+==================================== ======================= ========================
+port                                 arc                     change
+==================================== ======================= ========================
+``scan_out``, chains 0 to 31         early clock to output   74.7 ps at SS
+``scan_en``                          setup                   56.4 ps at SS, 45.0 ps
+                                                             at TT, 40.1 ps at FF
+``scan_in``, chains 0 to 31          hold                    30.2 ps at SS
+``scan_in[34]``                      hold                    16.5 ps at SS, 9.8 ps
+                                                             at TT, 7.2 ps at FF
+``scan_in[35]``                      hold                    13.0 ps at SS, 5.8 ps
+                                                             at FF
+``scan_out[35]`` to ``scan_out[37]`` early clock to output   12.6 to 14.9 ps at SS,
+                                                             about 6 ps at FF
+``result_data``                      clock to output         13.1 ps at SS
+``frag_valid``                       hold                    10.8 ps at SS
+``ring_in_data[12]``                 input capacitance       +10.5%
+==================================== ======================= ========================
+
+One net of ``result_data[1]`` carries 2.3 fF more, and the clock leaves
+over the port registers arrive up to 3.9 ps later. The block's
+``minimum_period`` at SS rose from 1,140 to 1,221 ps, which is still within
+the 1,250 ps period.
+
+The scan ports carry no functional timing. ``scan_in`` and ``scan_out``
+are used only in the shift mode at 100 MHz, with 4 ns outside and a
+minimum of 0 in the published budgets (integration notes, Timing budgets).
+``scan_en`` has no published budget, because the hand-off constraints of
+both modes hold it constant. Its setup arc (about 2.5 ns at SS, which moved
+from 2,509.8 to 2,566.2 ps) still times every change between shift and
+capture, and a chip's scan enable is a high-fanout net that crosses the
+die. The bound is therefore set by port and side:
+
+=============================== =============================================
+ports and side                  bound against release 1.2
+=============================== =============================================
+functional ports (fragments,    every arc at SS, TT and FF no worse by more
+results, ring, resets)          than 5 ps, and no input capacitance more than
+                                10% above
+``scan_en`` and ``scan_mode``,  no worse by more than 5 ps at SS, TT and FF
+setup and hold, to both clocks
+``scan_in`` hold and            no worse by more than 5 ps at SS, TT and FF,
+``scan_out`` early clock to     on all 40 chains
+output
+``scan_in`` setup and           the published shift-mode budgets met with
+``scan_out`` late clock to      positive slack at SS and FF in both modes,
+output                          under the build's own hand-off constraints
+=============================== =============================================
+
+The hold side is bounded at 5 ps because a chip that stitched chains between
+its units fixed its shift-mode hold on release 1.2's arcs, and a hold miss
+leaves a chain untestable. ``scan_en`` and ``scan_mode`` are bounded on
+both sides because the chip's scan enable timing rests on that arc and no
+budget covers it. A faster scan enable tree costs only leakage in the
+functional mode, where the net does not switch. The setup side of
+``scan_in`` and ``scan_out`` is not bounded at 5 ps, because a chip that meets
+the 4 ns shift budget keeps several nanoseconds of slack. For those arcs
+the integration notes (Taking the low-power build) list each arc's change
+from release 1.2 and the slack that is left, so that you can check your own
+chains against them.
+
+The misses are mended at their cause. A kept port net keeps its route and
+the wires beside it, and a clock leaf over port registers keeps its
+arrival as well as its cells. ``make check-dropin`` reports the worst change
+for every port and arc class, not only the first failing entries. The
+hand-off timing comparison (package against sign-off, 20 ps a port group)
+becomes one of the build's own checks in ``make own-checks-lp``. The first
+build's package read the top's scan-input setup slack 21.3 ps below
+sign-off at SS in both modes (286.6 against 308.0 ps in the functional mode,
+5,046.6 against 5,068.0 ps in the shift mode), where release 1.2 differed
+by 12.5 ps and release 1.0 by 1.2 ps. The comparison was not among the
+build's own checks then, and the release run did not count it.
+
+Every cell or wire added for these repairs is counted in the three power
+figures, and the power target and the idle and quarter-load limits must
+hold with it. A repair buffer that the recovery took out is put back only
+with its power counted. The first build leaves 33.97 - 33.743 = 0.23 mW
+under the target at full load and 2.395 - 2.388 = 0.007 mW under release
+1.2's idle power.
+
 Baseline and split
 ~~~~~~~~~~~~~~~~~~
 

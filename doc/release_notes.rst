@@ -1,18 +1,21 @@
 Merlin-OIT release notes
 ========================
 
-Release 1.4 (not yet released)
-------------------------------
+Release 1.4, the low-power build (not a drop-in)
+------------------------------------------------
 
-Merlin-OIT 1.4 is a build of release 1.2 at 800 MHz that draws less power,
-for a chip closed on release 1.2's views (levels ``merlin_slice_lp`` and
-``merlin_oit_lp``). It is not yet released: the drop-in check of its port
-timing models fails (below). In the release run of commit 677123f from an
-empty checkout, ``merlin_slice_lp`` and ``merlin_oit_lp`` gave SIGNOFF PASS
-at the release bars, and every own check of the build passed but the
-drop-in check; the hand-off timing comparison agreed on 180 of 182 port
-groups. The figures come from the runs of run record
-"Low-power build" in the checkout of commit 5b15848.
+Merlin-OIT 1.4 is a build of release 1.2 at 800 MHz that draws 10.6% less
+standard-cell power, for a chip closed on release 1.2's views (levels
+``merlin_slice_lp`` and ``merlin_oit_lp``). It keeps release 1.2's
+outlines, pins, bump map, clock arrival and scan timing, but not all of its
+functional port arcs, so it is not a drop-in: a chip must time the ports
+that the integration notes list (Taking the low-power build) again. In the release run of commit 81500cb both levels passed every check
+of the sign-off command but ``rebuilt``, which read the first build's
+committed views; commit f85799c renewed them from that run's package, which
+they equal byte for byte, and ``rebuilt`` then passed. The build's own
+checks passed but the drop-in check, on the functional ports.
+The figures come from the build of commit 900eefe (run record "Low-power
+build").
 
 Changes
 ~~~~~~~
@@ -25,9 +28,14 @@ Changes
   testbench passes on it (``make lp-bench``).
 * The slice is placed with its registers drawn together, and its placement
   and repair price power.
+* A stage after routing holds the slice's scan ports to release 1.2's
+  slice: three cells of its scan enable tree are sized up, and its quick
+  scan paths get chains of buffers (10 in all).
 * The top is release 1.2's routed top with 30,787 of its setup and crosstalk
   repair buffers taken out off the port paths and clock trees, repaired
-  without repeaters against crosstalk and routed again where nets changed.
+  without repeaters against crosstalk and routed again where nets changed;
+  the hold side of its 40 scan chains is then held to release 1.2's
+  (14 buffers).
 * Ports, registers, outlines, pins, bump map and supplies are release 1.2's.
 
 Figures
@@ -36,17 +44,22 @@ Figures
 =================================== ============================== ====================
 figure                              release 1.4                    target
 =================================== ============================== ====================
-standard-cell power, full load      33.743 mW (release 1.2:        at most 33.97 mW
+standard-cell power, full load      33.750 mW (release 1.2:        at most 33.97 mW
                                     37.749 mW, -10.6%)
-idle, quarter load                  2.388 and 10.756 mW, 7.1% and  no higher than
+idle, quarter load                  2.390 and 10.759 mW, 7.1% and  no higher than
                                     31.9% of full load             2.395 and 11.775 mW
-flat setup at SS, hold at FF        +16.8 ps, +11.6 ps             0
-clock slew at SS                    53.3 ps slice, 43.9 ps top,    55 ps, root gates
+flat setup at SS, hold at FF        +1.8 ps, +11.6 ps              0
+clock slew at SS                    53.3 ps slice, 44.0 ps top,    55 ps, root gates
                                     38.0 ps root gates             50 ps
-clock arrival at the port registers within 2.6 ps of release 1.2   5 ps
-port arcs of the timing models      up to 13.1 ps worse on         5 ps (not met)
-                                    functional ports, 74.7 ps on
-                                    scan ports
+clock arrival at the port registers within 2.1 ps of release 1.2   5 ps
+``scan_en``, ``scan_mode`` arcs     within 1.9 ps of release 1.2   5 ps
+scan hold side, 40 chains           within 0.8 ps of release 1.2   5 ps
+scan setup side                     262 ps of slack or more        positive
+functional port arcs                up to 13.9 ps worse at SS      5 ps (not met)
+                                    (``frag_valid`` hold)
+functional input capacitance        +10.6% (``ring_in_data[12]``)  10% (not met)
+hand-off timing against sign-off    182 of 182 port groups within  20 ps
+                                    20 ps, widest 11.9 ps
 =================================== ============================== ====================
 
 Release 1.3

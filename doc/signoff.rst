@@ -142,7 +142,7 @@ Its limits differ: no SLVT cell at all, every clock tree pin at most 55 ps
 (``CLOCK_LIMIT_PS``) and the top's root gates at most 50 ps
 (``GATE_PINS``, ``GATE_LIMIT_PS``), at every corner. The spare check takes
 the release 1.1 DEF and 14 spares used, as for release 1.2, since the
-build's top is release 1.2's. It adds two checks of its own:
+build's top is release 1.2's. It adds three checks of its own:
 
 - ``check-power-lp`` (``scripts/power_compare.py``): the build package's
   power against release 1.2's, row by row; full load at most 90% of
@@ -153,19 +153,33 @@ build's top is release 1.2's. It adds two checks of its own:
 - ``check-dropin`` (``scripts/dropin_check.py``) against release 1.2's
   views in ``views/``: the core clock's early and late arrival at the port
   registers from the headers of the hand-off constraints at SS and FF,
-  within 5 ps; every setup, hold and clock-to-output table entry of the
-  block's timing models at SS, TT and FF no worse by more than 5 ps (the
-  early clock-to-output arc judged by how much sooner it comes), each
-  entry read at release 1.2's index points with the build's table
-  interpolated there, and no input pin's capacitance more than 10% higher;
-  and both LEFs' pins (direction, use, layer and every rectangle), both
-  outlines and the bump map equal.
+  within 5 ps; the port arcs of the block's timing models at SS, TT and
+  FF, each table entry read at release 1.2's index points with the build's
+  table interpolated there, by port and side (plan, Drop-in, corrected
+  after the first build); and both LEFs' pins (direction, use, layer and
+  every rectangle), both outlines and the bump map equal. The port rules
+  are four. Functional ports: every setup, hold and clock-to-output entry
+  no worse by more than 5 ps (the early clock-to-output arc judged by how
+  much sooner it comes), and no input capacitance more than 10% higher.
+  ``scan_en`` and ``scan_mode``: both sides within 5 ps. The hold side of
+  ``scan_in`` and ``scan_out`` on all 40 chains: within 5 ps. Their setup
+  side: positive slack at SS and FF in both modes under the package's own
+  hand-off constraints, read from its port slacks. The check prints the
+  worst change of every port and arc class at each corner and writes the
+  scan setup table that the integration notes include
+  (``doc/dropin_scan_setup.rst``).
+- ``handoff-timing-lp``: the package's port slacks against sign-off's, as
+  for the released grades, so that a port group more than 20 ps apart fails
+  the build. It needs the sign-off command's timing of both levels.
 
 ``make selftest-lp`` shows them failing: the drop-in checks on release
-1.2's views with an arrival 6 ps late, one setup entry 6 ps worse and one
-pin moved, the power comparison on release 1.2's own figures, and the slew
-check on the build with 40 ps and 30 ps limits. ``make lp-figures`` runs the
-figures of one attempt of run record "Low-power build".
+1.2's views with an arrival 6 ps late, one functional setup entry, one scan
+hold entry and one ``scan_en`` setup entry 6 ps worse, a scan input's setup
+slack made negative, and one pin moved, the power comparison on release
+1.2's own figures, and the slew check on the build with 40 ps and 30 ps
+limits; release 1.2's views pass the drop-in checks against themselves.
+``make lp-figures`` runs the figures of one attempt of run record
+"Low-power build".
 
 Clock tree slew
 ~~~~~~~~~~~~~~~

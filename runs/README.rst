@@ -53,6 +53,9 @@ low power, attempt 3      both         final      +16.8  0       +11.0 n/r      
 low power, attempt 4      both         final      +16.8  0       +11.6 n/r        0     n/r        lowpower_build.rst
 low power sign-off        merlin_slice final      +33.0  0       +10.7 n/r        0     3,504      lowpower_build.rst
 low power sign-off        merlin_oit   final      +40.9  0       +12.1 n/r        0     5,884      lowpower_build.rst
+low power drop-in repair  both         final      +1.8   0       +11.6 n/r        0     n/r        lowpower_build.rst
+low power 2nd sign-off    merlin_slice final      +33.0  0       +10.7 n/r        0     3,506      lowpower_build.rst
+low power 2nd sign-off    merlin_oit   final      +13.4  0       +12.1 n/r        0     5,885      lowpower_build.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement

@@ -138,8 +138,11 @@ entries (``build/own_lp/check-dropin.log``):
   setup and hold up to 20.9 and 30.2 ps, ``scan_out`` clock to output up to
   33.2 ps (late) and 74.7 ps (early) at SS. Chains 0 to 31 run through the
   slices, so their arcs carry the slice's own scan paths, which the
-  slice's new placement and tree move; the top's chains 32 to 39 stay
-  within the bound.
+  slice's new placement and tree move. The top's own chains 34 to 37 miss
+  the bound as well (``scan_in[34]`` hold 16.5 ps worse at SS and 7.2 ps
+  at FF, ``scan_out[35]`` to ``scan_out[37]`` early 12.6 to 14.9 ps at
+  SS), which the log's first 20 failing entries, all on functional pins,
+  did not show.
 - Functional ports, by less: ``result_data`` clock to output up to
   13.1 ps worse at SS (6.6 ps at FF), ``frag_valid`` hold up to 10.8 ps at
   SS, ``result_last`` and ``result_data`` early arcs up to 8.4 ps and
@@ -197,6 +200,171 @@ run, and then SIGNOFF PASS on ``merlin_oit_lp`` (32 checks). Its hand-off timing
 182 port groups, as above; the build's own checks passed but
 ``check-dropin``, with the same figures as in this record; and its masks
 matched ``views/lp/masks.sha256``.
+
+Drop-in repair
+--------------
+
+The plan's drop-in bound was then set by port and side (plan, Release 1.4,
+Drop-in, corrected after the first build), and the build was built again
+in the checkout of commit 900eefe (``make lp-figures``). Its misses were read
+path by path against release 1.2's package before anything was changed:
+
+- The slice's scan ports. Release 1.2's slice carried incidental delay on
+  its scan paths, an inverter pair and a buffer before ``scan_out[2]`` and
+  a third hold buffer after ``scan_in[3]``, which the slice placed anew does
+  not. Its scan enable tree is a chain of up to 12 BUFx2 stages of fanout 15
+  to 47 with edges near 150 ps at SS, 1.3 ns long in both slices, and the new
+  slice's is 54 ps (rise) and 82 ps (fall) slower at the slice's pin at SS.
+- The top's chains 34 to 37. Their cells and routes are release 1.2's; their
+  nets lost 0.8 to 1.1 fF each where neighbouring buffers were taken out,
+  so the paths got quicker (``scan_in[34]`` hold slack 236.5 against
+  224.2 ps at SS).
+- The functional ports. The kept nets' routes are unchanged (the net after
+  ``rebuffer2104`` on ``result_data[41]`` is drawn exactly as in release
+  1.2), but their coupling moved with the wires around them: that net's
+  coupling rose from 0.33 to 2.89 fF where a new route ran beside it, and
+  the clock net ``clknet_7_3_0_clk`` over the result registers rose from
+  0.59 to 2.5 fF, which delays its buffer by 6.4 ps at SS.
+
+The scan ports were mended by a stage of their own after routing
+(``flow/port_match.tcl``). It reads release 1.2's arcs from its final
+netlists and parasitics, at one point of the tables (20 ps edges, 5 fF
+load, ``constraints/merlin_*_lp.ports.sdc``), and repairs on the extracted
+wires: the slice's scan enable tree is sized (3 cells) and its quick scan
+paths get chains of buffers (10 in all), then the top's 40 chains get 14
+buffers on their hold side. The setup side is left free. The tool's own
+hold repair was tried first, and padded the scan outputs by about five
+times what it aimed at, because it timed the new nets without wires. At
+the slice's pins, against release 1.2's slice (ps, worst of both edges,
+negative is better):
+
+================================ ============ ============ ============ ============
+arc                              before, SS   after, SS    before, FF   after, FF
+================================ ============ ============ ============ ============
+``scan_en`` setup                +151.6       -5.8         +74.0        -8.8
+``scan_en`` hold                 -77.4        -24.9        -30.4        -15.1
+``scan_in`` hold                 +20.0        -6.0         +11.4        -2.3
+``scan_out`` early               +67.2        -6.9         +27.1        -6.9
+================================ ============ ============ ============ ============
+
+For the functional ports the recovery was tried with the mends at their
+cause, alone and together (``flow/recover.tcl``, settings of
+``flow/settings/backend_merlin_oit_lp.tcl``; worst functional arc of the
+block's models against release 1.2's, at SS):
+
+=========================================== ========== =========== =========== ============
+recovery                                    buffers    full load,  worst       early
+                                            taken out  idle (mW)   functional  arrival, SS
+                                                                   arc (ps)    (ps)
+=========================================== ========== =========== =========== ============
+first build: cells kept, routes free        30,787     33.743,     +13.1       519.71
+                                                       2.388
+neighbours kept, 2 tracks, any length       6,445      not built   +3.7        not read
+neighbours kept, 1 track, 2 um and more     26,056     not built   +9.8        not read
+the same, with blockages beside port nets   26,056     not built   +11.6       not read
+the same, and first nets                    26,056     not built   +6.5        not read
+the same as the third, with blockages       26,056     34.073,     +13.0       not read
+beside port and clock nets                             2.402
+neighbours 1 track (clock nets 2) of 5 um   28,375     33.860,     +12.9       not read
+and more, first nets, blockages, scan stage            2.396
+first nets, blockages, scan stage           30,787     33.752,     +16.8       524.75
+                                                       2.393                   (FAIL)
+the build: cells kept, routes free, scan    30,787     33.750,     +13.9       520.15
+stage                                                  2.390
+=========================================== ========== =========== =========== ============
+
+Keeping the wires beside the port nets brings their arcs closer, but it
+keeps the buffers on those wires in: at 5 um and more it kept 2,412 buffers
+and cost 0.11 mW at full load and 0.003 mW at idle, which took the idle
+power over release 1.2's 2.395 mW, and the settings that came within a few
+ps kept 4,700 to 24,300 buffers (they were not built to a package). The
+router's first nets (``-first_nets``) and blockages on the free tracks
+beside the port nets kept new wires off them, but with the neighbours left
+out they moved the wires round the clock nets over the port registers, and
+the early arrival went 6.6 ps late. Two more tries were stopped: the clock
+nets set apart as special nets with blockages of their own shapes
+(645,000 blockages, where the router's final rule check ran 10 minutes on
+one core without ending), and the clock nets alone that way (123,000
+blockages, where the route stayed at 48 violations for ten passes).
+Matching the functional ports by the same stage as the scan ports failed
+too: one buffer is 35 to 40 ps at SS, where the bound is 5 ps, so a hold
+pad broke the same port's setup side, and sizing alone moved the clock to
+output of ``frag_ready`` by 25 ps. The rows without a package were read
+from the top's own views against release 1.2's with the first build's
+scan ports. The build is therefore the first build's recovery with the
+scan stage, and its functional arcs stay outside the bound (below).
+
+The hand-off timing of the top's scan inputs (21.3 ps below sign-off in the
+first build) comes from the two extractors. The worst group is
+``scan_in[29]``, 20 buffers across the die into ``u_slice7``: the package
+reads the path 1,278.4 ps long at SS and the sign-off command's own
+extraction 1,256.7 ps, about 1 ps a stage. On the nets whose neighbours the
+recovery took out the two differ most: the net after ``rebuffer1469``
+reads 6.0 fF in the package and 4.8 fF in sign-off's (ground 3.52 against
+2.26 fF), where release 1.2's package read 6.7 fF. Keeping those
+neighbours would mend it, at the cost above, so the build does not. In the
+build the top's scan input group agrees within 7.4 ps (269.5 against
+262.1 ps at SS), because its worst port is now ``scan_in[31]``, whose path
+the scan stage padded; ``scan_in[29]``'s own path still reads 13.9 ps apart
+(287.5 against 273.6 ps). The hand-off timing comparison, now one of the
+build's own checks, passes on 182 of 182 port groups, the widest 11.9 ps
+(the slice's evict outputs at SS).
+
+The build's drop-in check (``make check-dropin``), worst change against
+release 1.2 of each rule, the first build against the build:
+
+=================================== ========== ========== ========== ==========
+rule                                first      build,     first      build,
+                                    build, SS  SS         build, FF  FF
+=================================== ========== ========== ========== ==========
+functional arcs                     +13.09 ps  +13.93 ps  +6.56 ps   +4.72 ps
+functional input capacitance        +10.5%     +10.6%     +10.3%     +10.4%
+``scan_en`` and ``scan_mode``       +56.40 ps  +1.87 ps   +40.06 ps  +1.08 ps
+scan hold side                      +74.71 ps  +0.73 ps   +29.96 ps  +0.31 ps
+scan setup side, least slack        +286.6 ps  +262.1 ps  +753.0 ps  +734.2 ps
+early arrival at port registers     +1.60 ps   +2.04 ps   +1.62 ps   +1.20 ps
+=================================== ========== ========== ========== ==========
+
+At TT the functional arcs move by up to 8.93 ps and the scan control arcs
+by 1.40 ps. The functional misses are ``frag_valid`` hold (up to 13.93 ps at
+SS), ``result_data`` clock to output (10.01 late and 10.05 ps early),
+``frag_pixel``, ``frag_depth``, ``frag_color`` and ``frag_coverage`` hold
+(5.7 to 7.5 ps), ``result_last`` early (6.83 ps) and ``ring_in_data[12]``'s
+capacitance (+10.6%, 4.56 against 4.13 fF).
+
+The build's figures, from ``make lp-figures``: full load 33.750 mW, idle
+2.390 mW and quarter load 10.759 mW (release 1.2: 37.749, 2.395 and 11.775),
+so the target of 33.97 mW holds with 0.22 mW to spare and idle with
+0.005 mW. Flat setup at SS is +1.8 ps (first build +16.8), on a top path
+from ``u_distributor.work_pending[2]`` into the enable of slice 4's root
+gate, and flat hold at FF +11.6 ps. Clock slew at SS is 53.3 ps in the
+slice, 44.0 ps in the top and 38.0 ps at the root gates. The split of the
+full load by group is in ``build/power_split/lp`` (``make power-split-lp``).
+
+The sign-off command's figures of the build (``--record`` of bench, size,
+placement, routing, slack, exceptions, power, constrained and clocks, in the
+checkout of commit 900eefe, written to ``runs/signoff.csv`` by commit
+81500cb): the slice's setup +33.0 ps at SS and hold +10.7 ps at FF as
+before, 3,506 um2 of cells; the top's setup +13.4 ps at SS (first build
++40.9 ps), hold +12.1 ps at FF, ``power_mw`` 72.547 with its macros.
+The top's setup slack went to the same root gate enable path that sets the
+flat figure; the recovery's repair stops at zero slack by its own timer, and
+the new slice's views moved its repairs.
+
+In an empty checkout of commit 81500cb, ``make signoff
+SIGNOFF_FLAGS=--release`` ran in 170 minutes. It gave SIGNOFF PASS on both
+released grades' four levels and FAIL on ``merlin_oit_eco`` on its two
+'tool:' goals alone, as in its last release run. ``merlin_slice_lp`` passed
+29 checks and ``merlin_oit_lp`` 30; both failed ``rebuilt``, because
+``views/lp`` still held the first build's views (and the top ``levels``,
+on the slice's report), and ``check-masks-lp`` failed for the same reason.
+Its hand-off timing comparisons passed (182 of 182 groups in each package),
+with the figures above; every own check of the build passed but
+``check-dropin``, with the figures above. Commit f85799c renewed the views
+and checksums from the build's package, which equals that run's byte for
+byte; ``check-masks-lp`` and the sign-off command's ``rebuilt`` (run with
+``--only rebuilt`` on both levels) then passed. The whole sign-off of the
+two levels was not run again at the release bars.
 
 Not checked
 -----------
