@@ -136,6 +136,8 @@ and the end of tile if ``frag_end_valid`` is high. Lanes are taken in lane
 order. Fragments taken in the same cycle as the end of tile, or earlier,
 belong to the ending tile. Any lane may carry any pixel, and several lanes of
 one cycle may carry the same pixel, in which case lane order is their order.
+Each slice takes one fragment a cycle, so lanes to four different slices whose
+pixels are cached and not merging are taken four a cycle.
 
 After an end of tile has been taken, ``frag_ready`` stays low until the tile
 has been resolved and the block is ready for the next tile. In an empty tile
@@ -194,13 +196,13 @@ flit  bits     field
 
 A unit forwards every response, and every request with ``hops`` above 0 after
 taking one from ``hops``, unchanged otherwise and one cycle later. A request
-with ``hops`` of 0 is for this unit. It is not forwarded. Its response,
-with ``response`` set, the same ``write`` and register number, the status and
-the data (the register's value after a write, the value read after a read,
-0 after an error) leaves as a packet of three flits with ``hops`` of 0 once
-the access is done, which takes at most 12 ``ring_clk`` cycles. From release
-1.2 a write to ``STATUS`` is the exception: its data is the value before the
-write (see Registers).
+with ``hops`` of 0 is for this unit. It is not forwarded. Its response, with
+``response`` set, the same ``write`` and register number, the status and the
+data (the written value after a write to a counter, its bit 0 after a write to
+``CONFIG``, the value read after a read, 0 after an error) leaves as a packet
+of three flits with ``hops`` of 0 once the access is done, which takes at most
+12 ``ring_clk`` cycles. From release 1.2 a write to ``STATUS`` is the
+exception: its data is the value before the write (see Registers).
 
 The ring carries one access at a time: the master sends a request only after
 the response to the previous one, write or read, has come back. A flit that
@@ -209,10 +211,10 @@ this unit that arrives while it has an access outstanding is dropped without
 a response. Neither happens when the master keeps this rule.
 
 A write to a core register takes effect in the core domain before its response
-leaves. While the core domain is in reset, an access to any register ends with
-status 1 and changes nothing. An access that starts within 4 ``ring_clk``
-cycles after ``rst_n`` rises may still end with status 1; a later one ends with
-status 0 or 2.
+leaves. While the core domain is in reset, an access to any register number,
+mapped or not, ends with status 1 and changes nothing. An access that starts
+(takes its first request flit) within 4 ``ring_clk`` cycles after ``rst_n``
+rises may still end with status 1; a later one ends with status 0 or 2.
 
 Test
 ~~~~
@@ -243,8 +245,10 @@ number name          access reset      meaning
 1      ``CONFIG``    write  0          bit 0 ``greater_nearer``; other bits read 0
 2      ``STATUS``    write  0          bit 0 a tile is open (fragments taken,
                                        end not yet taken), bit 1 the block is
-                                       draining or resolving, bit 2 ``merged``
-                                       (from release 1.2), write one to clear
+                                       draining, resolving or holding result
+                                       beats, until the tile's last beat has
+                                       left, bit 2 ``merged`` (from release
+                                       1.2), write one to clear
 3      ``FRAGMENTS`` write  0          fragments taken, coverage 0 included
 4      ``DROPPED``   write  0          fragments dropped for coverage 0
 5      ``MERGES``    write  0          merges
@@ -252,7 +256,10 @@ number name          access reset      meaning
 7      ``EVICTS``    write  0          evicts written to the layer store
 8      ``TILES``     write  0          tiles whose last result beat has left
 9      ``STALLS``    write  0          cycles with a ``frag_valid`` bit high and
-                                       ``frag_ready`` low
+                                       ``frag_ready`` low, not counted in the
+                                       first two ``clk`` cycles after ``rst_n``
+                                       rises, while the core domain is still
+                                       in reset
 ====== ============= ====== ========== ==========================================
 
 
@@ -312,7 +319,8 @@ reset           minimum low                      what it clears
 ``ring_rst_n``  16 ``ring_clk`` cycles (160 ns)  the ring node's ring-domain side
 =============== ================================ =================================================
 
-Both clocks must run during either reset. Either reset may start at any time,
+Both clocks must run during either reset. Outside a reset, ``ring_clk`` may
+stop between accesses. Either reset may start at any time,
 alone or with the other.
 
 During a core reset ``frag_ready``, ``frag_end_ready`` and ``result_valid``
