@@ -288,19 +288,23 @@ with status 0. Any other register number answers with status 2 and data 0. An
 event that happens in the cycle of a write to its counter is lost.
 
 From release 1.2, ``STATUS`` bit 2 ``merged`` tells that a result since the
-last clear may be an approximation. It is set in the cycle in which
-``MERGES`` counts a merge of any slice, also when a write to ``MERGES`` in
-that cycle loses the count, and stays set until a write to
-``STATUS`` with data bit 2 high clears it. The clear acts once, in the core
-cycle in which the core domain serves that write. A merge that ``MERGES``
-counts in that same cycle wins, so the flag stays set. A read, or a write
-with data bit 2 low, leaves the flag as it is. ``rst_n`` clears it.
+last clear may be an approximation. It is set in the core cycle in which
+``TILES`` counts a tile, the cycle after its last result beat is taken, if
+any slice merged layers for that tile's fragments. A write to ``TILES`` or
+``MERGES`` that loses a count leaves this unchanged. The flag stays set until
+a write to ``STATUS`` with data bit 2 high clears it. The clear acts once, in the core cycle in which the core
+domain serves that write. A set in that same cycle wins, so the flag stays
+set. A read, or a write with data bit 2 low, leaves the flag as it is.
+``rst_n`` clears it, and a tile whose last beat is lost to a reset sets
+nothing.
 
 A write to ``STATUS`` answers with the value before the write, so its
 response shows the flag as it stood when the clear took effect. One write
 with bit 2 high therefore reads and clears the flag, and no merge is lost
 between the two. A driver reads the flag of a tile this way, after the tile's
-last result beat.
+last result beat. The answer describes that tile alone if the clear takes
+effect before the next tile's last beat has left, which is at least 128
+``clk`` cycles later.
 
 ``CONFIG`` is read back as written. The value in force for a tile is the one
 held when its first fragment or its end is taken, so a write in the middle of

@@ -1,13 +1,14 @@
-# Release 1.2: the merged flag, in metal only on the release 1.1 top
+# Release 1.2: the merged flag, set by tile, in metal only on the release
+# 1.1 top
 #
-# The release 1.1 RTL, testbench and model stay as they are. The patch goes
-# onto a copy in the ECO's build folder, from which the testbench and the
-# resynthesis for equivalence run. The layout starts from the top's release
+# The release 1.1 RTL, testbench and model stay as they are. The patches go
+# onto a copy in the ECO's build folder, in order, from which the testbench
+# and the resynthesis for equivalence run. The layout starts from the top's release
 # 1.1 database, which must match its recorded checksums first.
 
 METAL_BUILD := build/eco
 METAL_SOURCE := $(METAL_BUILD)/src
-METAL_PATCH := eco/merged_flag.patch
+METAL_PATCHES := eco/merged_flag.patch eco/merged_by_tile.patch
 METAL_PLAN := $(METAL_BUILD)/plan.tcl
 METAL_STAGE_SCRIPTS := eco/settings.tcl flow/load.tcl flow/settings/backend_merlin_oit.tcl
 METAL_TOP_RTL := $(addprefix $(METAL_SOURCE)/,$(TOP_RTL))
@@ -17,12 +18,14 @@ METAL_FROZEN := signoff/merlin_oit_eco.toml
 .PHONY: eco-source eco-bench eco-synth eco-start eco-plan eco-route eco-finish eco-masks eco-metal
 
 # Patched copy of the sources: RTL, testbench, model and cases
-$(METAL_SOURCE)/.patched: $(METAL_PATCH) $(TOP_RTL) $(wildcard tb/*.sv tb/*.sh tb/models/*.sv model/*.py) \
+$(METAL_SOURCE)/.patched: $(METAL_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv tb/*.sh tb/models/*.sv model/*.py) \
   designs/merlin_oit.json
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
 	cp -r rtl tb model designs tests $(METAL_SOURCE)/
-	patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch < $(METAL_PATCH)
+	for patch_file in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
 	touch $@
 
 eco-source: $(METAL_SOURCE)/.patched
@@ -96,9 +99,10 @@ eco-metal: eco-masks eco-synth
 
 # Own checks of the changed top: the final netlist, parasitics and DEF of
 # the ECO, the patched testbench for power and the patched RTL for the
-# reset check, each in a folder of its own. The flop, nine gates and four
-# buffers of the spares are used, and the two revision partners count apart.
-METAL_SPARES_USED := 14
+# reset check, each in a folder of its own. Three flops, twenty gates, five
+# buffers and a tie cell of the spares are used, and the two revision
+# partners count apart.
+METAL_SPARES_USED := 29
 METAL_CHECK_VARS := TOP_FINAL=$(METAL_BUILD)/final/merlin_oit.v TOP_SPEF=$(METAL_BUILD)/final/merlin_oit.spef \
   TOP_DEF=$(METAL_BUILD)/final/merlin_oit.def TOP_SPARE_BASE=$(TOP_BUILD)/final/merlin_oit.def \
   TOP_SPARES_USED=$(METAL_SPARES_USED) SOURCE_DIR=$(METAL_SOURCE) POWER_BUILD=$(METAL_BUILD)/power \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only ECO plan of release 1.2: the merged flag from spare cells"""
+"""Metal-only ECO plan of the 800 MHz top: the merged flag, set by tile, from spare cells"""
 
 import argparse
 import glob
@@ -275,12 +275,17 @@ def main():
     data_bit = register("u_ring_node.u_stop.access_data[2]")
     number = [register(f"u_ring_node.u_stop.access_register[{bit}]") for bit in range(8)]
     core_reset = register("u_clock_reset.u_core_reset.second")
+    finished = register("u_layer_store.finished")
+    resolved_seen = [register(f"u_layer_store.resolved_seen[{slice_index}]") for slice_index in range(8)]
+    resolve_mask = [register(f"u_layer_store.resolve_mask[{slice_index}]") for slice_index in range(8)]
+    event_tile = register("u_collector.event_tile")
 
     def low(name):
         return netlist.cells[name][1]["QN"]
 
     # Register values behind each QN net, and the ports
-    variables = {low(name): name for name in merge_sum + [acknowledge, request, write, data_bit, core_reset] + number}
+    variables = {low(name): name for name in merge_sum + [acknowledge, request, write, data_bit, core_reset] + number
+                 + [finished, event_tile] + resolved_seen + resolve_mask}
     variables.update({"rst_n": "rst_n", "scan_mode": "scan_mode"})
 
     def state(start):
@@ -297,14 +302,27 @@ def main():
     def in_reset(v):
         return not (v["rst_n"] if v["scan_mode"] else v[core_reset])
 
+    def tile_done(v):
+        return v[finished] and all(v[seen] or not v[mask] for seen, mask in zip(resolved_seen, resolve_mask))
+
     # Find every net near the registers with a wanted function, over random
     # states of the variables
     draws = [{net: random.Random(seed * 7919 + i).random() < 0.5 for i, net in enumerate(sorted(variables))}
              for seed in range(400)]
+
+    # Half of these draws more end the tile, which a uniform draw does in one
+    # case of 40
+    bias = random.Random(11)
+    for draw in draws[::2]:
+        draw[low(finished)] = False
+        for seen in resolved_seen:
+            draw[low(seen)] = bias.random() < 0.1
     wanted = {
         "access_low": lambda v: not access(v),
         "register_two_low": lambda v: not register_two(v),
         "reset_high": in_reset,
+        "tile_done_low": lambda v: not tile_done(v),
+        "event_tile_low": lambda v: not v[event_tile],
     }
     candidates = {name: [] for name in wanted}
     frontier, seen = set(variables), set(variables)
@@ -319,7 +337,7 @@ def main():
                     continue
                 seen.add(output)
                 try:
-                    sources = netlist.support(output, limit=16)
+                    sources = netlist.support(output, limit=18)
                 except (ValueError, KeyError):
                     continue
                 if not set(sources) <= set(variables):
@@ -330,6 +348,7 @@ def main():
                     if all(value == function(state(draw)) for value, draw in zip(values, draws)):
                         candidates[function_name].append(output)
         frontier = following
+    candidates["event_tile_low"].append(low(event_tile))
     for function_name, nets in candidates.items():
         print(f"eco plan: {len(nets)} nets carry {function_name}")
         if not nets:
@@ -439,6 +458,37 @@ def main():
           f"{' '.join(f'{length:.0f}' for length in stretches)} um")
     reset_nets_new = [f"flag_reset_{index}" for index in range(1, len(reset_buffers))] + ["flag_reset"]
 
+    # The tile's merges and the resolved tile's merges take the flops of the
+    # two free groups nearest the flag's, which share its clock leaf and,
+    # through its spare buffer, its reset
+    # A group is passed over where a net over its used cells, or the gated
+    # leaf that its flop leaves, runs above the top layer.
+    tile_roles = ("flop", "nand2", "oai21", "nor2")
+    resolved_roles = ("flop", "inv", "inv_mux", "nor2", "ao22", "nand2", "aoi21", "oai21", "tiehi")
+    taken = {flag_group, decode_group, *reset_groups}
+    near_order = sorted((g for g in groups if g not in taken and all(role in groups[g] for role in resolved_roles)),
+                        key=lambda g: distance(group_place(g), group_place(flag_group)))
+
+    def role_box(group, role):
+        name, x, y = groups[group][role]
+        width, height = sizes[netlist.cells[name][0]]
+        return (x, y, x + width, y + height)
+
+    near_cells = neighbours_by_box(options.def_path, [role_box(g, role) for g in near_order for role in resolved_roles])
+    clear_groups = []
+    for index, group in enumerate(near_order):
+        nets = set().union(*near_cells[index * len(resolved_roles):(index + 1) * len(resolved_roles)])
+        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
+        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
+            clear_groups.append(group)
+    if len(clear_groups) < 2:
+        fail("fewer than two free spare groups clear of nets above the top layer")
+    tile_group, resolved_group = clear_groups[:2]
+    done_low = nearest("tile_done_low", tile_group)
+    event_low = nearest("event_tile_low", resolved_group)
+    print(f"eco plan: tile merges in {tile_group} at {group_place(tile_group)}, resolved tile in "
+          f"{resolved_group} at {group_place(resolved_group)}, taps {done_low} and {event_low}")
+
     # Chain link into which the flag goes: a merge sum register whose scan
     # input comes through buffers alone from another merge sum register
     def through_buffers(net):
@@ -463,7 +513,10 @@ def main():
     leaf = netlist.cells[merge_sum[0]][1]["CLK"]
     leaves = [netlist.cells[name][1]["CLK"] for name in merge_sum]
     leaf = max(set(leaves), key=leaves.count)
-    print(f"eco plan: flag flop {flop} into the chain ahead of {successor}, clocked by {leaf}")
+    tile_flop = groups[tile_group]["flop"][0]
+    resolved_flop = groups[resolved_group]["flop"][0]
+    print(f"eco plan: flops {flop}, {tile_flop} and {resolved_flop} into the chain ahead of {successor}, "
+          f"clocked by {leaf}")
 
     def cell(group, role):
         return groups[group][role][0]
@@ -476,7 +529,11 @@ def main():
         (flop, "CLK", leaf),
         (flop, "SE", successor_pins["SE"]),
         (flop, "SI", successor_pins["SI"]),
-        (successor, "SI", merged_n),
+        (tile_flop, "SE", successor_pins["SE"]),
+        (tile_flop, "SI", merged_n),
+        (resolved_flop, "SE", successor_pins["SE"]),
+        (resolved_flop, "SI", "tile_merged_n"),
+        (successor, "SI", "resolved_merged_n"),
         (cell(flag_group, "nand2"), "A", low(merge_sum[0])),
         (cell(flag_group, "nand2"), "B", low(merge_sum[1])),
         (cell(flag_group, "nand2"), "Y", "merge_seen_low"),
@@ -492,7 +549,7 @@ def main():
         (cell(flag_group, "ao22"), "B1", "status_access"),
         (cell(flag_group, "ao22"), "B2", "status_write_clear"),
         (cell(flag_group, "ao22"), "Y", "merged_keep_n"),
-        (cell(flag_group, "aoi21"), "A1", "merge_none"),
+        (cell(flag_group, "aoi21"), "A1", "merged_set_n"),
         (cell(flag_group, "aoi21"), "A2", "merged_keep_n"),
         (cell(flag_group, "aoi21"), "B", "flag_reset"),
         *[(buffer, pin, net) for buffer, source, target in zip(reset_buffers, [reset_high] + reset_nets_new,
@@ -514,6 +571,58 @@ def main():
         (cell(decode_group, "ao22"), "B2", netlist.cells[result_bit][1]["D"]),
         (cell(decode_group, "ao22"), "Y", "result_bit_next"),
         (result_bit, "D", "result_bit_next"),
+
+        # the flag's reset again, for the two groups below
+        (cell(flag_group, "buf"), "A", "flag_reset"),
+        (cell(flag_group, "buf"), "Y", "tile_reset"),
+
+        # tile's merges: cleared by tile_done, else set by a merge
+        (cell(tile_group, "nand2"), "A", "tile_merged_n"),
+        (cell(tile_group, "nand2"), "B", "merge_none"),
+        (cell(tile_group, "nand2"), "Y", "tile_merged_any"),
+        (cell(tile_group, "oai21"), "A1", done_low),
+        (cell(tile_group, "oai21"), "B", "tile_merged_any"),
+        (cell(tile_group, "oai21"), "Y", "tile_merged_hold_n"),
+        (cell(tile_group, "nor2"), "A", "tile_merged_hold_n"),
+        (cell(tile_group, "nor2"), "B", "tile_reset"),
+        (cell(tile_group, "nor2"), "Y", "tile_merged_next"),
+        (tile_flop, "D", "tile_merged_next"),
+        (tile_flop, "QN", "tile_merged_n"),
+        (tile_flop, "CLK", leaf),
+
+        # resolved tile's merges: loaded at tile_done, cleared by its count
+        (cell(resolved_group, "inv"), "A", done_low),
+        (cell(resolved_group, "inv"), "Y", "tile_done"),
+        (cell(resolved_group, "inv_mux"), "A", event_low),
+        (cell(resolved_group, "inv_mux"), "Y", "tile_counted"),
+        (cell(resolved_group, "nor2"), "A", "resolved_merged_n"),
+        (cell(resolved_group, "nor2"), "B", "tile_counted"),
+        (cell(resolved_group, "nor2"), "Y", "resolved_merged_keep"),
+        (cell(resolved_group, "ao22"), "A1", "tile_done"),
+        (cell(resolved_group, "ao22"), "A2", "tile_merged_any"),
+        (cell(resolved_group, "ao22"), "B1", done_low),
+        (cell(resolved_group, "ao22"), "B2", "resolved_merged_keep"),
+        (cell(resolved_group, "ao22"), "Y", "resolved_merged_hold"),
+        (cell(resolved_group, "nand2"), "A", "resolved_merged_hold"),
+        (cell(resolved_group, "nand2"), "B", "resolved_merged_hold"),
+        (cell(resolved_group, "nand2"), "Y", "resolved_merged_hold_n"),
+        (cell(resolved_group, "aoi21"), "A1", "resolved_merged_hold_n"),
+        (cell(resolved_group, "aoi21"), "A2", "resolved_merged_hold_n"),
+        (cell(resolved_group, "aoi21"), "B", "tile_reset"),
+        (cell(resolved_group, "aoi21"), "Y", "resolved_merged_next"),
+        (resolved_flop, "D", "resolved_merged_next"),
+        (resolved_flop, "QN", "resolved_merged_n"),
+        (resolved_flop, "CLK", leaf),
+
+        # flag set by the count of a tile with merges, as a NOR of the two
+        # low-active inputs with its third input tied high
+        (cell(resolved_group, "tiehi"), "H", "merged_set_enable"),
+        (cell(resolved_group, "oai21"), "A1", event_low),
+        (cell(resolved_group, "oai21"), "A2", "resolved_merged_n"),
+        (cell(resolved_group, "oai21"), "B", "merged_set_enable"),
+        (cell(resolved_group, "oai21"), "Y", "merged_set"),
+        (cell(flag_group, "inv_mux"), "A", "merged_set"),
+        (cell(flag_group, "inv_mux"), "Y", "merged_set_n"),
     ]
 
     # Revision 0x12: bits 0 and 1 move to their partner ties
@@ -538,7 +647,7 @@ def main():
 
     # Free the pin tracks over the used gates and flop
     boxes = []
-    for group in [flag_group, decode_group] + reset_groups:
+    for group in [flag_group, decode_group, tile_group, resolved_group] + reset_groups:
         for role, (name, x, y) in groups[group].items():
             if name in used:
                 width, height = sizes[netlist.cells[name][0]]
@@ -549,6 +658,15 @@ def main():
         print(f"eco plan: these nets have wires above M{options.top_layer}, which change: {' '.join(high)}")
     print(f"eco plan: {len(nearby)} other nets have M1 or M2 wires over the used cells: {' '.join(sorted(nearby))}")
 
+    # Stop on a new output that meets a net whose driver keeps driving it
+    moved = {(name, pin): net for name, pin, net in edits}
+    for name, pin, net in edits:
+        library = netlist.functions.get(kind(netlist.cells[name][0]), {})
+        driver = netlist.driver.get(net)
+        if net and library.get(pin, (None,))[0] == "output" and driver and driver != (name, pin) \
+                and moved.get(driver, net) == net:
+            fail(f"{name}/{pin} would drive {net}, which {driver[0]}/{driver[1]} drives")
+
     # Apply the edits to the netlist and check the new logic on random states
     for name, pin, net in edits:
         if net:
@@ -556,26 +674,40 @@ def main():
         else:
             netlist.cells[name][1].pop(pin, None)
     netlist.index()
-    flag_low = merged_n
     rng = random.Random(1)
     misses = 0
-    for _ in range(4000):
+    for trial in range(8000):
         start = {net: rng.random() < 0.5 for net in variables}
-        start[flag_low] = rng.random() < 0.5
+        if trial % 2:
+            start[low(finished)] = False
+            for seen in resolved_seen:
+                start[low(seen)] = rng.random() < 0.1
+        for net in (merged_n, "tile_merged_n", "resolved_merged_n"):
+            start[net] = rng.random() < 0.5
         v = state(start)
-        flag = not start[flag_low]
+        flag = not start[merged_n]
+        tile = not start["tile_merged_n"]
+        resolved = not start["resolved_merged_n"]
         any_merge = any(v[name] for name in merge_sum)
+        done = tile_done(v)
         clear = access(v) and v[write] and register_two(v) and v[data_bit]
-        expected = False if in_reset(v) else (True if any_merge else (False if clear else flag))
-        if netlist.value("merged_next", start, {}) != expected:
-            misses += 1
+        reset = in_reset(v)
+        expected = {
+            "merged_next": not reset and (v[event_tile] and resolved or (flag and not clear)),
+            "tile_merged_next": not reset and not done and (tile or any_merge),
+            "resolved_merged_next": not reset and ((tile or any_merge) if done else (resolved and not v[event_tile])),
+        }
+        for net, value in expected.items():
+            if netlist.value(net, start, {}) != value:
+                misses += 1
         if access(v) and register_two(v):
             if netlist.value("result_bit_next", {**start, netlist.cells[
                     cell(decode_group, "ao22")][1]["B1"]: False}, {}) != flag:
                 misses += 1
     if misses:
         fail(f"the patched logic differs from the flag's function in {misses} random states")
-    print("eco plan: the patched logic gives the flag's next state and answer in 4000 random states")
+    print("eco plan: the patched logic gives the next state of the flag and both tile flops, and the answer, "
+          "in 8000 random states")
 
     with open(options.out, "w") as plan:
         plan.write(f"# Generated by eco/plan.py from {options.netlist}; do not edit\n\n")
@@ -589,10 +721,11 @@ def main():
             plan.write(f"  {{{net}}}\n")
         plan.write("}\n")
     record = {"flag_group": flag_group, "decode_group": decode_group, "reset_groups": reset_groups,
+              "tile_group": tile_group, "resolved_group": resolved_group, "flops": [flop, tile_flop, resolved_flop],
               "reset_buffers": reset_buffers, "flop": flop, "successor": successor,
               "leaf": leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
               "taps": {"access_low": access_low, "register_two_low": register_two_low,
-                       "reset_high": reset_high}}
+                       "reset_high": reset_high, "tile_done_low": done_low, "event_tile_low": event_low}}
     with open(options.record, "w") as handle:
         json.dump(record, handle, indent=2)
         handle.write("\n")

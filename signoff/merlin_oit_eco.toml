@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 48
+max = 70
 
 [[mode]]
 name = "func"
