@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit_1ghz with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      484.62    566.41
-#   ring_clk      150.44    183.87
+#   core_clk      504.16    587.49
+#   ring_clk      150.57    183.81
 
 # Merlin-OIT block, scan shift mode, 1 GHz grade
 
@@ -47,31 +47,31 @@ set_load 5 [all_outputs]
 # Port budgets, from the mean clock arrival at the registers
 
 # Resets, which drive the registers through the synchroniser bypass
-set_input_delay -clock core_clk -max 4566.41 [get_ports rst_n]
-set_input_delay -clock core_clk -min 484.62 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 4183.87 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 150.44 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 4587.49 [get_ports rst_n]
+set_input_delay -clock core_clk -min 504.16 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4183.81 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 150.57 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 1014.41 $fragment_inputs
-set_input_delay -clock core_clk -min 484.62 $fragment_inputs
-set_output_delay -clock core_clk -max -118.41 $fragment_outputs
-set_output_delay -clock core_clk -min -484.62 $fragment_outputs
+set_input_delay -clock core_clk -max 1035.49 $fragment_inputs
+set_input_delay -clock core_clk -min 504.16 $fragment_inputs
+set_output_delay -clock core_clk -max -139.49 $fragment_outputs
+set_output_delay -clock core_clk -min -504.16 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 1066.41 [get_ports result_ready]
-set_input_delay -clock core_clk -min 484.62 [get_ports result_ready]
-set_output_delay -clock core_clk -max -66.41 $result_outputs
-set_output_delay -clock core_clk -min -484.62 $result_outputs
+set_input_delay -clock core_clk -max 1087.49 [get_ports result_ready]
+set_input_delay -clock core_clk -min 504.16 [get_ports result_ready]
+set_output_delay -clock core_clk -max -87.49 $result_outputs
+set_output_delay -clock core_clk -min -504.16 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4183.87 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 150.44 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3816.13 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -150.44 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4183.81 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 150.57 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3816.19 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -150.57 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -81,14 +81,14 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 4566.41 $core_scan_inputs
-set_input_delay -clock core_clk -min 484.62 $core_scan_inputs
-set_output_delay -clock core_clk -max 3433.59 $core_scan_outputs
-set_output_delay -clock core_clk -min -484.62 $core_scan_outputs
-set_input_delay -clock ring_clk -max 4183.87 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 150.44 $ring_scan_inputs
-set_output_delay -clock ring_clk -max 3816.13 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -150.44 $ring_scan_outputs
+set_input_delay -clock core_clk -max 4587.49 $core_scan_inputs
+set_input_delay -clock core_clk -min 504.16 $core_scan_inputs
+set_output_delay -clock core_clk -max 3412.51 $core_scan_outputs
+set_output_delay -clock core_clk -min -504.16 $core_scan_outputs
+set_input_delay -clock ring_clk -max 4183.81 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 150.57 $ring_scan_inputs
+set_output_delay -clock ring_clk -max 3816.19 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -150.57 $ring_scan_outputs
 
 # Ring and core crossings
 #
