@@ -15,8 +15,15 @@ LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 
 # Longest stretch of the flag's reset wire that one spare buffer drives, in
 # um of Manhattan distance: about 24 fF of wire and pin, at the 0.245 fF/um
-# that one buffer over 186 um drove
+# that one buffer over 186 um drove. One buffer over those 186 um had a
+# slew of 379 ps at its output and 557 ps at the far end, over the
+# library's 320 ps.
 MAX_STRETCH = 100.0
+
+# The same for tile_done, whose stretches run in the band between the
+# banks. Stretches of 74 and 75 um there, routed round the SRAM macros,
+# reached 321 and 331 ps.
+DONE_STRETCH = 60.0
 
 
 def fail(message):
@@ -388,29 +395,62 @@ def main():
     access_low = nearest("access_low", decode_group)
     register_two_low = nearest("register_two_low", decode_group)
 
+    sizes = read_sizes(options.lef)
+
+    # The tile's merges and the resolved tile's merges take the flops of the
+    # two free groups nearest the flag's, which share its reset through its
+    # spare buffer. A group is passed over where a net over its used cells,
+    # or the gated leaf that its flop leaves, runs above the top layer.
+    tile_roles = ("flop", "nand2", "oai21", "nor2", "aoi21")
+    resolved_roles = ("flop", "inv", "inv_mux", "nor2", "ao22", "nand2", "aoi21", "buf")
+    used_roles = sorted(set(tile_roles) | set(resolved_roles))
+    taken = {flag_group, decode_group}
+    near_order = sorted((g for g in groups if g not in taken and all(role in groups[g] for role in used_roles)),
+                        key=lambda g: distance(group_place(g), group_place(flag_group)))
+
+    def role_box(group, role):
+        name, x, y = groups[group][role]
+        width, height = sizes[netlist.cells[name][0]]
+        return (x, y, x + width, y + height)
+
+    near_cells = neighbours_by_box(options.def_path, [role_box(g, role) for g in near_order for role in used_roles])
+    clear_groups = []
+    for index, group in enumerate(near_order):
+        nets = set().union(*near_cells[index * len(used_roles):(index + 1) * len(used_roles)])
+        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
+        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
+            clear_groups.append(group)
+    if len(clear_groups) < 2:
+        fail("fewer than two free spare groups clear of nets above the top layer")
+    tile_group, resolved_group = clear_groups[:2]
+    event_low = nearest("event_tile_low", resolved_group)
+    print(f"eco plan: tile merges in {tile_group} at {group_place(tile_group)}, resolved tile in "
+          f"{resolved_group} at {group_place(resolved_group)}, event_tile from {event_low}")
+
     # The reset reaches the flag through the spare buffer of a free group
     # beside the reset net that it taps: that net gains one buffer input and
     # a short stub, and the buffer drives the long wire to the flag's group.
     # A tap that carried the wire itself slowed the net's own reset loads.
     # The pair is the free buffer and low enough reset net that lie closest,
     # measured to the net's driver and loads. A buffer under another net's M1
-    # or M2 wires that also runs above the top layer is passed over, since
-    # that net would be routed again and lose its upper wires.
+    # or M2 wires that also runs above M6 is passed over, since that net
+    # would be routed again and lose its upper wires.
     reset_nets = [net for net in candidates["reset_high"] if low_enough(net)]
     if not reset_nets:
         fail("no reset net routed low enough to tap")
     reset_cells = {name for net in reset_nets for name, _ in netlist.loads.get(net, [])}
     places.update(read_places(options.def_path, reset_cells - set(places)))
-    sizes = read_sizes(options.lef)
 
     def buffer_box(group):
         name, x, y = groups[group]["buf"]
         width, height = sizes[netlist.cells[name][0]]
         return (x, y, x + width, y + height)
 
-    free_groups = [g for g in groups if g not in (flag_group, decode_group) and "buf" in groups[g]]
+    free_groups = [g for g in groups if g not in (flag_group, decode_group, tile_group, resolved_group)
+                   and "buf" in groups[g]]
     near_buffers = neighbours_by_box(options.def_path, [buffer_box(g) for g in free_groups])
-    free_groups = [g for g, near in zip(free_groups, near_buffers) if all(low_enough(net) for net in near)]
+    free_groups = [g for g, near in zip(free_groups, near_buffers)
+                   if all(tops.get(net, 0) <= options.top_layer + 1 for net in near)]
     if not free_groups:
         fail("no free spare buffer clear of nets above the top layer")
 
@@ -419,75 +459,69 @@ def main():
         ends = [netlist.driver[net][0]] + [name for name, _ in netlist.loads.get(net, [])]
         return min(distance(places[name], buffer) for name in ends if name in places)
 
-    reset_high, reset_group = min(itertools.product(reset_nets, free_groups), key=lambda pair: tap_length(*pair))
+    # Spare buffers carry a signal to a group in stretches of at most a given
+    # length: the fewest free buffers, and of those the shortest wire.
+    def carry(start, target, usable, limit):
+        def place_of(group):
+            return group_place(target) if group == target else groups[group]["buf"][1:]
+
+        best = {start: (1, 0.0, [start])}
+        queue = [(1, 0.0, start)]
+        while queue:
+            queue.sort()
+            count, length, group = queue.pop(0)
+            if group == target:
+                break
+            if (count, length) > best[group][:2]:
+                continue
+            for following in usable + [target]:
+                step = manhattan(place_of(group), place_of(following))
+                if following == group or step > limit:
+                    continue
+                key = (count + (following != target), length + step)
+                if following not in best or key < best[following][:2]:
+                    best[following] = (*key, best[group][2] + [following])
+                    queue.append((*key, following))
+        if target not in best:
+            fail(f"no chain of free spare buffers with stretches of at most {limit} um reaches {target}")
+        chain = best[target][2][:-1]
+        stretches = [manhattan(groups[a]["buf"][1:], groups[b]["buf"][1:]) for a, b in zip(chain, chain[1:])]
+        stretches.append(manhattan(groups[chain[-1]]["buf"][1:], group_place(target)))
+        return chain, stretches
+
+    # tile_done comes from the layer store, 200 um and more away, on the
+    # weak output of its OR. It is taken, as the reset is, through a free
+    # spare buffer beside the tapped net and carried in stretches to the
+    # resolved tile's group, whose own buffer takes it on to the tile's
+    # group. Tapped with one wire to both groups, the OR drove 55 fF with a
+    # slew of 1.07 ns at SS. Its chain is planned first, since the short
+    # stretches of the band below the flag's row are few, and the reset
+    # takes the buffers left.
+    done_nets = [net for net in candidates["tile_done_low"] if low_enough(net)]
+    if not done_nets:
+        fail("no tile_done net routed low enough to tap")
+    done_cells = {name for net in done_nets for name, _ in netlist.loads.get(net, [])}
+    places.update(read_places(options.def_path, done_cells - set(places)))
+    done_low, done_group = min(itertools.product(done_nets, free_groups), key=lambda pair: tap_length(*pair))
+    done_groups, done_stretches = carry(done_group, resolved_group, free_groups, DONE_STRETCH)
+    done_buffers = [groups[g]["buf"][0] for g in done_groups]
+    done_nets_new = [f"tile_done_low_{index}" for index in range(1, len(done_buffers))] + ["tile_done_low_carried"]
+    print(f"eco plan: tile_done from {done_low} at {done_buffers[0]}, "
+          f"{tap_length(done_low, done_group):.1f} um from the net's nearest pin, carried by "
+          f"{' '.join(done_buffers)}, stretches of {' '.join(f'{length:.0f}' for length in done_stretches)} um, "
+          f"then {manhattan(groups[resolved_group]['buf'][1:], group_place(tile_group)):.0f} um to {tile_group}")
+
+    reset_usable = [g for g in free_groups if g not in done_groups]
+    reset_high, reset_group = min(itertools.product(reset_nets, reset_usable), key=lambda pair: tap_length(*pair))
     print(f"eco plan: reset from {reset_high} at {groups[reset_group]['buf'][0]}, "
           f"{tap_length(reset_high, reset_group):.1f} um from the net's nearest pin")
 
-    # From there, spare buffers carry the reset to the flag's group in
-    # stretches of at most MAX_STRETCH um: the fewest free buffers, and of
-    # those the shortest wire. One buffer over the whole 186 um from spare_37
-    # drove 45.6 fF, with a slew of 379 ps at its output and 557 ps at the
-    # far end, over the library's limit of 320 ps.
-    def place_of(group):
-        return group_place(flag_group) if group == flag_group else groups[group]["buf"][1:]
 
-    best = {reset_group: (1, 0.0, [reset_group])}
-    queue = [(1, 0.0, reset_group)]
-    while queue:
-        queue.sort()
-        count, length, group = queue.pop(0)
-        if group == flag_group:
-            break
-        if (count, length) > best[group][:2]:
-            continue
-        for following in free_groups + [flag_group]:
-            step = manhattan(place_of(group), place_of(following))
-            if following == group or step > MAX_STRETCH:
-                continue
-            key = (count + (following != flag_group), length + step)
-            if following not in best or key < best[following][:2]:
-                best[following] = (*key, best[group][2] + [following])
-                queue.append((*key, following))
-    if flag_group not in best:
-        fail(f"no chain of free spare buffers with stretches of at most {MAX_STRETCH} um reaches {flag_group}")
-    reset_groups = best[flag_group][2][:-1]
+    reset_groups, stretches = carry(reset_group, flag_group, reset_usable, MAX_STRETCH)
     reset_buffers = [groups[g]["buf"][0] for g in reset_groups]
-    stretches = [manhattan(groups[a]["buf"][1:], groups[b]["buf"][1:]) for a, b in zip(reset_groups, reset_groups[1:])]
-    stretches.append(manhattan(groups[reset_groups[-1]]["buf"][1:], group_place(flag_group)))
     print(f"eco plan: reset carried by {' '.join(reset_buffers)}, stretches of "
           f"{' '.join(f'{length:.0f}' for length in stretches)} um")
     reset_nets_new = [f"flag_reset_{index}" for index in range(1, len(reset_buffers))] + ["flag_reset"]
-
-    # The tile's merges and the resolved tile's merges take the flops of the
-    # two free groups nearest the flag's, which share its clock leaf and,
-    # through its spare buffer, its reset
-    # A group is passed over where a net over its used cells, or the gated
-    # leaf that its flop leaves, runs above the top layer.
-    tile_roles = ("flop", "nand2", "oai21", "nor2")
-    resolved_roles = ("flop", "inv", "inv_mux", "nor2", "ao22", "nand2", "aoi21", "oai21", "tiehi")
-    taken = {flag_group, decode_group, *reset_groups}
-    near_order = sorted((g for g in groups if g not in taken and all(role in groups[g] for role in resolved_roles)),
-                        key=lambda g: distance(group_place(g), group_place(flag_group)))
-
-    def role_box(group, role):
-        name, x, y = groups[group][role]
-        width, height = sizes[netlist.cells[name][0]]
-        return (x, y, x + width, y + height)
-
-    near_cells = neighbours_by_box(options.def_path, [role_box(g, role) for g in near_order for role in resolved_roles])
-    clear_groups = []
-    for index, group in enumerate(near_order):
-        nets = set().union(*near_cells[index * len(resolved_roles):(index + 1) * len(resolved_roles)])
-        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
-        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
-            clear_groups.append(group)
-    if len(clear_groups) < 2:
-        fail("fewer than two free spare groups clear of nets above the top layer")
-    tile_group, resolved_group = clear_groups[:2]
-    done_low = nearest("tile_done_low", tile_group)
-    event_low = nearest("event_tile_low", resolved_group)
-    print(f"eco plan: tile merges in {tile_group} at {group_place(tile_group)}, resolved tile in "
-          f"{resolved_group} at {group_place(resolved_group)}, taps {done_low} and {event_low}")
 
     # Chain link into which the flag goes: a merge sum register whose scan
     # input comes through buffers alone from another merge sum register
@@ -515,8 +549,37 @@ def main():
     leaf = max(set(leaves), key=leaves.count)
     tile_flop = groups[tile_group]["flop"][0]
     resolved_flop = groups[resolved_group]["flop"][0]
+
+    # Each tile flop takes the leaf of the ungated core clock whose register
+    # lies nearest its group. On the flag's leaf, 43 um away, the resolved
+    # tile's flop saw a clock slew of 72 ps at TT against 60 ps.
+    def ungated(net, memo={}):
+        if net not in memo:
+            driver = netlist.driver.get(net)
+            if net == "clk":
+                memo[net] = True
+            elif driver is None or kind(netlist.cells[driver[0]][0]).startswith("ICG") \
+                    or "A" not in netlist.cells[driver[0]][1]:
+                memo[net] = False
+            else:
+                memo[net] = ungated(netlist.cells[driver[0]][1]["A"])
+        return memo[net]
+
+    clocked = [(name, pins["CLK"]) for name, (master, pins) in netlist.cells.items()
+               if "CLK" in pins and not name.startswith("spare_") and kind(master).startswith(("SDF", "DFF"))]
+    clocked = [(name, net) for name, net in clocked if ungated(net) and low_enough(net)]
+    places.update(read_places(options.def_path, {name for name, _ in clocked} - set(places)))
+
+    def nearest_leaf(group):
+        name, net = min(((name, net) for name, net in clocked if name in places),
+                        key=lambda pair: distance(places[pair[0]], group_place(group)))
+        return net, distance(places[name], group_place(group))
+
+    tile_leaf, tile_leaf_length = nearest_leaf(tile_group)
+    resolved_leaf, resolved_leaf_length = nearest_leaf(resolved_group)
     print(f"eco plan: flops {flop}, {tile_flop} and {resolved_flop} into the chain ahead of {successor}, "
-          f"clocked by {leaf}")
+          f"clocked by {leaf}, {tile_leaf} ({tile_leaf_length:.1f} um) and {resolved_leaf} "
+          f"({resolved_leaf_length:.1f} um)")
 
     def cell(group, role):
         return groups[group][role][0]
@@ -580,7 +643,7 @@ def main():
         (cell(tile_group, "nand2"), "A", "tile_merged_n"),
         (cell(tile_group, "nand2"), "B", "merge_none"),
         (cell(tile_group, "nand2"), "Y", "tile_merged_any"),
-        (cell(tile_group, "oai21"), "A1", done_low),
+        (cell(tile_group, "oai21"), "A1", "tile_done_low_far"),
         (cell(tile_group, "oai21"), "B", "tile_merged_any"),
         (cell(tile_group, "oai21"), "Y", "tile_merged_hold_n"),
         (cell(tile_group, "nor2"), "A", "tile_merged_hold_n"),
@@ -588,10 +651,10 @@ def main():
         (cell(tile_group, "nor2"), "Y", "tile_merged_next"),
         (tile_flop, "D", "tile_merged_next"),
         (tile_flop, "QN", "tile_merged_n"),
-        (tile_flop, "CLK", leaf),
+        (tile_flop, "CLK", tile_leaf),
 
         # resolved tile's merges: loaded at tile_done, cleared by its count
-        (cell(resolved_group, "inv"), "A", done_low),
+        (cell(resolved_group, "inv"), "A", "tile_done_low_carried"),
         (cell(resolved_group, "inv"), "Y", "tile_done"),
         (cell(resolved_group, "inv_mux"), "A", event_low),
         (cell(resolved_group, "inv_mux"), "Y", "tile_counted"),
@@ -600,7 +663,7 @@ def main():
         (cell(resolved_group, "nor2"), "Y", "resolved_merged_keep"),
         (cell(resolved_group, "ao22"), "A1", "tile_done"),
         (cell(resolved_group, "ao22"), "A2", "tile_merged_any"),
-        (cell(resolved_group, "ao22"), "B1", done_low),
+        (cell(resolved_group, "ao22"), "B1", "tile_done_low_carried"),
         (cell(resolved_group, "ao22"), "B2", "resolved_merged_keep"),
         (cell(resolved_group, "ao22"), "Y", "resolved_merged_hold"),
         (cell(resolved_group, "nand2"), "A", "resolved_merged_hold"),
@@ -612,15 +675,21 @@ def main():
         (cell(resolved_group, "aoi21"), "Y", "resolved_merged_next"),
         (resolved_flop, "D", "resolved_merged_next"),
         (resolved_flop, "QN", "resolved_merged_n"),
-        (resolved_flop, "CLK", leaf),
+        (resolved_flop, "CLK", resolved_leaf),
+
+        # tile_done carried from the layer store
+        *[(buffer, pin, net) for buffer, source, target in zip(done_buffers, [done_low] + done_nets_new,
+                                                                  done_nets_new)
+          for pin, net in (("A", source), ("Y", target))],
+        (cell(resolved_group, "buf"), "A", "tile_done_low_carried"),
+        (cell(resolved_group, "buf"), "Y", "tile_done_low_far"),
 
         # flag set by the count of a tile with merges, as a NOR of the two
-        # low-active inputs with its third input tied high
-        (cell(resolved_group, "tiehi"), "H", "merged_set_enable"),
-        (cell(resolved_group, "oai21"), "A1", event_low),
-        (cell(resolved_group, "oai21"), "A2", "resolved_merged_n"),
-        (cell(resolved_group, "oai21"), "B", "merged_set_enable"),
-        (cell(resolved_group, "oai21"), "Y", "merged_set"),
+        # low-active inputs
+        (cell(tile_group, "aoi21"), "A1", event_low),
+        (cell(tile_group, "aoi21"), "A2", event_low),
+        (cell(tile_group, "aoi21"), "B", "resolved_merged_n"),
+        (cell(tile_group, "aoi21"), "Y", "merged_set"),
         (cell(flag_group, "inv_mux"), "A", "merged_set"),
         (cell(flag_group, "inv_mux"), "Y", "merged_set_n"),
     ]
@@ -647,7 +716,7 @@ def main():
 
     # Free the pin tracks over the used gates and flop
     boxes = []
-    for group in [flag_group, decode_group, tile_group, resolved_group] + reset_groups:
+    for group in [flag_group, decode_group, tile_group, resolved_group] + reset_groups + done_groups:
         for role, (name, x, y) in groups[group].items():
             if name in used:
                 width, height = sizes[netlist.cells[name][0]]
@@ -722,8 +791,9 @@ def main():
         plan.write("}\n")
     record = {"flag_group": flag_group, "decode_group": decode_group, "reset_groups": reset_groups,
               "tile_group": tile_group, "resolved_group": resolved_group, "flops": [flop, tile_flop, resolved_flop],
-              "reset_buffers": reset_buffers, "flop": flop, "successor": successor,
-              "leaf": leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
+              "reset_buffers": reset_buffers, "tile_done_groups": done_groups, "tile_done_buffers": done_buffers,
+              "flop": flop, "successor": successor,
+              "leaf": leaf, "tile_leaf": tile_leaf, "resolved_leaf": resolved_leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
               "taps": {"access_low": access_low, "register_two_low": register_two_low,
                        "reset_high": reset_high, "tile_done_low": done_low, "event_tile_low": event_low}}
     with open(options.record, "w") as handle:

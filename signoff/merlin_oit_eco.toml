@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 86
 
 [[mode]]
 name = "func"

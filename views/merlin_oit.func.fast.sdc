@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      282.63    327.16
-#   ring_clk       78.02     93.07
+#   core_clk      283.16    326.72
+#   ring_clk       77.99     93.11
 
 # Merlin-OIT block, functional mode
 
@@ -48,23 +48,23 @@ set_load 5 [all_outputs]
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 887.16 $fragment_inputs
-set_input_delay -clock core_clk -min 282.63 $fragment_inputs
-set_output_delay -clock core_clk -max 232.84 $fragment_outputs
-set_output_delay -clock core_clk -min -282.63 $fragment_outputs
+set_input_delay -clock core_clk -max 886.72 $fragment_inputs
+set_input_delay -clock core_clk -min 283.16 $fragment_inputs
+set_output_delay -clock core_clk -max 233.28 $fragment_outputs
+set_output_delay -clock core_clk -min -283.16 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 952.16 [get_ports result_ready]
-set_input_delay -clock core_clk -min 282.63 [get_ports result_ready]
-set_output_delay -clock core_clk -max 297.84 $result_outputs
-set_output_delay -clock core_clk -min -282.63 $result_outputs
+set_input_delay -clock core_clk -max 951.72 [get_ports result_ready]
+set_input_delay -clock core_clk -min 283.16 [get_ports result_ready]
+set_output_delay -clock core_clk -max 298.28 $result_outputs
+set_output_delay -clock core_clk -min -283.16 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4093.07 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 78.02 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3906.93 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.02 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 77.99 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3906.89 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -77.99 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
 # The tester drives and samples them only in the shift mode, so here they
@@ -76,24 +76,24 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 337.16 $core_scan_inputs
-set_input_delay -clock core_clk -min 282.63 $core_scan_inputs
-set_output_delay -clock core_clk -max -317.16 $core_scan_outputs
-set_output_delay -clock core_clk -min -282.63 $core_scan_outputs
-set_input_delay -clock ring_clk -max 103.07 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 78.02 $ring_scan_inputs
-set_output_delay -clock ring_clk -max -83.07 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -78.02 $ring_scan_outputs
+set_input_delay -clock core_clk -max 336.72 $core_scan_inputs
+set_input_delay -clock core_clk -min 283.16 $core_scan_inputs
+set_output_delay -clock core_clk -max -316.72 $core_scan_outputs
+set_output_delay -clock core_clk -min -283.16 $core_scan_outputs
+set_input_delay -clock ring_clk -max 103.11 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 77.99 $ring_scan_inputs
+set_output_delay -clock ring_clk -max -83.11 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -77.99 $ring_scan_outputs
 
 # Resets
 #
 # rst_n and ring_rst_n are asynchronous and reach only the first stages of
 # their reset synchronisers. Each is clocked at the port with no delay, and
 # the bound below takes the place of its setup check.
-set_input_delay -clock core_clk -max 327.16 [get_ports rst_n]
-set_input_delay -clock core_clk -min 282.63 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 93.07 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 78.02 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 326.72 [get_ports rst_n]
+set_input_delay -clock core_clk -min 283.16 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 93.11 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 77.99 [get_ports ring_rst_n]
 
 # Bound the core reset to one core period, which keeps its release within
 # a cycle of the port.

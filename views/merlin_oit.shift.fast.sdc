@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      282.63    327.16
-#   ring_clk       78.02     93.07
+#   core_clk      283.16    326.72
+#   ring_clk       77.99     93.11
 
 # Merlin-OIT block, scan shift mode
 
@@ -47,31 +47,31 @@ set_load 5 [all_outputs]
 # Port budgets, from the mean clock arrival at the registers
 
 # Resets, which drive the registers through the synchroniser bypass
-set_input_delay -clock core_clk -max 4327.16 [get_ports rst_n]
-set_input_delay -clock core_clk -min 282.63 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 4093.07 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 78.02 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 4326.72 [get_ports rst_n]
+set_input_delay -clock core_clk -min 283.16 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 77.99 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 887.16 $fragment_inputs
-set_input_delay -clock core_clk -min 282.63 $fragment_inputs
-set_output_delay -clock core_clk -max 232.84 $fragment_outputs
-set_output_delay -clock core_clk -min -282.63 $fragment_outputs
+set_input_delay -clock core_clk -max 886.72 $fragment_inputs
+set_input_delay -clock core_clk -min 283.16 $fragment_inputs
+set_output_delay -clock core_clk -max 233.28 $fragment_outputs
+set_output_delay -clock core_clk -min -283.16 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 952.16 [get_ports result_ready]
-set_input_delay -clock core_clk -min 282.63 [get_ports result_ready]
-set_output_delay -clock core_clk -max 297.84 $result_outputs
-set_output_delay -clock core_clk -min -282.63 $result_outputs
+set_input_delay -clock core_clk -max 951.72 [get_ports result_ready]
+set_input_delay -clock core_clk -min 283.16 [get_ports result_ready]
+set_output_delay -clock core_clk -max 298.28 $result_outputs
+set_output_delay -clock core_clk -min -283.16 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4093.07 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 78.02 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3906.93 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.02 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 77.99 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3906.89 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -77.99 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -81,14 +81,14 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 4327.16 $core_scan_inputs
-set_input_delay -clock core_clk -min 282.63 $core_scan_inputs
-set_output_delay -clock core_clk -max 3672.84 $core_scan_outputs
-set_output_delay -clock core_clk -min -282.63 $core_scan_outputs
-set_input_delay -clock ring_clk -max 4093.07 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 78.02 $ring_scan_inputs
-set_output_delay -clock ring_clk -max 3906.93 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -78.02 $ring_scan_outputs
+set_input_delay -clock core_clk -max 4326.72 $core_scan_inputs
+set_input_delay -clock core_clk -min 283.16 $core_scan_inputs
+set_output_delay -clock core_clk -max 3673.28 $core_scan_outputs
+set_output_delay -clock core_clk -min -283.16 $core_scan_outputs
+set_input_delay -clock ring_clk -max 4093.11 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 77.99 $ring_scan_inputs
+set_output_delay -clock ring_clk -max 3906.89 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -77.99 $ring_scan_outputs
 
 # Ring and core crossings
 #
