@@ -401,7 +401,7 @@ def main():
     # two free groups nearest the flag's, which share its reset through its
     # spare buffer. A group is passed over where a net over its used cells,
     # or the gated leaf that its flop leaves, runs above the top layer.
-    tile_roles = ("flop", "nand2", "oai21", "nor2", "aoi21")
+    tile_roles = ("flop", "aoi21", "ao22", "nor2")
     resolved_roles = ("flop", "inv", "inv_mux", "nor2", "ao22", "nand2", "aoi21", "buf")
     used_roles = sorted(set(tile_roles) | set(resolved_roles))
     taken = {flag_group, decode_group}
@@ -639,16 +639,17 @@ def main():
         (cell(flag_group, "buf"), "A", "flag_reset"),
         (cell(flag_group, "buf"), "Y", "tile_reset"),
 
-        # tile's merges: cleared by tile_done, else set by a merge
-        (cell(tile_group, "nand2"), "A", "tile_merged_n"),
-        (cell(tile_group, "nand2"), "B", "merge_none"),
-        (cell(tile_group, "nand2"), "Y", "tile_merged_any"),
-        (cell(tile_group, "oai21"), "A1", "tile_done_low_far"),
-        (cell(tile_group, "oai21"), "B", "tile_merged_any"),
-        (cell(tile_group, "oai21"), "Y", "tile_merged_hold_n"),
-        (cell(tile_group, "nor2"), "A", "tile_merged_hold_n"),
-        (cell(tile_group, "nor2"), "B", "tile_reset"),
-        (cell(tile_group, "nor2"), "Y", "tile_merged_next"),
+        # tile's merges: cleared by tile_done, else set by a merge. tile_done
+        # comes from the far end of its chain, so it meets only the last
+        # gate, an AND made of the AO22 with its second pair left on the tie
+        # net; through two gates its setup missed by 2.5 ps at SS.
+        (cell(tile_group, "aoi21"), "A1", "tile_merged_n"),
+        (cell(tile_group, "aoi21"), "A2", "merge_none"),
+        (cell(tile_group, "aoi21"), "B", "tile_reset"),
+        (cell(tile_group, "aoi21"), "Y", "tile_merged_keep"),
+        (cell(tile_group, "ao22"), "A1", "tile_done_low_far"),
+        (cell(tile_group, "ao22"), "A2", "tile_merged_keep"),
+        (cell(tile_group, "ao22"), "Y", "tile_merged_next"),
         (tile_flop, "D", "tile_merged_next"),
         (tile_flop, "QN", "tile_merged_n"),
         (tile_flop, "CLK", tile_leaf),
@@ -662,7 +663,7 @@ def main():
         (cell(resolved_group, "nor2"), "B", "tile_counted"),
         (cell(resolved_group, "nor2"), "Y", "resolved_merged_keep"),
         (cell(resolved_group, "ao22"), "A1", "tile_done"),
-        (cell(resolved_group, "ao22"), "A2", "tile_merged_any"),
+        (cell(resolved_group, "ao22"), "A2", "tile_merged_keep"),
         (cell(resolved_group, "ao22"), "B1", "tile_done_low_carried"),
         (cell(resolved_group, "ao22"), "B2", "resolved_merged_keep"),
         (cell(resolved_group, "ao22"), "Y", "resolved_merged_hold"),
@@ -684,12 +685,10 @@ def main():
         (cell(resolved_group, "buf"), "A", "tile_done_low_carried"),
         (cell(resolved_group, "buf"), "Y", "tile_done_low_far"),
 
-        # flag set by the count of a tile with merges, as a NOR of the two
-        # low-active inputs
-        (cell(tile_group, "aoi21"), "A1", event_low),
-        (cell(tile_group, "aoi21"), "A2", event_low),
-        (cell(tile_group, "aoi21"), "B", "resolved_merged_n"),
-        (cell(tile_group, "aoi21"), "Y", "merged_set"),
+        # flag set by the count of a tile with merges
+        (cell(tile_group, "nor2"), "A", event_low),
+        (cell(tile_group, "nor2"), "B", "resolved_merged_n"),
+        (cell(tile_group, "nor2"), "Y", "merged_set"),
         (cell(flag_group, "inv_mux"), "A", "merged_set"),
         (cell(flag_group, "inv_mux"), "Y", "merged_set_n"),
     ]

@@ -32,7 +32,7 @@ LP_LIMITS = POWER_PERIOD_NS=1.25 VT_LIMIT_PCT=0 GATED_LIMIT_PCT=90 IDLE_LIMIT_PC
   SLICE_REACH_UM=15 TOP_REACH_UM=30 REVISION_BITS=8 CLOCK_LIMIT_PS=55 GATE_PINS='*u_root_gate*' GATE_LIMIT_PS=50
 
 # The build's top (attempt 4) is release 1.2's, whose metal-only change
-# used 14 spares of the release 1.1 top; a top placed anew uses none
+# uses spares of the release 1.1 top; a top placed anew uses none
 LP_TOP_SPARES = $(if $(filter 4,$(LP_ATTEMPT)),TOP_SPARE_BASE=build/merlin_oit/final/merlin_oit.def \
   TOP_SPARES_USED=$(METAL_SPARES_USED),TOP_SPARE_BASE= TOP_SPARES_USED=0)
 

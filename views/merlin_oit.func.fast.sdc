@@ -10,7 +10,7 @@
 #
 #   clock          early      late
 #   core_clk      283.16    326.72
-#   ring_clk       77.99     93.11
+#   ring_clk       78.05     93.11
 
 # Merlin-OIT block, functional mode
 
@@ -62,9 +62,9 @@ set_output_delay -clock core_clk -min -283.16 $result_outputs
 
 # Register ring
 set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 77.99 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 78.05 [get_ports ring_in_*]
 set_output_delay -clock ring_clk -max 3906.89 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -77.99 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -78.05 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
 # The tester drives and samples them only in the shift mode, so here they
@@ -81,9 +81,9 @@ set_input_delay -clock core_clk -min 283.16 $core_scan_inputs
 set_output_delay -clock core_clk -max -316.72 $core_scan_outputs
 set_output_delay -clock core_clk -min -283.16 $core_scan_outputs
 set_input_delay -clock ring_clk -max 103.11 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 77.99 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 78.05 $ring_scan_inputs
 set_output_delay -clock ring_clk -max -83.11 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -77.99 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -78.05 $ring_scan_outputs
 
 # Resets
 #
@@ -93,7 +93,7 @@ set_output_delay -clock ring_clk -min -77.99 $ring_scan_outputs
 set_input_delay -clock core_clk -max 326.72 [get_ports rst_n]
 set_input_delay -clock core_clk -min 283.16 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 93.11 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 77.99 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 78.05 [get_ports ring_rst_n]
 
 # Bound the core reset to one core period, which keeps its release within
 # a cycle of the port.

@@ -10,7 +10,7 @@
 #
 #   clock          early      late
 #   core_clk      283.16    326.72
-#   ring_clk       77.99     93.11
+#   ring_clk       78.05     93.11
 
 # Merlin-OIT block, scan shift mode
 
@@ -50,7 +50,7 @@ set_load 5 [all_outputs]
 set_input_delay -clock core_clk -max 4326.72 [get_ports rst_n]
 set_input_delay -clock core_clk -min 283.16 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 77.99 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 78.05 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
@@ -69,9 +69,9 @@ set_output_delay -clock core_clk -min -283.16 $result_outputs
 
 # Register ring
 set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 77.99 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 78.05 [get_ports ring_in_*]
 set_output_delay -clock ring_clk -max 3906.89 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -77.99 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -78.05 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -86,9 +86,9 @@ set_input_delay -clock core_clk -min 283.16 $core_scan_inputs
 set_output_delay -clock core_clk -max 3673.28 $core_scan_outputs
 set_output_delay -clock core_clk -min -283.16 $core_scan_outputs
 set_input_delay -clock ring_clk -max 4093.11 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 77.99 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 78.05 $ring_scan_inputs
 set_output_delay -clock ring_clk -max 3906.89 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -77.99 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -78.05 $ring_scan_outputs
 
 # Ring and core crossings
 #
