@@ -164,8 +164,8 @@ DROPIN_LIBERTY = $(DROPIN) liberty --slacks $(DROPIN_CASE)
 
 selftest-dropin:
 	@mkdir -p $(DROPIN_SELFTEST)/negative_slack
-	sed -E 's/^(#   core_clk +[0-9.]+ +)604\.13$$/\1610.13/' $(RELEASE_VIEWS)/merlin_oit.func.slow.sdc \
-	  > $(DROPIN_SELFTEST)/late_arrival.sdc
+	awk '/^#   core_clk / && !done {$$0 = sprintf("#   core_clk  %10.2f %9.2f", $$3, $$4 + 6); done = 1} {print}' \
+	  $(RELEASE_VIEWS)/merlin_oit.func.slow.sdc > $(DROPIN_SELFTEST)/late_arrival.sdc
 	$(call raise_arc,frag_end_valid,setup_rising,$(DROPIN_SELFTEST)/worse_setup.lib)
 	$(call raise_arc,scan_in[34],hold_rising,$(DROPIN_SELFTEST)/worse_scan_hold.lib)
 	$(call raise_arc,scan_en,setup_rising,$(DROPIN_SELFTEST)/worse_scan_enable.lib)
