@@ -6,7 +6,7 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows W1 to W5 were
 found while the plan was written out as the specification, and rows F1 to
-F16 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
+F17 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows G1 and G2 come from the review of the release 1.3 plan, the
@@ -792,10 +792,31 @@ here.
        leads to the ``DROPPED`` counter, and the hand-off timing comparison
        missed by 22.7 ps on the shift-mode core resets.
      - minor
-     - The reset goes through a spare buffer 1.1 um from a pin of
-       ``net9490``, so the tapped net gains only that input, and three
-       more spare buffers carry it on in stretches of at most 100 um,
-       which keep its slew under the library's limit.
+     - The reset goes through a spare buffer beside the reset net that it
+       taps, so that net gains only that input, and further spare buffers
+       carry it on in stretches of at most 100 um, which keep its slew
+       under the library's limit. With the flag set by tile the tap is
+       ``net22879``, 6.4 um from ``spare_34_buf``, and ``tile_done`` is
+       carried the same way.
      - ``make handoff-timing`` (182 of 182 groups), sign-off
-       ``electrical`` and ``slack`` of ``merlin_oit_eco``, run record
-       "Release 1.2 ECO"
+       ``electrical`` of ``merlin_oit_eco``, run records "Release 1.2 ECO"
+       and "Merged flag by tile"
+   * - F17
+     - The ``merged`` flag had no tile boundary. It was set as ``MERGES``
+       counted, and the distributor takes the next tile's fragments before
+       the collector has sent the tile's last beats, so the next tile's
+       merges set it before the driver's clear of the earlier tile arrived.
+       A tile without merges read bit 2 set, and the next tile, with four,
+       read it clear.
+     - serious
+     - The registers keep a tile's merges until the layer store's
+       ``tile_done``, hold them for the resolved tile, and set the flag
+       when ``TILES`` counts that tile (interface specification,
+       Registers). The change is ``eco/merged_by_tile.patch``, made in
+       metal on the 800 MHz top and carried by the 1 GHz grade's and the
+       low-power build's tops.
+     - ``+test=merged_tiles`` (also within ``+test=merged`` and
+       ``+test=ring``), which fails on the release 1.2 RTL; the tile order
+       check of ``tb/run_bench.sh``; sign-off of ``merlin_oit_eco`` (open:
+       setup 0.27 ps short on the tile flop's path), ``merlin_oit_1ghz``
+       and ``merlin_oit_lp``, run record "Merged flag by tile"

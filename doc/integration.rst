@@ -239,16 +239,16 @@ level        clock        corner       early        late
 ============ ============ ============ ============ ============
 slice        ``core_clk`` SS           231.26       279.01
 slice        ``core_clk`` FF           125.03       149.47
-block        ``core_clk`` SS           518.11       604.13
-block        ``core_clk`` FF           282.61       327.14
-block        ``ring_clk`` SS           147.03       179.59
-block        ``ring_clk`` FF           77.98        93.09
+block        ``core_clk`` SS           518.00       604.49
+block        ``core_clk`` FF           283.16       326.72
+block        ``ring_clk`` SS           146.79       179.84
+block        ``ring_clk`` FF           78.05        93.11
 ============ ============ ============ ============ ============
 
-These are the arrivals of the release 1.2 block. So its fragment inputs,
-with a 560 ps budget, get an input delay of 1,164.13 ps for ``-max`` at SS
-and 887.14 ps at FF, and the fragment outputs an output delay of -44.13 ps
-at SS.
+These are the arrivals of the release 1.2 block with the flag set by tile
+(commit 679cf70). So its fragment inputs, with a 560 ps budget, get an input
+delay of 1,164.49 ps for ``-max`` at SS and 886.72 ps at FF, and the
+fragment outputs an output delay of -44.49 ps at SS.
 
 Port slacks against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +346,7 @@ Release 1.2 is the first metal-only change. It adds ``STATUS`` bit 2
 (interface specification, Registers). For the chip it changes:
 
 * one register bit and the revision, which software reads over the ring;
-* the length of scan chain 33, 938 flops, which no longer inverts (see
+* the length of scan chain 33, 940 flops, which no longer inverts (see
   Scan);
 * the block's masks M1 to M6 and V1 to V5, which must be made again. The
   base layers, the masks M7 to M9 and V6 to V9, and every mask of the
@@ -355,9 +355,9 @@ Release 1.2 is the first metal-only change. It adds ``STATUS`` bit 2
 No port, pin, abstract or outline changes: the LEF differs from release
 1.1's only in its first line, which names its build. The timing views and
 the hand-off constraints are renewed from the release 1.2 top, whose clock
-leaves near the change were routed again. The clock arrivals that the
-constraints count from moved by at most 1.5 ps (see Constraints for each
-corner).
+leaves near the change were routed again. With the flag set by tile, the
+clock arrivals that the constraints count from moved by at most 0.6 ps from
+those of release 1.2 as first released (see Constraints for each corner).
 
 The release 1.2 top is not signed off at the release bars. The sign-off
 command counts the two revision ties that now drive bits 0 and 1 as added
@@ -443,7 +443,7 @@ chains                   domain                clock        flops   inverts
 ``4s``                   slice ``s`` (0 to 7)  ``clk``      899     yes
 ``4s+1`` to ``4s+3``     slice ``s``           ``clk``      900     no
 32                       top, core domain      ``clk``      936     no
-33                       top, core domain      ``clk``      938     no
+33                       top, core domain      ``clk``      940     no
 34 to 38                 top, core domain      ``clk``      937     yes
 39                       top, ring domain      ``ring_clk`` 107     yes
 ======================== ===================== ============ ======= =======
@@ -454,9 +454,9 @@ delivers at ``scan_out`` the complement of the bit that entered, and the test
 program must allow for it. No chain has a lockup latch, since each stays in
 one clock domain. The spare flops (20 in each slice, 41 in the top) are on
 no chain. A metal-only change that uses one must join it to the scan enable
-and into a chain. Release 1.2 joined the top's spare flop that holds the
-``merged`` flag into chain 33, which had 937 flops and inverted in release
-1.1.
+and into a chain. Release 1.2 joined the top's three spare flops that hold
+the ``merged`` flag and the merges of the tile and of the resolved tile into
+chain 33, which had 937 flops and inverted in release 1.1.
 
 SRAM view
 ---------
@@ -571,7 +571,8 @@ Taking the 1 GHz grade
 
 The 1 GHz grade is a drop-in for the 800 MHz block with these changes for
 the chip (figures from the release run of commit 7edac5f, run record
-"1 GHz grade"):
+"1 GHz grade", and the power from the sign-off runs of commit 679cf70, run
+record "Merged flag by tile"):
 
 =============================== ============================== ==============================
 item                            800 MHz grade                  1 GHz grade
@@ -584,7 +585,7 @@ block outline                   378.702 x 260.280 um           381.618 x 269.460
 slice outline                   87.102 x 58.050 um             87.858 x 58.590 um
 west pins from, east pins from  y = 117.084 and 121.692 um     y = 117.612 and 122.220 um
 bumps, VDD and VSS              40 and 35                      48 and 35
-full-load power, with SRAMs     76.3 mW                        95.9 mW
+full-load power, with SRAMs     76.5 mW                        96.1 mW
 SLVT cells                      none                           10.4% slice, 7.3% top
 views and checksums             ``views/``                     ``views/1ghz/``
 =============================== ============================== ==============================
@@ -598,8 +599,8 @@ bumps. The budgets count from the mean clock arrival at the block's port
 registers, as for the 800 MHz grade (Timing budgets), so the chip's logic to
 these ports keeps the same share of the shorter period. The SDC of each mode
 and corner in ``views/1ghz`` gives the resolved delays. Leakage rises with
-the SLVT cells, which the idle and quarter-load figures include (6.4% and
-31.3% of the grade's full load). Both grades read ``ID`` 0x4D4F0012, so
+the SLVT cells, which the idle and quarter-load figures include (6.7% and
+31.6% of the grade's full load, runs of commit 679cf70). Both grades read ``ID`` 0x4D4F0012, so
 software must take the grade from the chip's own configuration.
 
 Package of the low-power build
@@ -634,8 +635,8 @@ a change to the chip's floorplan, routing or timing. It keeps release 1.2's
 outlines, pins, bump map and clock arrival, and its scan ports' hold side
 and scan enable, but not all of its functional port arcs, so it is not a
 drop-in: you must time the ports listed below again with the build's views.
-From the build of commit 900eefe (run record "Low-power build", Drop-in
-repair):
+From the build of commit 679cf70, whose top is recovered from the 800 MHz
+top with the merged flag set by tile (run record "Merged flag by tile"):
 
 =============================== ============================== ==============================
 item                            release 1.2                    release 1.4
@@ -647,17 +648,17 @@ block and slice outlines        378.702 x 260.280 um,          the same (check p
                                 87.102 x 58.050 um
 pins: names, layers, shapes     ``views/merlin_oit.lef``       the same (check passes)
 bump map and power pins         ``views/merlin_oit.bumps.csv`` the same (check passes)
-core clock arrival at the port  518.11 / 604.13 ps at SS,      520.15 / 606.25 ps at SS,
-registers, early / late         282.61 / 327.14 ps at FF       283.81 / 328.03 ps at FF
-``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 1.9 ps at every corner
+core clock arrival at the port  518.00 / 604.49 ps at SS,      517.99 / 607.73 ps at SS,
+registers, early / late         283.16 / 326.72 ps at FF       283.53 / 327.99 ps at FF
+``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 2.5 ps at every corner
 arcs
-hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 0.8 ps at every corner
-setup side of the scan chains   4 ns outside, 0 minimum        262 ps of slack or more (table
+hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 1.1 ps at every corner
+setup side of the scan chains   4 ns outside, 0 minimum        250.9 ps of slack or more (table
                                                                below)
 functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the ports
                                                                listed below
-standard-cell power, full load  37.749 mW                      33.750 mW
-idle, quarter load              2.395, 11.775 mW               2.390, 10.759 mW
+standard-cell power, full load  37.756 mW                      33.761 mW
+idle, quarter load              2.401, 11.781 mW               2.395, 10.766 mW
 =============================== ============================== ==============================
 
 The clock arrival is within 5 ps, and the outlines, pins and bump map are
@@ -665,26 +666,21 @@ equal, so the chip's floorplan and routes stay and its port budgets, which
 count from the arrival, still hold. Chains stitched between your units keep
 their shift-mode hold, because every chain's hold side is within 5 ps of
 release 1.2's. These functional arcs are more than 5 ps worse than release
-1.2's (worst at SS, and at TT where it also misses; at FF every arc is
-within 4.8 ps):
+1.2's (worst at SS, and at TT and FF where they also miss):
 
 =================================== ===================== ================================
 port and arc                        worse than release    where it comes from
                                     1.2
 =================================== ===================== ================================
-``frag_valid`` hold                 13.9 ps SS, 8.9 ps TT the coupling of new wires and
-                                                          the clock arrival at the
-                                                          capture registers
-``result_data`` clock to output,    10.0 ps SS, 6.3 ps TT the coupling of new wires on
-late and early                                            the kept nets and their clock
+``result_data`` clock to output,    10.2 ps SS, 6.8 ps    the coupling of new wires on
+late and early                      TT, 5.1 ps FF         the kept nets and their clock
                                                           leaves
-``result_last`` early clock to      6.8 ps SS             as ``result_data``
+``result_last`` early clock to      10.3 ps SS, 6.9 ps TT as ``result_data``
 output
-``frag_pixel``, ``frag_depth``,     5.7 to 7.5 ps SS      the clock arrival at the
-``frag_color``, ``frag_coverage``                         fragment registers
-hold
+``frag_pixel`` and                  5.2 to 5.5 ps SS      the clock arrival at the
+``frag_end_valid`` hold                                   fragment registers
 ``ring_in_data[12]`` input          +10.6% (4.56 against  a new wire beside the kept
-capacitance                         4.13 fF)              input net
+capacitance                         4.12 fF)              input net
 =================================== ===================== ================================
 
 If your chip closed these ports with less margin than the figures above, time
@@ -716,7 +712,7 @@ Open items
   ``-to``, which can only make them tighter than the block.
 * The block's global route is over the capacity that the router plans with
   where the slices' buses cross the banks (129 tracks on the first pass;
-  in the 1 GHz grade 33 tracks after repair, in single gcells), although
+  in the 1 GHz grade 40 tracks after repair, in single gcell edges), although
   detailed routing closes clean in both grades.
 * Six mutant survivors remain over both levels, within the specification's
   bars (design review, rows M1 to M9).

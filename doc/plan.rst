@@ -574,31 +574,55 @@ Release 1.2 adds ``STATUS`` bit 2 ``merged`` (see the interface
 specification, Registers) and changes only metal and via layers of the top.
 The slices keep their release 1.1 layout. The RTL, testbench and model in
 ``rtl/``, ``tb/`` and ``model/`` stay at release 1.1, so that make still
-rebuilds release 1.1 and matches its recorded checksums. The change to
-``oit_registers``, the reference model and the testbench is
-``eco/merged_flag.patch``, which ``make eco-source`` applies to a copy in
+rebuilds release 1.1 and matches its recorded checksums. Two patches make
+the change to the RTL, the reference models and the testbench:
+``eco/merged_flag.patch`` adds the flag, and ``eco/merged_by_tile.patch``
+sets it by tile. ``make eco-source`` applies them in that order to a copy in
 ``build/eco/src``. The copy's testbench runs with ``make eco-bench``, and
 ``make eco-synth`` synthesises the copy for the equivalence check. The
 layout is never rebuilt from the patched RTL.
+
+The flag needs a tile boundary because the distributor takes the next
+tile's fragments as soon as every slice with work has resolved, before the
+collector has sent the last beats of the tile. The registers therefore
+keep the merges of the tile that takes fragments (``tile_merged``) until the
+layer store's ``tile_done``, then hold them for the resolved tile
+(``resolved_merged``) until its last beat is counted (``event_tile``),
+which sets the flag. Every merge of a tile is counted before its
+``tile_done``, and the next ``tile_done`` comes only after the last beat,
+since the next tile's resolve needs room in the collector for its own
+beats. A tile that touched no slice has its ``tile_done`` in the cycle of
+its count, and it has no merge.
 
 ``make eco-metal`` makes the change on the top's release 1.1 database:
 
 1. It checks the rebuilt top and slice against ``views/masks.sha256`` and
    stops on any difference.
-2. ``eco/plan.py`` finds each net that it taps by its function, computed
-   over random states of the registers that feed it: the served-access
-   strobe (low active), the decode of register 2 (low active) and the core
-   reset (high active). For the strobe and the decode it takes the net
-   nearest the group that uses it and prefers a net routed no higher than
-   M5. It uses the spare group nearest the merge sum registers for the flag
-   and the group nearest the answer register for the decode and the read
-   path. The reset is taken through a spare buffer beside the reset net, so
-   that the net gains only a buffer input and a short stub: the plan takes
-   the pair of free spare buffer and reset net (routed no higher than M5)
-   that lie closest, and passes over a buffer under another net's M1 or M2
-   wires that reach above M5. Further spare buffers carry the reset to the
-   flag's group, each driving at most 100 um of Manhattan distance, the
-   fewest buffers and then the shortest wire.
+2. ``eco/plan.py`` finds each net that it taps by its function, computed over
+   random states of the registers that feed it: the served-access strobe (low
+   active), the decode of register 2 (low active), the core reset (high
+   active), the layer store's ``tile_done`` (low active) and the collector's
+   ``event_tile`` (low active). It takes the net nearest the group that uses
+   it and prefers a net routed no higher than M5. It uses the spare group
+   nearest the merge sum registers for the flag, the group nearest the answer
+   register for the decode and the read path, and for the two tile flops the
+   two free groups nearest the flag's that no net above M5 crosses. The reset
+   is taken through a spare buffer beside the reset net, so that the net gains
+   only a buffer input and a short stub: the plan takes the pair of free spare
+   buffer and reset net (routed no higher than M5) that lie closest, and
+   passes over a buffer under another net's M1 or M2 wires that reach above
+   M6. Further spare buffers carry the reset to the flag's group, each driving
+   at most 100 um of Manhattan distance, the fewest buffers and then the
+   shortest wire. ``tile_done`` is carried the same way from the layer store
+   to the resolved tile's group, whose own buffer takes it on to the tile's
+   group, in stretches of at most 60 um, since its way runs in the band
+   between the banks. Its chain is planned first, because that band has few
+   free buffers, and the reset takes those left. A buffer counts as free where
+   no net over it runs above M6, which changes anyway. The flag's flop keeps
+   the leaf of the merge sum registers, and each tile flop takes the leaf of
+   the ungated core clock whose register lies nearest its group. The plan
+   checks the new logic against the flag's and both tile flops' next state in
+   random states of their inputs.
 3. ``eco/connect.tcl`` moves the planned pins and removes the wires of every
    net that gained or lost a pin.
 4. ``eco/route.tcl`` reads that layout from its DEF in a session of its own,
@@ -612,9 +636,10 @@ layout is never rebuilt from the patched RTL.
 6. ``eco/layers.py`` compares the final GDS with release 1.1's layer by
    layer and lists the masks to remake.
 
-The flag uses one spare flop, nine spare gates and four spare buffers, of
-groups ``spare_33``, ``spare_20``, ``spare_37``, ``spare_27``, ``spare_24``
-and ``spare_22``:
+The change uses three spare flops, 19 spare gates and nine spare buffers,
+of groups ``spare_33``, ``spare_32``, ``spare_21``, ``spare_20``,
+``spare_37``, ``spare_27``, ``spare_25``, ``spare_23``, ``spare_22``,
+``spare_34`` and ``spare_1``:
 
 ============================ =========================================================
 cell                         function
@@ -624,32 +649,59 @@ cell                         function
 ``spare_33_oai21``           merge sum bit 2 or 3, as a NAND with one input pair shared
 ``spare_33_nor2``            no merge this cycle
 ``spare_33_ao22``            the hold term's complement, flag low or a clear
-``spare_33_aoi21``           next state: not in reset, and a merge or the hold term
+``spare_33_inv_mux``         no set this cycle
+``spare_33_aoi21``           next state: not in reset, and a set or the hold term
 ``spare_33_inv``             the flag
+``spare_33_buf``             the core reset again, for the two tile groups
+``spare_32_flop``            the tile's merges (``tile_merged``)
+``spare_32_aoi21``           the tile's merges or a merge this cycle, and not in reset
+``spare_32_ao22``            next state: that term and no ``tile_done``, as an AND
+                             with its second input pair left on the tie net
+``spare_32_nor2``            the set: ``event_tile`` and the resolved tile's merges,
+                             as a NOR of the two low-active inputs
+``spare_21_flop``            the resolved tile's merges (``resolved_merged``)
+``spare_21_inv``             ``tile_done``
+``spare_21_inv_mux``         ``event_tile``
+``spare_21_nor2``            hold: the resolved tile's merges and no count
+``spare_21_ao22``            ``tile_done`` and the tile's term, or no ``tile_done``
+                             and the hold
+``spare_21_nand2``           that term's complement, as an inverter
+``spare_21_aoi21``           next state: not in reset, and that term
+``spare_21_buf``             ``tile_done`` (low active) again, 70 um on to ``spare_32``
 ``spare_20_nor2``            a served access to register 2
 ``spare_20_aoi21``           a write with data bit 2 high, as a NOR of the two ``QN``
 ``spare_20_ao22``            bit 2 of the answer: the old answer, or the flag on a
                              served access to register 2
-``spare_37_buf``             the core reset, from ``net9490``, 1.1 um away
-``spare_27_buf``             the core reset again, 45 um on
-``spare_24_buf``             the core reset again, 83 um on
-``spare_22_buf``             the core reset again, 75 um on, and 70 um to
+``spare_37_buf``             ``tile_done`` (low active), from ``_16428_``, 19.6 um away
+``spare_27_buf``             ``tile_done`` again, 45 um on
+``spare_25_buf``             ``tile_done`` again, 57 um on
+``spare_23_buf``             ``tile_done`` again, 55 um on
+``spare_22_buf``             ``tile_done`` again, 46 um on, and 28 um to ``spare_21``
+``spare_34_buf``             the core reset, from ``net22879``, 6.4 um away
+``spare_1_buf``              the core reset again, 76 um on, and 26 um to
                              ``spare_33_aoi21``
 ============================ =========================================================
 
-The flop's clock pin moves from its gated spare leaf to the leaf of the
-merge sum registers, which is the ungated core clock that the patched RTL
-gives the flag. The flop joins a core-domain chain of the top between merge
-sum registers 0 and 3, and its scan enable is theirs. Revision bits 0 and 1
-move to their partner ties, which gives 0x12.
+The three flops' clock pins move from their gated spare leaves to leaves of
+the ungated core clock that the patched RTL gives them: the flag's to the leaf
+of the merge sum registers, the tile's merges to ``clknet_leaf_85_clk`` and
+the resolved tile's to ``clknet_leaf_84_clk``. On the flag's leaf, 43 um away,
+the resolved tile's flop saw a clock slew of 72 ps at TT in a first version. The flops join a
+core-domain chain of the top between merge sum registers 0 and 3, the flag
+first and the resolved tile's flop last, and their scan enable is theirs.
+Revision bits 0 and 1 move to their partner ties, which gives 0x12.
+``tile_done`` is tapped from the layer store's OR of the unresolved slices
+(``_16428_``), whose weak output drove 55 fF with a slew of 1.07 ns when wired
+straight to both groups. ``event_tile`` is tapped from a buffer of its
+register's output (``net2027``), since a tap on that output itself left the
+``TILES`` counter's paths 76.5 ps short at SS in a first version.
 
-The stage reroutes 48 nets and adds, removes, moves or resizes no cell.
-Wires of two of those nets, the flop's old leaf and a net over the used
-cells, reached M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. No
-repair was needed: the new paths keep at least 304 ps of setup slack at SS,
-the least on the reset through the four buffers, and 33.3 ps of hold slack
-at FF, the least on the scan path from the flag's flop to merge sum
-register 3 (run record "Release 1.2 ECO").
+The stage reroutes 86 nets and adds, removes, moves or resizes no cell.
+Wires over the used cells and the spare flops' old clock leaves reached
+M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. The path from
+the layer store's resolve mask through ``tile_done`` and its chain to the
+tile's flop misses setup at SS by 0.27 ps in sign-off, and every other path
+meets it (run record "Merged flag by tile").
 
 Budgets
 -------

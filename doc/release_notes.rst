@@ -1,6 +1,55 @@
 Merlin-OIT release notes
 ========================
 
+The merged flag set by tile (releases 1.2, 1.3 and 1.4)
+-------------------------------------------------------
+
+``STATUS`` bit 2 ``merged`` is now set when ``TILES`` counts a tile that
+merged, so the read-and-clear that a driver sends after a tile's last result
+beat describes that tile. Before, the flag was set as ``MERGES`` counted,
+and the next tile's fragments, which the block takes before the last beats
+of the tile before have left, set it early: their merges were read with the
+earlier tile and then cleared. The 800 MHz grade (release 1.2), the 1 GHz
+grade (release 1.3) and the low-power build (release 1.4) all carry the
+mend. ``ID`` still reads 0x4D4F0012.
+
+Changes:
+
+* ``eco/merged_by_tile.patch``, applied after the release 1.2 patch, makes
+  the change in the RTL, the reference models and the testbench. The
+  testbench's run ``merged_tiles`` fails on the earlier rule and passes on
+  the new one.
+* The 800 MHz top's metal change (release 1.2) adds two spare flops, for
+  the merges of the tile that takes fragments and of the resolved tile,
+  with their gates and nine spare buffers. It uses 31 spares, routes 86
+  nets again, and still changes the masks M1 to M6 and V1 to V5 alone.
+  Scan chain 33 holds 940 flops and does not invert.
+* The 1 GHz grade's top is synthesized, placed and routed anew from the
+  mended RTL. Its slice is unchanged.
+* The low-power build's top is recovered from the new 800 MHz top. Its
+  slice is unchanged.
+* The committed views, port budgets, power tables and mask checksums of
+  the three tops are renewed. Those of the slices and of the release 1.1
+  top are unchanged.
+
+State, from the runs in the working checkout of commit 679cf70 (run record
+"Merged flag by tile"):
+
+* 800 MHz (``merlin_oit_eco``): **not signed off.** Setup at SS misses by
+  0.27 ps on the path from the layer store's resolve mask through the
+  ``tile_done`` chain to the tile flop (32.0 ps in the project's flat
+  timing). Every other check passes but the two goals that the sign-off
+  command misreads. The hand-off timing comparison passes.
+* 1 GHz (``merlin_oit_1ghz``): SIGNOFF PASS at the release bars on the top,
+  placed and routed anew (setup +34.1 ps at SS, hold +10.7 ps at FF), and
+  on its unchanged slice in a whole run.
+* Low-power build (``merlin_slice_lp``, ``merlin_oit_lp``): SIGNOFF PASS on
+  both levels in whole runs, not at the release bars. Standard-cell power
+  at full load 33.761 mW, 10.6% below the new 800 MHz top's 37.756 mW, and
+  idle 2.395 mW against 2.401 mW. It is still not a drop-in: 1,278 table
+  entries of its functional ports are more than 5 ps worse than the 800 MHz
+  top's (worst 10.3 ps, ``result_last`` early clock to output).
+
 Release 1.4, the low-power build (not a drop-in)
 ------------------------------------------------
 
@@ -156,10 +205,9 @@ among them.
 Changes
 ~~~~~~~
 
-* ``STATUS`` bit 2 ``merged`` is set when ``MERGES`` counts a merge of any
-  slice and holds until a write to ``STATUS`` with data bit 2 high clears
-  it. A write to ``STATUS`` answers with the value before the write, so one
-  write reads and clears the flag (interface specification, Registers).
+* ``STATUS`` bit 2 ``merged`` is added (interface specification,
+  Registers). As first released it was set as ``MERGES`` counted; it is now
+  set by tile (above).
 * ``ID`` reads 0x4D4F0012.
 * Scan chain 33 holds 938 flops and no longer inverts.
 * The masks to remake are the top's M1 to M6 and V1 to V5. The slice's masks
@@ -167,8 +215,9 @@ Changes
 * ``views/masks.sha256`` records the release 1.2 top's DEF and GDS beside
   release 1.1's, which stay.
 
-The change is made by script on the rebuilt release 1.1 database, which
-must match its recorded checksums first: one spare flop, nine spare gates
+As first released (commit 470831e), the change is made by script on the
+rebuilt release 1.1 database, which must match its recorded checksums
+first: one spare flop, nine spare gates
 and four spare buffers are connected and 48 nets are routed again, while
 every other wire is held. No cell is added, removed, moved or resized. The
 buffers take the core reset from a net beside the first of them, which
@@ -178,8 +227,9 @@ their timing within 2.1 ps.
 Figures
 ~~~~~~~
 
-Figures of the release 1.2 block, which equal release 1.1's unless the
-last column says otherwise:
+Figures of the release 1.2 block as first released (release run of commit
+470831e), which equal release 1.1's unless the last column says otherwise.
+The state of the block with the flag set by tile is in the section above.
 
 =================================== ============================== ====================
 figure                              measured                       release 1.1

@@ -56,6 +56,12 @@ low power sign-off        merlin_oit   final      +40.9  0       +12.1 n/r      
 low power drop-in repair  both         final      +1.8   0       +11.6 n/r        0     n/r        lowpower_build.rst
 low power 2nd sign-off    merlin_slice final      +33.0  0       +10.7 n/r        0     3,506      lowpower_build.rst
 low power 2nd sign-off    merlin_oit   final      +13.4  0       +12.1 n/r        0     5,885      lowpower_build.rst
+tile flag, register tap   merlin_oit   eco        -76.5  n/r     n/r   n/r        0     7,551      merged_by_tile.rst
+tile flag, 1st sign-off   merlin_oit   final      +92.8  0       +11.5 n/r        n/r   7,551      merged_by_tile.rst
+tile flag, 60 um chain    merlin_oit   final      -2.5   n/r     n/r   n/r        n/r   7,551      merged_by_tile.rst
+tile flag, AND last       merlin_oit   final      -0.27  -0.27   +11.5 n/r        0     7,551      merged_by_tile.rst
+tile flag, 1 GHz top      merlin_oit   final      +34.1  0       +10.7 n/r        0     7,318      merged_by_tile.rst
+tile flag, low-power top  merlin_oit   final      +40.5  0       +12.1 n/r        0     5,886      merged_by_tile.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
