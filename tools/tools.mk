@@ -17,8 +17,8 @@ export GATESYN_CACHE := $(CURDIR)/build/cache/liberty
 # Layout, with OpenROAD's command line
 PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-# The router's own options of the low-power build, by its settings
-LOWPOWER_HOOK := tools/lowpower_hook.tcl
+# The router's own options, by a build's settings
+ROUTER_HOOK := tools/router_hook.tcl
 
 # Simulation
 SIM := poppy

@@ -1,8 +1,9 @@
-# Router options of the low-power build, sourced by the layout stages
+# Router options that a build's settings ask for, sourced by the layout
+# stages
 #
-# The build's settings say what they want in the flow's own terms; this
-# hook turns them into the router's commands, which are kept in the
-# database from the stage that gives them on.
+# The settings say what they want in the flow's own terms; this hook turns
+# them into the router's commands, which are kept in the database from the
+# stage that gives them on.
 #
 #   CROSSTALK_CURES 0       no repeaters against switching neighbours on
 #                           nets into or over the hardened slices: no
