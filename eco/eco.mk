@@ -99,10 +99,10 @@ eco-metal: eco-masks eco-synth
 
 # Own checks of the changed top: the final netlist, parasitics and DEF of
 # the ECO, the patched testbench for power and the patched RTL for the
-# reset check, each in a folder of its own. Three flops, 19 gates and nine
+# reset check, each in a folder of its own. Four flops, 20 gates and nine
 # buffers of the spares are used, and the two revision partners count
 # apart.
-METAL_SPARES_USED := 31
+METAL_SPARES_USED := 33
 METAL_CHECK_VARS := TOP_FINAL=$(METAL_BUILD)/final/merlin_oit.v TOP_SPEF=$(METAL_BUILD)/final/merlin_oit.spef \
   TOP_DEF=$(METAL_BUILD)/final/merlin_oit.def TOP_SPARE_BASE=$(TOP_BUILD)/final/merlin_oit.def \
   TOP_SPARES_USED=$(METAL_SPARES_USED) SOURCE_DIR=$(METAL_SOURCE) POWER_BUILD=$(METAL_BUILD)/power \

@@ -489,25 +489,41 @@ def main():
         stretches.append(manhattan(groups[chain[-1]]["buf"][1:], group_place(target)))
         return chain, stretches
 
-    # tile_done comes from the layer store, 200 um and more away, on the
-    # weak output of its OR. It is taken, as the reset is, through a free
-    # spare buffer beside the tapped net and carried in stretches to the
-    # resolved tile's group, whose own buffer takes it on to the tile's
-    # group. Tapped with one wire to both groups, the OR drove 55 fF with a
-    # slew of 1.07 ns at SS. Its chain is planned first, since the short
-    # stretches of the band below the flag's row are few, and the reset
-    # takes the buffers left.
+    # tile_done is registered in the spare flop of the free group nearest
+    # the tapped net, whose NOR2 adds the synchronous reset. The registered
+    # copy leaves on the group's own buffer and is carried in stretches to
+    # the resolved tile's group, whose buffer takes it on to the tile's
+    # group, so the long wire from the layer store has a whole cycle. Carried
+    # unregistered through five buffers, the tile flop's setup missed by
+    # 0.27 ps at SS. The chain is planned first, since the short stretches
+    # of the band below the flag's row are few, and the reset takes the
+    # buffers left.
     done_nets = [net for net in candidates["tile_done_low"] if low_enough(net)]
     if not done_nets:
         fail("no tile_done net routed low enough to tap")
     done_cells = {name for net in done_nets for name, _ in netlist.loads.get(net, [])}
     places.update(read_places(options.def_path, done_cells - set(places)))
-    done_low, done_group = min(itertools.product(done_nets, free_groups), key=lambda pair: tap_length(*pair))
-    done_groups, done_stretches = carry(done_group, resolved_group, free_groups, DONE_STRETCH)
+    register_roles = ("flop", "nor2", "buf")
+    register_candidates = [g for g in free_groups if all(role in groups[g] for role in register_roles)]
+    near_register = neighbours_by_box(options.def_path,
+                                      [role_box(g, role) for g in register_candidates for role in register_roles])
+    register_groups = []
+    for index, group in enumerate(register_candidates):
+        nets = set().union(*near_register[index * len(register_roles):(index + 1) * len(register_roles)])
+        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
+        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
+            register_groups.append(group)
+    if not register_groups:
+        fail("no free spare group clear of nets above the top layer for tile_done's register")
+    done_low, register_group = min(itertools.product(done_nets, register_groups),
+                                   key=lambda pair: tap_length(*pair))
+    register_reset = min(reset_nets, key=lambda net: tap_length(net, register_group))
+    done_groups, done_stretches = carry(register_group, resolved_group, free_groups, DONE_STRETCH)
     done_buffers = [groups[g]["buf"][0] for g in done_groups]
     done_nets_new = [f"tile_done_low_{index}" for index in range(1, len(done_buffers))] + ["tile_done_low_carried"]
-    print(f"eco plan: tile_done from {done_low} at {done_buffers[0]}, "
-          f"{tap_length(done_low, done_group):.1f} um from the net's nearest pin, carried by "
+    print(f"eco plan: tile_done from {done_low} registered in {register_group}, "
+          f"{tap_length(done_low, register_group):.1f} um from the net's nearest pin, reset from {register_reset} "
+          f"({tap_length(register_reset, register_group):.1f} um), carried by "
           f"{' '.join(done_buffers)}, stretches of {' '.join(f'{length:.0f}' for length in done_stretches)} um, "
           f"then {manhattan(groups[resolved_group]['buf'][1:], group_place(tile_group)):.0f} um to {tile_group}")
 
@@ -576,10 +592,32 @@ def main():
         return net, distance(places[name], group_place(group))
 
     tile_leaf, tile_leaf_length = nearest_leaf(tile_group)
+    register_leaf, register_leaf_length = nearest_leaf(register_group)
     resolved_leaf, resolved_leaf_length = nearest_leaf(resolved_group)
     print(f"eco plan: flops {flop}, {tile_flop} and {resolved_flop} into the chain ahead of {successor}, "
           f"clocked by {leaf}, {tile_leaf} ({tile_leaf_length:.1f} um) and {resolved_leaf} "
           f"({resolved_leaf_length:.1f} um)")
+
+    # tile_done's register goes into the chain ahead of the nearest layer
+    # store register whose scan input comes through buffers alone from
+    # another layer store register
+    register_flop = groups[register_group]["flop"][0]
+    store_links = [name for name, (master, pins) in netlist.cells.items()
+                   if name.startswith("u_layer_store.") and "SI" in pins]
+    store_links = [name for name in store_links
+                   if (lambda driver: driver and driver[0].startswith("u_layer_store.")
+                       and "SI" in netlist.cells[driver[0]][1])(through_buffers(netlist.cells[name][1]["SI"]))]
+    if not store_links:
+        fail("no scan link between layer store registers")
+    places.update(read_places(options.def_path, set(store_links) - set(places)))
+    store_links = [name for name in store_links if name in places]
+    register_successor = min([name for name in store_links
+                              if all(low_enough(netlist.cells[name][1][pin]) for pin in ("SE", "SI"))] or store_links,
+                             key=lambda name: distance(places[name], group_place(register_group)))
+    register_successor_pins = netlist.cells[register_successor][1]
+    print(f"eco plan: tile_done's register {register_flop} into the chain ahead of {register_successor} "
+          f"({distance(places[register_successor], group_place(register_group)):.1f} um), clocked by "
+          f"{register_leaf} ({register_leaf_length:.1f} um)")
 
     def cell(group, role):
         return groups[group][role][0]
@@ -639,10 +677,10 @@ def main():
         (cell(flag_group, "buf"), "A", "flag_reset"),
         (cell(flag_group, "buf"), "Y", "tile_reset"),
 
-        # tile's merges: cleared by tile_done, else set by a merge. tile_done
-        # comes from the far end of its chain, so it meets only the last
-        # gate, an AND made of the AO22 with its second pair left on the tie
-        # net; through two gates its setup missed by 2.5 ps at SS.
+        # tile's merges: cleared by tile_done's register, else set by a
+        # merge. The register's copy comes from the far end of its chain, so
+        # it meets only the last gate, an AND made of the AO22 with its
+        # second pair left on the tie net.
         (cell(tile_group, "aoi21"), "A1", "tile_merged_n"),
         (cell(tile_group, "aoi21"), "A2", "merge_none"),
         (cell(tile_group, "aoi21"), "B", "tile_reset"),
@@ -678,8 +716,17 @@ def main():
         (resolved_flop, "QN", "resolved_merged_n"),
         (resolved_flop, "CLK", resolved_leaf),
 
-        # tile_done carried from the layer store
-        *[(buffer, pin, net) for buffer, source, target in zip(done_buffers, [done_low] + done_nets_new,
+        # tile_done registered beside the layer store and carried from there
+        (cell(register_group, "nor2"), "A", done_low),
+        (cell(register_group, "nor2"), "B", register_reset),
+        (cell(register_group, "nor2"), "Y", "tile_done_next"),
+        (register_flop, "D", "tile_done_next"),
+        (register_flop, "QN", "tile_done_q_low"),
+        (register_flop, "CLK", register_leaf),
+        (register_flop, "SE", register_successor_pins["SE"]),
+        (register_flop, "SI", register_successor_pins["SI"]),
+        (register_successor, "SI", "tile_done_q_low"),
+        *[(buffer, pin, net) for buffer, source, target in zip(done_buffers, ["tile_done_q_low"] + done_nets_new,
                                                                   done_nets_new)
           for pin, net in (("A", source), ("Y", target))],
         (cell(resolved_group, "buf"), "A", "tile_done_low_carried"),
@@ -750,7 +797,7 @@ def main():
             start[low(finished)] = False
             for seen in resolved_seen:
                 start[low(seen)] = rng.random() < 0.1
-        for net in (merged_n, "tile_merged_n", "resolved_merged_n"):
+        for net in (merged_n, "tile_merged_n", "resolved_merged_n", "tile_done_q_low"):
             start[net] = rng.random() < 0.5
         v = state(start)
         flag = not start[merged_n]
@@ -758,12 +805,15 @@ def main():
         resolved = not start["resolved_merged_n"]
         any_merge = any(v[name] for name in merge_sum)
         done = tile_done(v)
+        done_registered = not start["tile_done_q_low"]
         clear = access(v) and v[write] and register_two(v) and v[data_bit]
         reset = in_reset(v)
         expected = {
             "merged_next": not reset and (v[event_tile] and resolved or (flag and not clear)),
-            "tile_merged_next": not reset and not done and (tile or any_merge),
-            "resolved_merged_next": not reset and ((tile or any_merge) if done else (resolved and not v[event_tile])),
+            "tile_done_next": not reset and done,
+            "tile_merged_next": not reset and not done_registered and (tile or any_merge),
+            "resolved_merged_next": not reset and ((tile or any_merge) if done_registered
+                                                   else (resolved and not v[event_tile])),
         }
         for net, value in expected.items():
             if netlist.value(net, start, {}) != value:
@@ -774,7 +824,8 @@ def main():
                 misses += 1
     if misses:
         fail(f"the patched logic differs from the flag's function in {misses} random states")
-    print("eco plan: the patched logic gives the next state of the flag and both tile flops, and the answer, "
+    print("eco plan: the patched logic gives the next state of the flag, both tile flops and tile_done's register, "
+          "and the answer, "
           "in 8000 random states")
 
     with open(options.out, "w") as plan:
@@ -789,12 +840,15 @@ def main():
             plan.write(f"  {{{net}}}\n")
         plan.write("}\n")
     record = {"flag_group": flag_group, "decode_group": decode_group, "reset_groups": reset_groups,
-              "tile_group": tile_group, "resolved_group": resolved_group, "flops": [flop, tile_flop, resolved_flop],
+              "tile_group": tile_group, "resolved_group": resolved_group, "flops": [flop, tile_flop, resolved_flop, register_flop],
+              "register_group": register_group, "register_successor": register_successor,
+              "register_leaf": register_leaf,
               "reset_buffers": reset_buffers, "tile_done_groups": done_groups, "tile_done_buffers": done_buffers,
               "flop": flop, "successor": successor,
               "leaf": leaf, "tile_leaf": tile_leaf, "resolved_leaf": resolved_leaf, "cells": used, "nets": sorted(touched), "neighbours": sorted(nearby),
               "taps": {"access_low": access_low, "register_two_low": register_two_low,
-                       "reset_high": reset_high, "tile_done_low": done_low, "event_tile_low": event_low}}
+                       "reset_high": reset_high, "tile_done_low": done_low, "event_tile_low": event_low,
+                       "register_reset_high": register_reset}}
     with open(options.record, "w") as handle:
         json.dump(record, handle, indent=2)
         handle.write("\n")

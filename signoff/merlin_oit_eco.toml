@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 93
 
 [[mode]]
 name = "func"
