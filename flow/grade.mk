@@ -108,12 +108,15 @@ picture-final-slice-1ghz: $(GSLICE_BUILD)/07_final.odb flow/picture.py
 
 # Top
 
+# Options of the router that the top takes, from the tools' hook
+GTOP_HOOK ?= $(ROUTER_HOOK)
+
 GTOP_ENV := LEVEL=merlin_oit SETTINGS=$(GRADE_TOP) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(GTOP_BUILD) \
   THREADS=$(PNR_THREADS) SDC=$(GTOP_SDC) BLOCK_LEFS=$(GSLICE_ABSTRACT)/merlin_slice.lef \
-  BLOCK_LIBS=$(GSLICE_ABSTRACT)/merlin_slice_SS.lib OUTLINE_TCL=$(GTOP_BUILD)/outline.tcl
-GTOP_BACKEND_ENV := $(GTOP_ENV) PNR_HOOK=$(PNR_HOOK) SLICE_VIEWS=$(GSLICE_VIEWS) \
+  BLOCK_LIBS=$(GSLICE_ABSTRACT)/merlin_slice_SS.lib OUTLINE_TCL=$(GTOP_BUILD)/outline.tcl PNR_HOOK=$(GTOP_HOOK)
+GTOP_BACKEND_ENV := $(GTOP_ENV) SLICE_VIEWS=$(GSLICE_VIEWS) \
   SHIFT_SDC=constraints/$(GRADE_TOP).shift.sdc
-GTOP_INPUTS := $(GTOP_SDC) flow/settings/$(GRADE_TOP).tcl flow/settings/merlin_oit.tcl $(STAGE_SCRIPTS)
+GTOP_INPUTS := $(GTOP_SDC) $(GTOP_HOOK) flow/settings/$(GRADE_TOP).tcl flow/settings/merlin_oit.tcl $(STAGE_SCRIPTS)
 GTOP_BACKEND_INPUTS := $(GTOP_INPUTS) constraints/$(GRADE_TOP).shift.sdc \
   flow/settings/backend_$(GRADE_TOP).tcl flow/settings/backend_merlin_oit.tcl
 
