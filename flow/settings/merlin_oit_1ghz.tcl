@@ -24,3 +24,15 @@ set PDN_M5_PITCH 5.4
 set PDN_M7_PITCH 5.4
 set PDN_M8_WIDTH 2.0
 set PDN_M9_WIDTH 2.0
+
+# Global placement. At 0.45 the bank logic and the collector packed the
+# bands above and below the banks, where the global route's overflow lies
+# (run record "1 GHz grade top floorplan": 30 tracks after repair at 0.35,
+# 7 at 0.30).
+set PLACE_DENSITY 0.30
+
+# No repeaters against crosstalk (flow/settings/backend_merlin_oit_lp.tcl
+# gives the same for the low-power build). At global route the router put
+# 10,731 of them on nets into and over the slices, for no limit of the
+# sign-off, and the overflow after repair rose from 38 to 64 tracks.
+set CROSSTALK_CURES 0
