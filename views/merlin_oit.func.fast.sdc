@@ -9,7 +9,7 @@
 # final netlist and SPEF of merlin_oit with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      283.16    326.72
+#   core_clk      283.11    326.89
 #   ring_clk       78.05     93.11
 
 # Merlin-OIT block, functional mode
@@ -48,17 +48,17 @@ set_load 5 [all_outputs]
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 886.72 $fragment_inputs
-set_input_delay -clock core_clk -min 283.16 $fragment_inputs
-set_output_delay -clock core_clk -max 233.28 $fragment_outputs
-set_output_delay -clock core_clk -min -283.16 $fragment_outputs
+set_input_delay -clock core_clk -max 886.89 $fragment_inputs
+set_input_delay -clock core_clk -min 283.11 $fragment_inputs
+set_output_delay -clock core_clk -max 233.11 $fragment_outputs
+set_output_delay -clock core_clk -min -283.11 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 951.72 [get_ports result_ready]
-set_input_delay -clock core_clk -min 283.16 [get_ports result_ready]
-set_output_delay -clock core_clk -max 298.28 $result_outputs
-set_output_delay -clock core_clk -min -283.16 $result_outputs
+set_input_delay -clock core_clk -max 951.89 [get_ports result_ready]
+set_input_delay -clock core_clk -min 283.11 [get_ports result_ready]
+set_output_delay -clock core_clk -max 298.11 $result_outputs
+set_output_delay -clock core_clk -min -283.11 $result_outputs
 
 # Register ring
 set_input_delay -clock ring_clk -max 4093.11 [get_ports ring_in_*]
@@ -76,10 +76,10 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 336.72 $core_scan_inputs
-set_input_delay -clock core_clk -min 283.16 $core_scan_inputs
-set_output_delay -clock core_clk -max -316.72 $core_scan_outputs
-set_output_delay -clock core_clk -min -283.16 $core_scan_outputs
+set_input_delay -clock core_clk -max 336.89 $core_scan_inputs
+set_input_delay -clock core_clk -min 283.11 $core_scan_inputs
+set_output_delay -clock core_clk -max -316.89 $core_scan_outputs
+set_output_delay -clock core_clk -min -283.11 $core_scan_outputs
 set_input_delay -clock ring_clk -max 103.11 $ring_scan_inputs
 set_input_delay -clock ring_clk -min 78.05 $ring_scan_inputs
 set_output_delay -clock ring_clk -max -83.11 $ring_scan_outputs
@@ -90,8 +90,8 @@ set_output_delay -clock ring_clk -min -78.05 $ring_scan_outputs
 # rst_n and ring_rst_n are asynchronous and reach only the first stages of
 # their reset synchronisers. Each is clocked at the port with no delay, and
 # the bound below takes the place of its setup check.
-set_input_delay -clock core_clk -max 326.72 [get_ports rst_n]
-set_input_delay -clock core_clk -min 283.16 [get_ports rst_n]
+set_input_delay -clock core_clk -max 326.89 [get_ports rst_n]
+set_input_delay -clock core_clk -min 283.11 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 93.11 [get_ports ring_rst_n]
 set_input_delay -clock ring_clk -min 78.05 [get_ports ring_rst_n]
 

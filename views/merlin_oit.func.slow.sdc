@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      518.00    604.49
-#   ring_clk      146.79    179.84
+#   core_clk      518.33    604.42
+#   ring_clk      146.84    179.92
 
 # Merlin-OIT block, functional mode
 
@@ -48,23 +48,23 @@ set_load 5 [all_outputs]
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 1164.49 $fragment_inputs
-set_input_delay -clock core_clk -min 518.00 $fragment_inputs
-set_output_delay -clock core_clk -max -44.49 $fragment_outputs
-set_output_delay -clock core_clk -min -518.00 $fragment_outputs
+set_input_delay -clock core_clk -max 1164.42 $fragment_inputs
+set_input_delay -clock core_clk -min 518.33 $fragment_inputs
+set_output_delay -clock core_clk -max -44.42 $fragment_outputs
+set_output_delay -clock core_clk -min -518.33 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 1229.49 [get_ports result_ready]
-set_input_delay -clock core_clk -min 518.00 [get_ports result_ready]
-set_output_delay -clock core_clk -max 20.51 $result_outputs
-set_output_delay -clock core_clk -min -518.00 $result_outputs
+set_input_delay -clock core_clk -max 1229.42 [get_ports result_ready]
+set_input_delay -clock core_clk -min 518.33 [get_ports result_ready]
+set_output_delay -clock core_clk -max 20.58 $result_outputs
+set_output_delay -clock core_clk -min -518.33 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4179.84 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 146.79 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3820.16 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -146.79 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4179.92 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 146.84 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3820.08 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -146.84 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
 # The tester drives and samples them only in the shift mode, so here they
@@ -76,24 +76,24 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 614.49 $core_scan_inputs
-set_input_delay -clock core_clk -min 518.00 $core_scan_inputs
-set_output_delay -clock core_clk -max -594.49 $core_scan_outputs
-set_output_delay -clock core_clk -min -518.00 $core_scan_outputs
-set_input_delay -clock ring_clk -max 189.84 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 146.79 $ring_scan_inputs
-set_output_delay -clock ring_clk -max -169.84 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -146.79 $ring_scan_outputs
+set_input_delay -clock core_clk -max 614.42 $core_scan_inputs
+set_input_delay -clock core_clk -min 518.33 $core_scan_inputs
+set_output_delay -clock core_clk -max -594.42 $core_scan_outputs
+set_output_delay -clock core_clk -min -518.33 $core_scan_outputs
+set_input_delay -clock ring_clk -max 189.92 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 146.84 $ring_scan_inputs
+set_output_delay -clock ring_clk -max -169.92 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -146.84 $ring_scan_outputs
 
 # Resets
 #
 # rst_n and ring_rst_n are asynchronous and reach only the first stages of
 # their reset synchronisers. Each is clocked at the port with no delay, and
 # the bound below takes the place of its setup check.
-set_input_delay -clock core_clk -max 604.49 [get_ports rst_n]
-set_input_delay -clock core_clk -min 518.00 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 179.84 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 146.79 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 604.42 [get_ports rst_n]
+set_input_delay -clock core_clk -min 518.33 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 179.92 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 146.84 [get_ports ring_rst_n]
 
 # Bound the core reset to one core period, which keeps its release within
 # a cycle of the port.

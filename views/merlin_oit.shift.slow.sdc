@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      518.00    604.49
-#   ring_clk      146.79    179.84
+#   core_clk      518.33    604.42
+#   ring_clk      146.84    179.92
 
 # Merlin-OIT block, scan shift mode
 
@@ -47,31 +47,31 @@ set_load 5 [all_outputs]
 # Port budgets, from the mean clock arrival at the registers
 
 # Resets, which drive the registers through the synchroniser bypass
-set_input_delay -clock core_clk -max 4604.49 [get_ports rst_n]
-set_input_delay -clock core_clk -min 518.00 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 4179.84 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 146.79 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 4604.42 [get_ports rst_n]
+set_input_delay -clock core_clk -min 518.33 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4179.92 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 146.84 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 1164.49 $fragment_inputs
-set_input_delay -clock core_clk -min 518.00 $fragment_inputs
-set_output_delay -clock core_clk -max -44.49 $fragment_outputs
-set_output_delay -clock core_clk -min -518.00 $fragment_outputs
+set_input_delay -clock core_clk -max 1164.42 $fragment_inputs
+set_input_delay -clock core_clk -min 518.33 $fragment_inputs
+set_output_delay -clock core_clk -max -44.42 $fragment_outputs
+set_output_delay -clock core_clk -min -518.33 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 1229.49 [get_ports result_ready]
-set_input_delay -clock core_clk -min 518.00 [get_ports result_ready]
-set_output_delay -clock core_clk -max 20.51 $result_outputs
-set_output_delay -clock core_clk -min -518.00 $result_outputs
+set_input_delay -clock core_clk -max 1229.42 [get_ports result_ready]
+set_input_delay -clock core_clk -min 518.33 [get_ports result_ready]
+set_output_delay -clock core_clk -max 20.58 $result_outputs
+set_output_delay -clock core_clk -min -518.33 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4179.84 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 146.79 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3820.16 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -146.79 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4179.92 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 146.84 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3820.08 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -146.84 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -81,14 +81,14 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 4604.49 $core_scan_inputs
-set_input_delay -clock core_clk -min 518.00 $core_scan_inputs
-set_output_delay -clock core_clk -max 3395.51 $core_scan_outputs
-set_output_delay -clock core_clk -min -518.00 $core_scan_outputs
-set_input_delay -clock ring_clk -max 4179.84 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 146.79 $ring_scan_inputs
-set_output_delay -clock ring_clk -max 3820.16 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -146.79 $ring_scan_outputs
+set_input_delay -clock core_clk -max 4604.42 $core_scan_inputs
+set_input_delay -clock core_clk -min 518.33 $core_scan_inputs
+set_output_delay -clock core_clk -max 3395.58 $core_scan_outputs
+set_output_delay -clock core_clk -min -518.33 $core_scan_outputs
+set_input_delay -clock ring_clk -max 4179.92 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 146.84 $ring_scan_inputs
+set_output_delay -clock ring_clk -max 3820.08 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -146.84 $ring_scan_outputs
 
 # Ring and core crossings
 #
