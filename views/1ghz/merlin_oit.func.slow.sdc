@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit_1ghz with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      504.16    587.49
-#   ring_clk      150.57    183.81
+#   core_clk      501.79    587.61
+#   ring_clk      159.38    193.85
 
 # Merlin-OIT block, functional mode, 1 GHz grade
 
@@ -48,23 +48,23 @@ set_load 5 [all_outputs]
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 1035.49 $fragment_inputs
-set_input_delay -clock core_clk -min 504.16 $fragment_inputs
-set_output_delay -clock core_clk -max -139.49 $fragment_outputs
-set_output_delay -clock core_clk -min -504.16 $fragment_outputs
+set_input_delay -clock core_clk -max 1035.61 $fragment_inputs
+set_input_delay -clock core_clk -min 501.79 $fragment_inputs
+set_output_delay -clock core_clk -max -139.61 $fragment_outputs
+set_output_delay -clock core_clk -min -501.79 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 1087.49 [get_ports result_ready]
-set_input_delay -clock core_clk -min 504.16 [get_ports result_ready]
-set_output_delay -clock core_clk -max -87.49 $result_outputs
-set_output_delay -clock core_clk -min -504.16 $result_outputs
+set_input_delay -clock core_clk -max 1087.61 [get_ports result_ready]
+set_input_delay -clock core_clk -min 501.79 [get_ports result_ready]
+set_output_delay -clock core_clk -max -87.61 $result_outputs
+set_output_delay -clock core_clk -min -501.79 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4183.81 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 150.57 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3816.19 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -150.57 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4193.85 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 159.38 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3806.15 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -159.38 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock.
 # The tester drives and samples them only in the shift mode, so here they
@@ -76,24 +76,24 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 597.49 $core_scan_inputs
-set_input_delay -clock core_clk -min 504.16 $core_scan_inputs
-set_output_delay -clock core_clk -max -577.49 $core_scan_outputs
-set_output_delay -clock core_clk -min -504.16 $core_scan_outputs
-set_input_delay -clock ring_clk -max 193.81 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 150.57 $ring_scan_inputs
-set_output_delay -clock ring_clk -max -173.81 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -150.57 $ring_scan_outputs
+set_input_delay -clock core_clk -max 597.61 $core_scan_inputs
+set_input_delay -clock core_clk -min 501.79 $core_scan_inputs
+set_output_delay -clock core_clk -max -577.61 $core_scan_outputs
+set_output_delay -clock core_clk -min -501.79 $core_scan_outputs
+set_input_delay -clock ring_clk -max 203.85 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 159.38 $ring_scan_inputs
+set_output_delay -clock ring_clk -max -183.85 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -159.38 $ring_scan_outputs
 
 # Resets
 #
 # rst_n and ring_rst_n are asynchronous and reach only the first stages of
 # their reset synchronisers. Each is clocked at the port with no delay, and
 # the bound below takes the place of its setup check.
-set_input_delay -clock core_clk -max 587.49 [get_ports rst_n]
-set_input_delay -clock core_clk -min 504.16 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 183.81 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 150.57 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 587.61 [get_ports rst_n]
+set_input_delay -clock core_clk -min 501.79 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 193.85 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 159.38 [get_ports ring_rst_n]
 
 # Bound the core reset to one core period, which keeps its release within
 # a cycle of the port.

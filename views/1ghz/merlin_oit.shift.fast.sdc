@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit_1ghz with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      274.27    316.38
-#   ring_clk       81.78     97.37
+#   core_clk      274.56    316.42
+#   ring_clk       86.72    103.00
 
 # Merlin-OIT block, scan shift mode, 1 GHz grade
 
@@ -47,31 +47,31 @@ set_load 5 [all_outputs]
 # Port budgets, from the mean clock arrival at the registers
 
 # Resets, which drive the registers through the synchroniser bypass
-set_input_delay -clock core_clk -max 4316.38 [get_ports rst_n]
-set_input_delay -clock core_clk -min 274.27 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 4097.37 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 81.78 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 4316.42 [get_ports rst_n]
+set_input_delay -clock core_clk -min 274.56 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4103.00 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 86.72 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 764.38 $fragment_inputs
-set_input_delay -clock core_clk -min 274.27 $fragment_inputs
-set_output_delay -clock core_clk -max 131.62 $fragment_outputs
-set_output_delay -clock core_clk -min -274.27 $fragment_outputs
+set_input_delay -clock core_clk -max 764.42 $fragment_inputs
+set_input_delay -clock core_clk -min 274.56 $fragment_inputs
+set_output_delay -clock core_clk -max 131.58 $fragment_outputs
+set_output_delay -clock core_clk -min -274.56 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 816.38 [get_ports result_ready]
-set_input_delay -clock core_clk -min 274.27 [get_ports result_ready]
-set_output_delay -clock core_clk -max 183.62 $result_outputs
-set_output_delay -clock core_clk -min -274.27 $result_outputs
+set_input_delay -clock core_clk -max 816.42 [get_ports result_ready]
+set_input_delay -clock core_clk -min 274.56 [get_ports result_ready]
+set_output_delay -clock core_clk -max 183.58 $result_outputs
+set_output_delay -clock core_clk -min -274.56 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4097.37 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 81.78 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3902.63 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -81.78 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4103.00 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 86.72 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3897.00 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -86.72 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -81,14 +81,14 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 4316.38 $core_scan_inputs
-set_input_delay -clock core_clk -min 274.27 $core_scan_inputs
-set_output_delay -clock core_clk -max 3683.62 $core_scan_outputs
-set_output_delay -clock core_clk -min -274.27 $core_scan_outputs
-set_input_delay -clock ring_clk -max 4097.37 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 81.78 $ring_scan_inputs
-set_output_delay -clock ring_clk -max 3902.63 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -81.78 $ring_scan_outputs
+set_input_delay -clock core_clk -max 4316.42 $core_scan_inputs
+set_input_delay -clock core_clk -min 274.56 $core_scan_inputs
+set_output_delay -clock core_clk -max 3683.58 $core_scan_outputs
+set_output_delay -clock core_clk -min -274.56 $core_scan_outputs
+set_input_delay -clock ring_clk -max 4103.00 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 86.72 $ring_scan_inputs
+set_output_delay -clock ring_clk -max 3897.00 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -86.72 $ring_scan_outputs
 
 # Ring and core crossings
 #
