@@ -9,8 +9,8 @@
 # final netlist and SPEF of merlin_oit_lp with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      283.53    327.99
-#   ring_clk       78.08     93.19
+#   core_clk      283.87    327.65
+#   ring_clk       78.06     93.12
 
 # Low-power build of the 800 MHz grade: the 800 MHz grade's constraints, unchanged.
 # The build's own target of 55 ps of clock slew at SS is judged by the own
@@ -50,31 +50,31 @@ set_load 5 [all_outputs]
 # Port budgets, from the mean clock arrival at the registers
 
 # Resets, which drive the registers through the synchroniser bypass
-set_input_delay -clock core_clk -max 4327.99 [get_ports rst_n]
-set_input_delay -clock core_clk -min 283.53 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 4093.19 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 78.08 [get_ports ring_rst_n]
+set_input_delay -clock core_clk -max 4327.65 [get_ports rst_n]
+set_input_delay -clock core_clk -min 283.87 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 4093.12 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 78.06 [get_ports ring_rst_n]
 
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 887.99 $fragment_inputs
-set_input_delay -clock core_clk -min 283.53 $fragment_inputs
-set_output_delay -clock core_clk -max 232.01 $fragment_outputs
-set_output_delay -clock core_clk -min -283.53 $fragment_outputs
+set_input_delay -clock core_clk -max 887.65 $fragment_inputs
+set_input_delay -clock core_clk -min 283.87 $fragment_inputs
+set_output_delay -clock core_clk -max 232.35 $fragment_outputs
+set_output_delay -clock core_clk -min -283.87 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 952.99 [get_ports result_ready]
-set_input_delay -clock core_clk -min 283.53 [get_ports result_ready]
-set_output_delay -clock core_clk -max 297.01 $result_outputs
-set_output_delay -clock core_clk -min -283.53 $result_outputs
+set_input_delay -clock core_clk -max 952.65 [get_ports result_ready]
+set_input_delay -clock core_clk -min 283.87 [get_ports result_ready]
+set_output_delay -clock core_clk -max 297.35 $result_outputs
+set_output_delay -clock core_clk -min -283.87 $result_outputs
 
 # Register ring
-set_input_delay -clock ring_clk -max 4093.19 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 78.08 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 3906.81 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.08 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 4093.12 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 78.06 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 3906.88 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -78.06 [get_ports ring_out_*]
 
 # Scan chains: 0 to 38 shift on the core clock and 39 on the ring clock,
 # each with 40% of the shift period outside
@@ -84,14 +84,14 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 4327.99 $core_scan_inputs
-set_input_delay -clock core_clk -min 283.53 $core_scan_inputs
-set_output_delay -clock core_clk -max 3672.01 $core_scan_outputs
-set_output_delay -clock core_clk -min -283.53 $core_scan_outputs
-set_input_delay -clock ring_clk -max 4093.19 $ring_scan_inputs
-set_input_delay -clock ring_clk -min 78.08 $ring_scan_inputs
-set_output_delay -clock ring_clk -max 3906.81 $ring_scan_outputs
-set_output_delay -clock ring_clk -min -78.08 $ring_scan_outputs
+set_input_delay -clock core_clk -max 4327.65 $core_scan_inputs
+set_input_delay -clock core_clk -min 283.87 $core_scan_inputs
+set_output_delay -clock core_clk -max 3672.35 $core_scan_outputs
+set_output_delay -clock core_clk -min -283.87 $core_scan_outputs
+set_input_delay -clock ring_clk -max 4093.12 $ring_scan_inputs
+set_input_delay -clock ring_clk -min 78.06 $ring_scan_inputs
+set_output_delay -clock ring_clk -max 3906.88 $ring_scan_outputs
+set_output_delay -clock ring_clk -min -78.06 $ring_scan_outputs
 
 # Ring and core crossings
 #
