@@ -22,7 +22,9 @@ SLICE_CHAINS = 4
 TOP_CORE_CHAINS = range(32, 39)
 TOP_RING_CHAINS = range(39, 40)
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7")
+# Buffers and inverters that repair may put on a chain, the clock
+# inverters (CKINVDC) among them
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7")
 SYNC_FIRST_STAGE = re.compile(r"\.first\$")
 MACRO_MASTER = "fakeram_256x128"
 SLICE_MASTER = "merlin_slice"
