@@ -34,19 +34,19 @@ merlin_oit_1ghz,bench_quarter_end_ns,5148
 merlin_oit_1ghz,bench_quarter_slice_rate,0.439
 merlin_oit_1ghz,bench_quarter_start_ns,3148
 merlin_oit_1ghz,bench_resolve_cycles,253
-merlin_oit_1ghz,cell_area_um2,7318.21
+merlin_oit_1ghz,cell_area_um2,5418.13
 merlin_oit_1ghz,core_area_um2,53043.9
 merlin_oit_1ghz,die_area_um2,102831
 merlin_oit_1ghz,excepted_endpoints,1252
 merlin_oit_1ghz,exceptions,14
-merlin_oit_1ghz,hold_slack_ns,0.010711
+merlin_oit_1ghz,hold_slack_ns,0.010791
 merlin_oit_1ghz,max_delays_ns,11
 merlin_oit_1ghz,period_ns,1
-merlin_oit_1ghz,power_mw,96.0842
-merlin_oit_1ghz,setup_slack_ns,0.034138
-merlin_oit_1ghz,synth_cells,20450
-merlin_oit_1ghz,timed_endpoints,34908
-merlin_oit_1ghz,wire_length_um,977933
+merlin_oit_1ghz,power_mw,94.2275
+merlin_oit_1ghz,setup_slack_ns,0.051019
+merlin_oit_1ghz,synth_cells,20433
+merlin_oit_1ghz,timed_endpoints,34912
+merlin_oit_1ghz,wire_length_um,995911
 merlin_oit_eco,bench_cycles,3226
 merlin_oit_eco,bench_fragment_rate,3.498
 merlin_oit_eco,bench_full_load_end_ns,2704
@@ -66,11 +66,11 @@ merlin_oit_eco,exceptions,14
 merlin_oit_eco,hold_slack_ns,0.011538
 merlin_oit_eco,max_delays_ns,11.25
 merlin_oit_eco,period_ns,1.25
-merlin_oit_eco,power_mw,76.488
-merlin_oit_eco,setup_slack_ns,-0.000267
-merlin_oit_eco,synth_cells,20465
-merlin_oit_eco,timed_endpoints,34908
-merlin_oit_eco,wire_length_um,968026
+merlin_oit_eco,power_mw,76.49
+merlin_oit_eco,setup_slack_ns,0.092611
+merlin_oit_eco,synth_cells,20473
+merlin_oit_eco,timed_endpoints,34912
+merlin_oit_eco,wire_length_um,968043
 merlin_oit_lp,bench_cycles,3226
 merlin_oit_lp,bench_fragment_rate,3.498
 merlin_oit_lp,bench_full_load_end_ns,2704
@@ -82,19 +82,19 @@ merlin_oit_lp,bench_quarter_end_ns,5329
 merlin_oit_lp,bench_quarter_slice_rate,0.439
 merlin_oit_lp,bench_quarter_start_ns,3329
 merlin_oit_lp,bench_resolve_cycles,253
-merlin_oit_lp,cell_area_um2,5885.95
+merlin_oit_lp,cell_area_um2,5886.75
 merlin_oit_lp,core_area_um2,49684.3
 merlin_oit_lp,die_area_um2,98568.6
 merlin_oit_lp,excepted_endpoints,1252
 merlin_oit_lp,exceptions,14
-merlin_oit_lp,hold_slack_ns,0.012067
+merlin_oit_lp,hold_slack_ns,0.012056
 merlin_oit_lp,max_delays_ns,11.25
 merlin_oit_lp,period_ns,1.25
-merlin_oit_lp,power_mw,72.5579
-merlin_oit_lp,setup_slack_ns,0.040479
-merlin_oit_lp,synth_cells,20465
-merlin_oit_lp,timed_endpoints,34908
-merlin_oit_lp,wire_length_um,941566
+merlin_oit_lp,power_mw,72.5574
+merlin_oit_lp,setup_slack_ns,0.035878
+merlin_oit_lp,synth_cells,20473
+merlin_oit_lp,timed_endpoints,34912
+merlin_oit_lp,wire_length_um,940892
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704
