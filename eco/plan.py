@@ -413,13 +413,19 @@ def main():
         width, height = sizes[netlist.cells[name][0]]
         return (x, y, x + width, y + height)
 
-    near_cells = neighbours_by_box(options.def_path, [role_box(g, role) for g in near_order for role in used_roles])
-    clear_groups = []
-    for index, group in enumerate(near_order):
-        nets = set().union(*near_cells[index * len(used_roles):(index + 1) * len(used_roles)])
-        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
-        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
-            clear_groups.append(group)
+    # Groups whose cells of the given roles, and the gated leaf that their
+    # flop leaves, lie under no net above the top layer
+    def clear_groups_of(candidates, roles):
+        near = neighbours_by_box(options.def_path, [role_box(g, role) for g in candidates for role in roles])
+        clear = []
+        for index, group in enumerate(candidates):
+            nets = set().union(*near[index * len(roles):(index + 1) * len(roles)])
+            nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
+            if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
+                clear.append(group)
+        return clear
+
+    clear_groups = clear_groups_of(near_order, used_roles)
     if len(clear_groups) < 2:
         fail("fewer than two free spare groups clear of nets above the top layer")
     tile_group, resolved_group = clear_groups[:2]
@@ -504,15 +510,8 @@ def main():
     done_cells = {name for net in done_nets for name, _ in netlist.loads.get(net, [])}
     places.update(read_places(options.def_path, done_cells - set(places)))
     register_roles = ("flop", "nor2", "buf")
-    register_candidates = [g for g in free_groups if all(role in groups[g] for role in register_roles)]
-    near_register = neighbours_by_box(options.def_path,
-                                      [role_box(g, role) for g in register_candidates for role in register_roles])
-    register_groups = []
-    for index, group in enumerate(register_candidates):
-        nets = set().union(*near_register[index * len(register_roles):(index + 1) * len(register_roles)])
-        nets.add(netlist.cells[groups[group]["flop"][0]][1].get("CLK", ""))
-        if all(low_enough(net) for net in nets - {"", "VDD", "VSS"}):
-            register_groups.append(group)
+    register_groups = clear_groups_of([g for g in free_groups if all(role in groups[g] for role in register_roles)],
+                                      register_roles)
     if not register_groups:
         fail("no free spare group clear of nets above the top layer for tile_done's register")
     done_low, register_group = min(itertools.product(done_nets, register_groups),
