@@ -6,7 +6,7 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows W1 to W5 were
 found while the plan was written out as the specification, and rows F1 to
-F17 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
+F18 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows G1 and G2 come from the review of the release 1.3 plan, the
@@ -796,7 +796,7 @@ here.
        taps, so that net gains only that input, and further spare buffers
        carry it on in stretches of at most 100 um, which keep its slew
        under the library's limit. With the flag set by tile the tap is
-       ``net22879``, 6.4 um from ``spare_34_buf``, and ``tile_done`` is
+       ``net22879``, 6.4 um from ``spare_34_buf``, and ``tile_done_q`` is
        carried the same way.
      - ``make handoff-timing`` (182 of 182 groups), sign-off
        ``electrical`` of ``merlin_oit_eco``, run records "Release 1.2 ECO"
@@ -809,14 +809,32 @@ here.
        A tile without merges read bit 2 set, and the next tile, with four,
        read it clear.
      - serious
-     - The registers keep a tile's merges until the layer store's
-       ``tile_done``, hold them for the resolved tile, and set the flag
-       when ``TILES`` counts that tile (interface specification,
-       Registers). The change is ``eco/merged_by_tile.patch``, made in
-       metal on the 800 MHz top and carried by the 1 GHz grade's and the
-       low-power build's tops.
+     - The registers keep a tile's merges until the tile ends, hold them
+       for the resolved tile, and set the flag when ``TILES`` counts that
+       tile (interface specification, Registers). The change is
+       ``eco/merged_by_tile.patch``, made in metal on the 800 MHz top and
+       carried by the 1 GHz grade's and the low-power build's tops.
      - ``+test=merged_tiles`` (also within ``+test=merged`` and
        ``+test=ring``), which fails on the release 1.2 RTL; the tile order
-       check of ``tb/run_bench.sh``; sign-off of ``merlin_oit_eco`` (open:
-       setup 0.27 ps short on the tile flop's path), ``merlin_oit_1ghz``
-       and ``merlin_oit_lp``, run record "Merged flag by tile"
+       checks of ``tb/run_bench.sh``; sign-off of ``merlin_oit_eco``,
+       ``merlin_oit_1ghz`` and ``merlin_oit_lp``, run records "Merged flag
+       by tile" and "Registered tile_done"
+   * - F18
+     - The tile flops of F17 took the layer store's ``tile_done``, logic of
+       the same cycle (the schedule's end and the resolve mask). In metal
+       it could reach them only through spare buffers on M2 to M5 between
+       kept wires across the band between the banks, at 157 and 172 ps a
+       stage, and setup at SS missed by 0.27 ps in sign-off and 32.0 ps in
+       the flat timing.
+     - serious
+     - ``tile_done`` is registered beside the layer store
+       (``tile_done_q``, in ``spare_37_flop`` on the 800 MHz top), and the
+       tile flops take the registered copy, so the wire has a whole cycle.
+       The distributor keeps the unregistered ``tile_done``. A merge in the
+       cycle of ``tile_done_q`` is still the ending tile's, and a tile's
+       last beat is counted after its ``tile_done_q``.
+     - the tile order checks of ``tb/run_bench.sh``, which fail a merge in a
+       ``tile_done_q`` cycle and a count in a tile's own ``tile_done_q``
+       cycle and were seen to fail on four faulty copies; sign-off
+       ``slack`` of ``merlin_oit_eco`` and ``make eco-own-checks`` (flat
+       timing), run record "Registered tile_done"

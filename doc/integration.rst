@@ -239,16 +239,17 @@ level        clock        corner       early        late
 ============ ============ ============ ============ ============
 slice        ``core_clk`` SS           231.26       279.01
 slice        ``core_clk`` FF           125.03       149.47
-block        ``core_clk`` SS           518.00       604.49
-block        ``core_clk`` FF           283.16       326.72
-block        ``ring_clk`` SS           146.79       179.84
+block        ``core_clk`` SS           518.33       604.42
+block        ``core_clk`` FF           283.11       326.89
+block        ``ring_clk`` SS           146.84       179.92
 block        ``ring_clk`` FF           78.05        93.11
 ============ ============ ============ ============ ============
 
 These are the arrivals of the release 1.2 block with the flag set by tile
-(commit 679cf70). So its fragment inputs, with a 560 ps budget, get an input
-delay of 1,164.49 ps for ``-max`` at SS and 886.72 ps at FF, and the
-fragment outputs an output delay of -44.49 ps at SS.
+and ``tile_done`` registered (commit 7b37f5b). So its fragment inputs, with
+a 560 ps budget, get an input delay of 1,164.42 ps for ``-max`` at SS and
+886.89 ps at FF, and the fragment outputs an output delay of -44.42 ps at
+SS.
 
 Port slacks against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,8 +347,8 @@ Release 1.2 is the first metal-only change. It adds ``STATUS`` bit 2
 (interface specification, Registers). For the chip it changes:
 
 * one register bit and the revision, which software reads over the ring;
-* the length of scan chain 33, 940 flops, which no longer inverts (see
-  Scan);
+* the lengths of scan chains 33 and 36, 940 and 938 flops, which no longer
+  invert (see Scan);
 * the block's masks M1 to M6 and V1 to V5, which must be made again. The
   base layers, the masks M7 to M9 and V6 to V9, and every mask of the
   slice are those of release 1.1.
@@ -356,7 +357,7 @@ No port, pin, abstract or outline changes: the LEF differs from release
 1.1's only in its first line, which names its build. The timing views and
 the hand-off constraints are renewed from the release 1.2 top, whose clock
 leaves near the change were routed again. With the flag set by tile, the
-clock arrivals that the constraints count from moved by at most 0.6 ps from
+clock arrivals that the constraints count from moved by at most 0.5 ps from
 those of release 1.2 as first released (see Constraints for each corner).
 
 The release 1.2 top is not signed off at the release bars. The sign-off
@@ -427,7 +428,7 @@ delays.
 
 .. include:: ../views/merlin_oit.power.rst
 
-Standard-cell power at idle is 6.3% and at quarter load 31.2% of full load,
+Standard-cell power at idle is 6.4% and at quarter load 31.2% of full load,
 within the specification's 15% and 40%.
 
 Scan
@@ -444,7 +445,8 @@ chains                   domain                clock        flops   inverts
 ``4s+1`` to ``4s+3``     slice ``s``           ``clk``      900     no
 32                       top, core domain      ``clk``      936     no
 33                       top, core domain      ``clk``      940     no
-34 to 38                 top, core domain      ``clk``      937     yes
+34, 35, 37 and 38        top, core domain      ``clk``      937     yes
+36                       top, core domain      ``clk``      938     no
 39                       top, ring domain      ``ring_clk`` 107     yes
 ======================== ===================== ============ ======= =======
 
@@ -452,11 +454,12 @@ The scan flops of the library have only an inverted output, so a chain
 inverts its data once for each flop. A chain with an odd number of flops
 delivers at ``scan_out`` the complement of the bit that entered, and the test
 program must allow for it. No chain has a lockup latch, since each stays in
-one clock domain. The spare flops (20 in each slice, 41 in the top) are on
-no chain. A metal-only change that uses one must join it to the scan enable
-and into a chain. Release 1.2 joined the top's three spare flops that hold
-the ``merged`` flag and the merges of the tile and of the resolved tile into
-chain 33, which had 937 flops and inverted in release 1.1.
+one clock domain. The unused spare flops (20 in each slice, 38 in the top)
+are on no chain. A metal-only change that uses one must join it to the scan
+enable and into a chain. Release 1.2 joined the top's three spare flops that
+hold the ``merged`` flag and the merges of the tile and of the resolved tile
+into chain 33, and the one that holds ``tile_done_q`` into chain 36, which
+each had 937 flops and inverted in release 1.1.
 
 SRAM view
 ---------
@@ -571,8 +574,8 @@ Taking the 1 GHz grade
 
 The 1 GHz grade is a drop-in for the 800 MHz block with these changes for
 the chip (figures from the release run of commit 7edac5f, run record
-"1 GHz grade", and the power from the sign-off runs of commit 679cf70, run
-record "Merged flag by tile"):
+"1 GHz grade", and the power and SLVT share from the runs of commit
+7b37f5b, run record "Registered tile_done"):
 
 =============================== ============================== ==============================
 item                            800 MHz grade                  1 GHz grade
@@ -585,8 +588,8 @@ block outline                   378.702 x 260.280 um           381.618 x 269.460
 slice outline                   87.102 x 58.050 um             87.858 x 58.590 um
 west pins from, east pins from  y = 117.084 and 121.692 um     y = 117.612 and 122.220 um
 bumps, VDD and VSS              40 and 35                      48 and 35
-full-load power, with SRAMs     76.5 mW                        96.1 mW
-SLVT cells                      none                           10.4% slice, 7.3% top
+full-load power, with SRAMs     76.5 mW                        94.2 mW
+SLVT cells                      none                           10.4% slice, 1.5% top
 views and checksums             ``views/``                     ``views/1ghz/``
 =============================== ============================== ==============================
 
@@ -599,9 +602,12 @@ bumps. The budgets count from the mean clock arrival at the block's port
 registers, as for the 800 MHz grade (Timing budgets), so the chip's logic to
 these ports keeps the same share of the shorter period. The SDC of each mode
 and corner in ``views/1ghz`` gives the resolved delays. Leakage rises with
-the SLVT cells, which the idle and quarter-load figures include (6.7% and
-31.6% of the grade's full load, runs of commit 679cf70). Both grades read ``ID`` 0x4D4F0012, so
-software must take the grade from the chip's own configuration.
+the SLVT cells, which the idle and quarter-load figures include (6.6% and
+31.6% of the grade's full load, runs of commit 7b37f5b). Both grades read ``ID`` 0x4D4F0012, so
+software must take the grade from the chip's own configuration. The
+grade's top carries no buffers against crosstalk, like the low-power
+build's, and no crosstalk analysis is run on it: if your chip's sign-off
+includes one, run it on the grade's views and SPEF.
 
 Package of the low-power build
 ------------------------------
@@ -635,8 +641,9 @@ a change to the chip's floorplan, routing or timing. It keeps release 1.2's
 outlines, pins, bump map and clock arrival, and its scan ports' hold side
 and scan enable, but not all of its functional port arcs, so it is not a
 drop-in: you must time the ports listed below again with the build's views.
-From the build of commit 679cf70, whose top is recovered from the 800 MHz
-top with the merged flag set by tile (run record "Merged flag by tile"):
+From the build of commit 7b37f5b, whose top is recovered from the 800 MHz
+top with the merged flag set by tile and ``tile_done`` registered (run
+record "Registered tile_done"):
 
 =============================== ============================== ==============================
 item                            release 1.2                    release 1.4
@@ -648,17 +655,17 @@ block and slice outlines        378.702 x 260.280 um,          the same (check p
                                 87.102 x 58.050 um
 pins: names, layers, shapes     ``views/merlin_oit.lef``       the same (check passes)
 bump map and power pins         ``views/merlin_oit.bumps.csv`` the same (check passes)
-core clock arrival at the port  518.00 / 604.49 ps at SS,      517.99 / 607.73 ps at SS,
-registers, early / late         283.16 / 326.72 ps at FF       283.53 / 327.99 ps at FF
-``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 2.5 ps at every corner
+core clock arrival at the port  518.33 / 604.42 ps at SS,      520.71 / 604.96 ps at SS,
+registers, early / late         283.11 / 326.89 ps at FF       283.87 / 327.65 ps at FF
+``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 1.7 ps at every corner
 arcs
-hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 1.1 ps at every corner
-setup side of the scan chains   4 ns outside, 0 minimum        250.9 ps of slack or more (table
+hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 0.6 ps at every corner
+setup side of the scan chains   4 ns outside, 0 minimum        263.1 ps of slack or more (table
                                                                below)
 functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the ports
                                                                listed below
-standard-cell power, full load  37.756 mW                      33.761 mW
-idle, quarter load              2.401, 11.781 mW               2.395, 10.766 mW
+standard-cell power, full load  37.758 mW                      33.760 mW
+idle, quarter load              2.403, 11.783 mW               2.397, 10.769 mW
 =============================== ============================== ==============================
 
 The clock arrival is within 5 ps, and the outlines, pins and bump map are
@@ -672,15 +679,18 @@ release 1.2's. These functional arcs are more than 5 ps worse than release
 port and arc                        worse than release    where it comes from
                                     1.2
 =================================== ===================== ================================
-``result_data`` clock to output,    10.2 ps SS, 6.8 ps    the coupling of new wires on
-late and early                      TT, 5.1 ps FF         the kept nets and their clock
+``result_data`` late clock to       15.2 ps SS, 10.5 ps   the coupling of new wires on
+output                              TT, 7.5 ps FF         the kept nets and their clock
                                                           leaves
-``result_last`` early clock to      10.3 ps SS, 6.9 ps TT as ``result_data``
+``result_data`` early clock to      9.5 ps SS, 5.5 ps TT  as above
 output
-``frag_pixel`` and                  5.2 to 5.5 ps SS      the clock arrival at the
-``frag_end_valid`` hold                                   fragment registers
+``result_last`` early clock to      10.8 ps SS, 7.2 ps TT as above
+output
+``frag_pixel`` hold                 5.2 ps SS             the clock arrival at the
+                                                          fragment registers
 ``ring_in_data[12]`` input          +10.6% (4.56 against  a new wire beside the kept
-capacitance                         4.12 fF)              input net
+capacitance                         4.12 fF), +10.4% to   input net
+                                    +10.5% at TT and FF
 =================================== ===================== ================================
 
 If your chip closed these ports with less margin than the figures above, time
@@ -712,7 +722,7 @@ Open items
   ``-to``, which can only make them tighter than the block.
 * The block's global route is over the capacity that the router plans with
   where the slices' buses cross the banks (129 tracks on the first pass;
-  in the 1 GHz grade 40 tracks after repair, in single gcell edges), although
+  in the 1 GHz grade 12 tracks after repair, in single gcell edges), although
   detailed routing closes clean in both grades.
 * Six mutant survivors remain over both levels, within the specification's
   bars (design review, rows M1 to M9).

@@ -585,14 +585,24 @@ layout is never rebuilt from the patched RTL.
 The flag needs a tile boundary because the distributor takes the next
 tile's fragments as soon as every slice with work has resolved, before the
 collector has sent the last beats of the tile. The registers therefore
-keep the merges of the tile that takes fragments (``tile_merged``) until the
-layer store's ``tile_done``, then hold them for the resolved tile
-(``resolved_merged``) until its last beat is counted (``event_tile``),
-which sets the flag. Every merge of a tile is counted before its
-``tile_done``, and the next ``tile_done`` comes only after the last beat,
-since the next tile's resolve needs room in the collector for its own
-beats. A tile that touched no slice has its ``tile_done`` in the cycle of
-its count, and it has no merge.
+keep the merges of the tile that takes fragments (``tile_merged``) until
+the tile ends, then hold them for the resolved tile (``resolved_merged``)
+until its last beat is counted (``event_tile``), which sets the flag. The
+tile's end reaches the registers as ``tile_done_q``, the layer store's
+``tile_done`` registered beside the layer store, so that the long wire to
+the registers has a whole cycle. The distributor keeps the unregistered
+``tile_done``. Every merge of a tile is counted by its ``tile_done``, and
+the next tile's fragments are taken only after it and must be distributed,
+inserted and merged before ``MERGES`` counts them, so a merge counted in
+the cycle of ``tile_done_q`` is still the ending tile's. The last beat of a
+tile that touched a slice must be counted after its ``tile_done_q``, which
+loads ``resolved_merged``. A tile that touched no slice has its
+``tile_done`` in the cycle of its count, and so its ``tile_done_q`` one
+cycle after its count, and it has no merge. The tile order checks that
+``tb/run_bench.sh`` binds into the top fail a merge counted in a cycle of
+``tile_done_q`` and a count in a tile's own ``tile_done_q`` cycle. In the
+testbench's runs the next merge comes 22 cycles after ``tile_done`` at the
+closest, and the last beat two cycles after it, one after ``tile_done_q``.
 
 ``make eco-metal`` makes the change on the top's release 1.1 database:
 
@@ -613,16 +623,19 @@ its count, and it has no merge.
    passes over a buffer under another net's M1 or M2 wires that reach above
    M6. Further spare buffers carry the reset to the flag's group, each driving
    at most 100 um of Manhattan distance, the fewest buffers and then the
-   shortest wire. ``tile_done`` is carried the same way from the layer store
-   to the resolved tile's group, whose own buffer takes it on to the tile's
-   group, in stretches of at most 60 um, since its way runs in the band
-   between the banks. Its chain is planned first, because that band has few
-   free buffers, and the reset takes those left. A buffer counts as free where
+   shortest wire. ``tile_done`` is registered in the flop of the free group
+   nearest the tapped net, whose NOR2 adds the synchronous reset from the
+   nearest reset net. The register's output leaves on the group's own buffer
+   and is carried the same way to the resolved tile's group, whose own buffer
+   takes it on to the tile's group, in stretches of at most 60 um, since its
+   way runs in the band between the banks. Its chain is planned first,
+   because that band has few free buffers, and the reset takes those left. A buffer counts as free where
    no net over it runs above M6, which changes anyway. The flag's flop keeps
    the leaf of the merge sum registers, and each tile flop takes the leaf of
-   the ungated core clock whose register lies nearest its group. The plan
-   checks the new logic against the flag's and both tile flops' next state in
-   random states of their inputs.
+   the ungated core clock whose register lies nearest its group, and so does
+   the register of ``tile_done``. The plan checks the new logic against the
+   next state of the flag, both tile flops and the register in random states
+   of their inputs.
 3. ``eco/connect.tcl`` moves the planned pins and removes the wires of every
    net that gained or lost a pin.
 4. ``eco/route.tcl`` reads that layout from its DEF in a session of its own,
@@ -636,7 +649,7 @@ its count, and it has no merge.
 6. ``eco/layers.py`` compares the final GDS with release 1.1's layer by
    layer and lists the masks to remake.
 
-The change uses three spare flops, 19 spare gates and nine spare buffers,
+The change uses four spare flops, 20 spare gates and nine spare buffers,
 of groups ``spare_33``, ``spare_32``, ``spare_21``, ``spare_20``,
 ``spare_37``, ``spare_27``, ``spare_25``, ``spare_23``, ``spare_22``,
 ``spare_34`` and ``spare_1``:
@@ -655,53 +668,59 @@ cell                         function
 ``spare_33_buf``             the core reset again, for the two tile groups
 ``spare_32_flop``            the tile's merges (``tile_merged``)
 ``spare_32_aoi21``           the tile's merges or a merge this cycle, and not in reset
-``spare_32_ao22``            next state: that term and no ``tile_done``, as an AND
+``spare_32_ao22``            next state: that term and no ``tile_done_q``, as an AND
                              with its second input pair left on the tie net
 ``spare_32_nor2``            the set: ``event_tile`` and the resolved tile's merges,
                              as a NOR of the two low-active inputs
 ``spare_21_flop``            the resolved tile's merges (``resolved_merged``)
-``spare_21_inv``             ``tile_done``
+``spare_21_inv``             ``tile_done_q``
 ``spare_21_inv_mux``         ``event_tile``
 ``spare_21_nor2``            hold: the resolved tile's merges and no count
-``spare_21_ao22``            ``tile_done`` and the tile's term, or no ``tile_done``
-                             and the hold
+``spare_21_ao22``            ``tile_done_q`` and the tile's term, or no
+                             ``tile_done_q`` and the hold
 ``spare_21_nand2``           that term's complement, as an inverter
 ``spare_21_aoi21``           next state: not in reset, and that term
-``spare_21_buf``             ``tile_done`` (low active) again, 70 um on to ``spare_32``
+``spare_21_buf``             ``tile_done_q`` (low active) again, 70 um on to
+                             ``spare_32``
 ``spare_20_nor2``            a served access to register 2
 ``spare_20_aoi21``           a write with data bit 2 high, as a NOR of the two ``QN``
 ``spare_20_ao22``            bit 2 of the answer: the old answer, or the flag on a
                              served access to register 2
-``spare_37_buf``             ``tile_done`` (low active), from ``_16428_``, 19.6 um away
-``spare_27_buf``             ``tile_done`` again, 45 um on
-``spare_25_buf``             ``tile_done`` again, 57 um on
-``spare_23_buf``             ``tile_done`` again, 55 um on
-``spare_22_buf``             ``tile_done`` again, 46 um on, and 28 um to ``spare_21``
+``spare_37_nor2``            ``tile_done`` and not in reset, from ``_16428_``
+                             (19.6 um away) and ``net9490`` (1.1 um)
+``spare_37_flop``            ``tile_done_q``, its ``QN`` low active
+``spare_37_buf``             ``tile_done_q`` (low active)
+``spare_27_buf``             ``tile_done_q`` again, 45 um on
+``spare_25_buf``             ``tile_done_q`` again, 57 um on
+``spare_23_buf``             ``tile_done_q`` again, 55 um on
+``spare_22_buf``             ``tile_done_q`` again, 46 um on, and 28 um to
+                             ``spare_21``
 ``spare_34_buf``             the core reset, from ``net22879``, 6.4 um away
 ``spare_1_buf``              the core reset again, 76 um on, and 26 um to
                              ``spare_33_aoi21``
 ============================ =========================================================
 
-The three flops' clock pins move from their gated spare leaves to leaves of
+The four flops' clock pins move from their gated spare leaves to leaves of
 the ungated core clock that the patched RTL gives them: the flag's to the leaf
-of the merge sum registers, the tile's merges to ``clknet_leaf_85_clk`` and
-the resolved tile's to ``clknet_leaf_84_clk``. On the flag's leaf, 43 um away,
-the resolved tile's flop saw a clock slew of 72 ps at TT in a first version. The flops join a
-core-domain chain of the top between merge sum registers 0 and 3, the flag
-first and the resolved tile's flop last, and their scan enable is theirs.
+of the merge sum registers, the tile's merges to ``clknet_leaf_85_clk``, the
+resolved tile's to ``clknet_leaf_84_clk`` and ``tile_done_q`` to
+``clknet_leaf_127_clk``. On the flag's leaf, 43 um away, the resolved tile's
+flop saw a clock slew of 72 ps at TT in a first version. The three flag
+flops join a core-domain chain of the top between merge sum registers 0 and
+3, the flag first and the resolved tile's flop last. ``tile_done_q`` joins a
+chain of the layer store ahead of bank 1's ``evict_stage[2]`` register,
+1.9 um away. Each takes the scan enable of the register that it follows.
 Revision bits 0 and 1 move to their partner ties, which gives 0x12.
 ``tile_done`` is tapped from the layer store's OR of the unresolved slices
 (``_16428_``), whose weak output drove 55 fF with a slew of 1.07 ns when wired
-straight to both groups. ``event_tile`` is tapped from a buffer of its
+straight to both groups in a first version. ``event_tile`` is tapped from a buffer of its
 register's output (``net2027``), since a tap on that output itself left the
 ``TILES`` counter's paths 76.5 ps short at SS in a first version.
 
-The stage reroutes 86 nets and adds, removes, moves or resizes no cell.
+The stage reroutes 93 nets and adds, removes, moves or resizes no cell.
 Wires over the used cells and the spare flops' old clock leaves reached
-M6, so M6 and V5 change as well as M1 to M5 and V1 to V4. The path from
-the layer store's resolve mask through ``tile_done`` and its chain to the
-tile's flop misses setup at SS by 0.27 ps in sign-off, and every other path
-meets it (run record "Merged flag by tile").
+M6, so M6 and V5 change as well as M1 to M5 and V1 to V4 (run record
+"Merged flag by tile").
 
 Budgets
 -------
@@ -960,8 +979,11 @@ block outline              378.702 x      381.618 x
 ========================== ============== ==============
 
 Run record "1 GHz grade top floorplan" gives the maps before and after and
-the attempts. The grade's top still overflows by a few tracks in single
-gcells, and detailed routing closes with no violation.
+the attempts. The grade's top is placed at a density of 0.30 and without
+the router's repeaters against crosstalk, which no limit asks for and whose
+reroute raised the overflow after repair (run record "Registered
+tile_done"). It still overflows by a few tracks in single gcells, and
+detailed routing closes with no violation.
 
 Grids of the grade
 ~~~~~~~~~~~~~~~~~~

@@ -110,7 +110,7 @@ alone.
 final netlist, SPEF and DEF in ``build/eco/final``, the patched testbench
 for the power windows and the patched RTL for the reset check (from
 ``SOURCE_DIR``, the patched copy), the spare check against the release 1.1
-DEF with 31 spares used, and the layer comparison. Each writes to a folder
+DEF with 33 spares used, and the layer comparison. Each writes to a folder
 of its own under ``build/eco``.
 
 ``make own-checks-1ghz`` runs the same checks on the 1 GHz grade (plan,
@@ -141,7 +141,7 @@ constraints, with the reset check on the build's RTL (``build/lp/src``).
 Its limits differ: no SLVT cell at all, every clock tree pin at most 55 ps
 (``CLOCK_LIMIT_PS``) and the top's root gates at most 50 ps
 (``GATE_PINS``, ``GATE_LIMIT_PS``), at every corner. The spare check takes
-the release 1.1 DEF and 31 spares used, as for release 1.2, since the
+the release 1.1 DEF and 33 spares used, as for release 1.2, since the
 build's top is release 1.2's. It adds three checks of its own:
 
 - ``check-power-lp`` (``scripts/power_compare.py``): the build package's

@@ -62,6 +62,11 @@ tile flag, 60 um chain    merlin_oit   final      -2.5   n/r     n/r   n/r      
 tile flag, AND last       merlin_oit   final      -0.27  -0.27   +11.5 n/r        0     7,551      merged_by_tile.rst
 tile flag, 1 GHz top      merlin_oit   final      +34.1  0       +10.7 n/r        0     7,318      merged_by_tile.rst
 tile flag, low-power top  merlin_oit   final      +40.5  0       +12.1 n/r        0     5,886      merged_by_tile.rst
+tile_done registered      merlin_oit   final      +92.6  0       +11.5 n/r        0     7,551      registered_tile_done.rst
+1 GHz top, 0.45, repeat.  merlin_oit   grt        +20.7  n/r     +12.0 n/r        n/a   n/r        registered_tile_done.rst
+1 GHz top, 0.30, none     merlin_oit   grt        +33.9  0       +12.0 n/r        n/a   n/r        registered_tile_done.rst
+tile_done reg., 1 GHz top merlin_oit   final      +51.0  0       +10.8 n/r        0     5,418      registered_tile_done.rst
+tile_done reg., low power merlin_oit   final      +35.9  0       +12.1 n/r        0     5,887      registered_tile_done.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement

@@ -9,7 +9,9 @@ Release 1.2 in metal; interface specification, Registers). The change is
 made in metal on the 800 MHz top, and the 1 GHz grade's top and the
 low-power build's top carry it from their own runs. The figures of this
 record come from the builds and sign-off runs in the working checkout of
-commit 679cf70.
+commit 679cf70. The 800 MHz top's setup miss that it ends on was closed by
+registering ``tile_done`` beside the layer store (run record "Registered
+tile_done"), which the three tops now take.
 
 .. image:: merged_by_tile_change.png
    :width: 600
