@@ -17,38 +17,47 @@ Changes:
 
 * ``eco/merged_by_tile.patch``, applied after the release 1.2 patch, makes
   the change in the RTL, the reference models and the testbench. The
-  testbench's run ``merged_tiles`` fails on the earlier rule and passes on
-  the new one.
-* The 800 MHz top's metal change (release 1.2) adds two spare flops, for
-  the merges of the tile that takes fragments and of the resolved tile,
-  with their gates and nine spare buffers. It uses 31 spares, routes 86
-  nets again, and still changes the masks M1 to M6 and V1 to V5 alone.
-  Scan chain 33 holds 940 flops and does not invert.
+  registers take the tile's end from ``tile_done_q``, the layer store's
+  ``tile_done`` registered beside the layer store, so that the wire to them
+  has a whole cycle. The testbench's run ``merged_tiles`` fails on the
+  earlier rule and passes on the new one, and the tile order checks of
+  ``tb/run_bench.sh`` hold the margins that the registered signal needs.
+* The 800 MHz top's metal change (release 1.2) adds three spare flops, for
+  the merges of the tile that takes fragments, for those of the resolved
+  tile and for ``tile_done_q``, with their gates and nine spare buffers. It
+  uses 33 spares, routes 93 nets again, and still changes the masks M1 to
+  M6 and V1 to V5 alone. Scan chains 33 and 36 hold 940 and 938 flops and
+  do not invert.
 * The 1 GHz grade's top is synthesized, placed and routed anew from the
-  mended RTL. Its slice is unchanged.
+  mended RTL, at a placement density of 0.30 and without the router's
+  repeaters against crosstalk. Its slice is unchanged.
 * The low-power build's top is recovered from the new 800 MHz top. Its
   slice is unchanged.
 * The committed views, port budgets, power tables and mask checksums of
   the three tops are renewed. Those of the slices and of the release 1.1
   top are unchanged.
 
-State, from the runs in the working checkout of commit 679cf70 (run record
-"Merged flag by tile"):
+State, from the release run of commit 5554287 from an empty checkout (run
+record "Registered tile_done"):
 
-* 800 MHz (``merlin_oit_eco``): **not signed off.** Setup at SS misses by
-  0.27 ps on the path from the layer store's resolve mask through the
-  ``tile_done`` chain to the tile flop (32.0 ps in the project's flat
-  timing). Every other check passes but the two goals that the sign-off
-  command misreads. The hand-off timing comparison passes.
-* 1 GHz (``merlin_oit_1ghz``): SIGNOFF PASS at the release bars on the top,
-  placed and routed anew (setup +34.1 ps at SS, hold +10.7 ps at FF), and
-  on its unchanged slice in a whole run.
-* Low-power build (``merlin_slice_lp``, ``merlin_oit_lp``): SIGNOFF PASS on
-  both levels in whole runs, not at the release bars. Standard-cell power
-  at full load 33.761 mW, 10.6% below the new 800 MHz top's 37.756 mW, and
-  idle 2.395 mW against 2.401 mW. It is still not a drop-in: 1,278 table
-  entries of its functional ports are more than 5 ps worse than the 800 MHz
-  top's (worst 10.3 ps, ``result_last`` early clock to output).
+* 800 MHz (``merlin_oit_eco``): **not signed off at the release bars.**
+  Every check passes but ``goals``, on the two 'tool:' rows of cells added
+  and removed that the sign-off command misreads (README, Release 1.2).
+  Setup at SS +92.6 ps, hold at FF +11.5 ps; the tile flop's path, which
+  missed by 0.27 ps with the unregistered ``tile_done``, now has 281.6 ps
+  in the flow's timer. The slice gives SIGNOFF PASS.
+* 1 GHz (``merlin_oit_1ghz``, ``merlin_slice_1ghz``): SIGNOFF PASS at the
+  release bars on both levels (top setup +51.0 ps at SS, hold +10.8 ps at
+  FF). The top's global route is 12 tracks over after repair, against 33
+  before.
+* Low-power build (``merlin_slice_lp``, ``merlin_oit_lp``): SIGNOFF PASS at
+  the release bars on both levels. Standard-cell power at full load
+  33.760 mW, 10.6% below the new 800 MHz top's 37.758 mW, and idle
+  2.397 mW against 2.403 mW. It is still not a drop-in: 1,323 table
+  entries of its functional ports are more than 5 ps worse than the
+  800 MHz top's (worst 15.2 ps, ``result_data`` late clock to output).
+* The three hand-off timing comparisons agree within 20 ps on 182 of 182
+  port groups, and each build's masks match their recorded checksums.
 
 Release 1.4, the low-power build (not a drop-in)
 ------------------------------------------------
@@ -180,9 +189,10 @@ the skid register that the plan held in reserve is not in the RTL.
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The grade's top still overflows the global route by 33 tracks after
-  repair, in single tracks near the write pins of bank 0 and the collector,
-  against a goal of none. Detailed routing closes with no violation.
+* The grade's top overflows the global route after repair, in single
+  tracks, against a goal of none: 33 tracks in this release run, and 12 in
+  the build with ``tile_done`` registered (The merged flag set by tile).
+  Detailed routing closes with no violation.
 * The slice's clock tree reaches 56.3 ps at SS, 3.7 ps inside the 60 ps
   limit (800 MHz: 47.8 ps).
 * The limitations of release 1.2 hold for both grades: the SRAM's

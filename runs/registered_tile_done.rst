@@ -8,7 +8,7 @@ signal. The change is in ``eco/merged_by_tile.patch``, so the 800 MHz top's
 metal change, the 1 GHz top and the low-power top all take it. The
 figures of this record come from the builds and sign-off runs in the
 working checkout of commits 7b37f5b to 59c3fa6, which hold the same design
-and layouts, and from the release run named under Runs.
+and layouts, and from the release run of commit 5554287 (Runs).
 
 .. image:: registered_tile_done_change.png
    :width: 600
@@ -263,3 +263,42 @@ The worst functional arc moved to ``result_data[49]``'s late clock to
 output at SS (786.64 against 771.49 ps at the table's corner point), on the
 nets that the recovery routed anew beside the kept port nets. The build
 stays not a drop-in, with more entries beyond the bound than before.
+
+Runs and what was not run
+-------------------------
+
+The builds and whole sign-off runs above were made in the working checkout,
+one sign-off run at a time, with ``--record`` for the three tops. The
+release run then took commit 5554287, which holds those records, into an
+empty checkout with an empty build folder, built every level of the three
+builds with make (about 25 minutes), and found each final GDS and DEF equal
+to its recorded checksum and each text view equal to the committed one. It
+then ran, one at a time, the sign-off command at the release bars on the
+six configurations, the three hand-off comparisons and the own checks,
+in the order of ``make signoff`` but without the release 1.1 top::
+
+    SIGNOFF PASS merlin_slice: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF FAIL merlin_oit_eco (not signed off): 31 passed; failed: goals; not applicable: antenna, faults
+    SIGNOFF PASS merlin_slice_1ghz: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS merlin_oit_1ghz: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS merlin_slice_lp: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS merlin_oit_lp: 32 passed; not applicable: frozen, antenna
+    HANDOFF TIMING PASS: 182 port group slacks within 20.0 ps of sign-off (each of the three packages)
+    MASKS PASS: 6 files match views/masks.sha256
+    own_1ghz: PASS
+    MASKS PASS: 4 files match views/1ghz/masks.sha256
+    DROPIN LIBERTY FUNCTIONAL FAIL: 1323 table entries or arcs beyond 5.0 ps, 3 input capacitances beyond 10%, 287475 compared
+    own_lp: FAIL, check-dropin
+    MASKS PASS: 4 files match views/lp/masks.sha256
+
+``make own-checks`` and ``make eco-own-checks`` passed every check, with the
+figures above. The whole run took two hours from the first sign-off run.
+
+``merlin_oit_eco`` failed only ``goals``, on the two 'tool:' rows of cells
+added and removed, which the release bars do not let stand open. The
+release 1.1 top (``merlin_oit``) was not signed off again; its layout is
+byte for byte the one that its checksums record. A first attempt of the
+release run was stopped after the slice: it had been started under
+``make -n``, whose flag reached the make commands of the sign-off
+command's planted faults, so that they printed their steps without running
+them and ``faults`` failed. Its results were discarded.
