@@ -720,7 +720,7 @@ register's output (``net2027``), since a tap on that output itself left the
 The stage reroutes 93 nets and adds, removes, moves or resizes no cell.
 Wires over the used cells and the spare flops' old clock leaves reached
 M6, so M6 and V5 change as well as M1 to M5 and V1 to V4 (run record
-"Merged flag by tile").
+"Registered tile_done").
 
 Budgets
 -------

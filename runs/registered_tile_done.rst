@@ -55,21 +55,22 @@ the margins. All 14 runs pass on the patched RTL, among them ``merged`` and
 ``merged_tiles`` with the expected answers unchanged. Faulty copies fail
 them:
 
-========================================== ================================= ===================================================
+========================================== ================================= ===============================================
 fault                                      runs that fail                    message
-========================================== ================================= ===================================================
-``tile_done_q`` behind a second register   ordering, tiles, dirty_quads,     ``the TILES count in the cycle of its own
+========================================== ================================= ===============================================
+a second register on ``tile_done_q``       ordering, tiles, dirty_quads,     ``the TILES count in the cycle of its own
                                            ring, merged, merged_tiles        tile_done_q, resolve_mask 10001111``
-a merge forced into the first              merged_tiles, tiles, ring         ``1 merges counted in the cycle of tile_done_q``
-``tile_done_q`` cycle (testbench force)
-a count forced into the first              workload, merged_tiles            ``the TILES count in the cycle of its own
-``tile_done_q`` cycle of a tile with                                         tile_done_q, resolve_mask 11111111``
-slices (testbench force)
-a collector that never counts a tile       workload                          ``the run ended with a tile still waiting for its
-                                                                             TILES count or its tile_done_q``
-the checks' ``merge_sum`` tied to 0        merged (no margin measured)       none; the run fails on the missing figure
-========================================== ================================= ===================================================
+a merge forced into a tile_done_q cycle    merged_tiles, tiles, ring         ``1 merges counted in the cycle of
+                                                                             tile_done_q``
+a count forced into its tile_done_q cycle  workload, merged_tiles            ``the TILES count in the cycle of its own
+                                                                             tile_done_q, resolve_mask 11111111``
+a collector that never counts a tile       workload                          ``the run ended with a tile still waiting
+                                                                             for its TILES count or its tile_done_q``
+the checks' ``merge_sum`` tied to 0        merged                            none: the run fails because no margin
+                                                                             was measured
+========================================== ================================= ===============================================
 
+The two forced faults are testbench ``force`` statements in a scratch copy.
 No fault of the RTL alone put a merge into a ``tile_done_q`` cycle, since a
 tile's last merge came 265 cycles before its ``tile_done`` at the closest,
 so that check was shown with a testbench force. A distributor that ignored
