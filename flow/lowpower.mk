@@ -175,7 +175,7 @@ LTOP_BACKEND_INPUTS := $(LTOP_INPUTS) constraints/$(LP_TOP).shift.sdc \
   flow/settings/backend_$(LP_TOP).tcl flow/settings/backend_merlin_oit.tcl
 
 .PHONY: synth-top-lp floorplan-top-lp gpl-top-lp spares-top-lp place-top-lp cts-top-lp grt-top-lp
-.PHONY: recover-top-lp ports-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
+.PHONY: recover-top-lp ports-top-lp trim-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
 .PHONY: picture-final-top-lp check-floorplan-slice-lp check-floorplan-top-lp
 
 # Top synthesis of release 1.2's patched RTL
@@ -250,8 +250,26 @@ $(LTOP_BUILD)/08_ports.odb: $(LTOP_BUILD)/08_recover.odb $(LTOP_PORTS)/SS.tsv $(
 	  MATCH_SPEF=$(LTOP_BUILD)/08_recover.spef PORT_SDC=constraints/$(LP_TOP).ports.sdc \
 	  MATCH_REFERENCE="SS $(LTOP_PORTS)/SS.tsv FF $(LTOP_PORTS)/FF.tsv",flow/port_match.tcl)
 
-$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_ports.odb flow/finish.tcl
-	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_ports,flow/finish.tcl)
+# The functional ports' arcs then trimmed to release 1.2's by threshold
+# flavour swaps (flow/port_trim.tcl), against release 1.2's arcs read as
+# those of the scan ports
+$(LTOP_PORTS)/trim_SS.tsv $(LTOP_PORTS)/trim_FF.tsv: $(LTOP_PORTS)/trim_%.tsv: $(METAL_BUILD)/final/merlin_oit.spef \
+    $(SLICE_VIEWS)/merlin_slice.lef flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc flow/settings/backend_$(LP_TOP).tcl
+	@mkdir -p $(@D)
+	LEVEL=merlin_oit SETTINGS=$(LP_TOP) PLATFORM_DIR=$(PLATFORM_DIR) PORT_SDC=constraints/$(LP_TOP).ports.sdc \
+	  NETLIST=$(METAL_BUILD)/final/merlin_oit.v SPEF=$(METAL_BUILD)/final/merlin_oit.spef PORT_LIST=TRIM_PORTS \
+	  MACRO_LIBS="$(SRAM_LIB) $(SLICE_VIEWS)/merlin_slice_$(call corner_view,$*).lib" CORNER=$* PORT_ARCS=$@ \
+	  $(PNR) flow/port_arcs.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); rm -f $@; exit 2; }
+	@tail -n 1 $(@:.tsv=.log)
+
+$(LTOP_BUILD)/08_trim.odb: $(LTOP_BUILD)/08_ports.odb $(LTOP_PORTS)/trim_SS.tsv $(LTOP_PORTS)/trim_FF.tsv \
+    flow/port_trim.tcl flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) TRIM_FROM=08_ports TRIM_STAGE=08_trim \
+	  TRIM_SPEF=$(LTOP_BUILD)/08_ports.spef PORT_SDC=constraints/$(LP_TOP).ports.sdc \
+	  TRIM_REFERENCE="SS $(LTOP_PORTS)/trim_SS.tsv FF $(LTOP_PORTS)/trim_FF.tsv",flow/port_trim.tcl)
+
+$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_trim.odb flow/finish.tcl
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_trim,flow/finish.tcl)
 else
 $(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/06_route.odb flow/finish.tcl
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV),flow/finish.tcl)
@@ -272,6 +290,7 @@ $(LTOP_VIEWS)/merlin_oit.lef: $(LTOP_BUILD)/07_final.odb flow/views.tcl
 
 recover-top-lp: $(LTOP_BUILD)/08_recover.odb
 ports-top-lp: $(LTOP_BUILD)/08_ports.odb
+trim-top-lp: $(LTOP_BUILD)/08_trim.odb
 floorplan-top-lp: $(LTOP_BUILD)/01_floorplan.odb
 gpl-top-lp: $(LTOP_BUILD)/02_gpl.odb
 spares-top-lp: $(LTOP_BUILD)/02_spares.odb

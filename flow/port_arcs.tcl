@@ -91,9 +91,11 @@ if {[info exists ::env(PORT_ARCS)]} {
   link_design $::env(LEVEL)
   source [file join [file dirname [info script]] settings backend_$::env(SETTINGS).tcl]
   read_sdc $::env(PORT_SDC)
-  zero_port_delays $MATCH_PORTS
+  # The ports of the settings' list that PORT_LIST names, MATCH_PORTS unless given
+  set specs [set [expr {[info exists ::env(PORT_LIST)] ? $::env(PORT_LIST) : "MATCH_PORTS"}]]
+  zero_port_delays $specs
   read_spef $::env(SPEF)
-  set rows [port_arcs $MATCH_PORTS $MATCH_PERIOD]
+  set rows [port_arcs $specs $MATCH_PERIOD]
   write_port_arcs $rows $::env(PORT_ARCS)
   puts "port_arcs: [llength $rows] arcs of $::env(LEVEL) at $corner written to $::env(PORT_ARCS)"
 }

@@ -44,3 +44,25 @@ set MATCH_ROUNDS 3
 set MATCH_LIBRARIES {SS {*_SS_* fakeram_256x128 merlin_slice_slow} FF {*_FF_* fakeram_256x128 merlin_slice_fast}}
 set MATCH_PAD_CELL BUFx2_ASAP7_75t_R
 set MATCH_PAD_DELAY {SS 24 FF 11}
+
+# Trim the functional ports' arcs to release 1.2's (flow/port_trim.tcl)
+# after the scan ports are held: the recovery takes buffers out beside the
+# kept port nets and routes new nets there, so that a kept net's coupling
+# moves (on result_data[49], from 2.5 to 7.6 fF, where two repair buffers'
+# new wires run 97 um beside its M5 wire) and its port's arcs with it. A
+# port more than TRIM_BOUND ps worse than the release at SS or FF gets up
+# to TRIM_SWAPS threshold flavour swaps of buffers or inverters on its own
+# paths, each one that betters its worst arc by TRIM_GAIN ps or more.
+set TRIM_PORTS {}
+foreach {pattern clock} {frag_valid* core_clk frag_pixel* core_clk frag_depth* core_clk frag_color* core_clk
+    frag_coverage* core_clk frag_end_valid core_clk result_ready core_clk rst_n core_clk
+    ring_in_data* ring_clk ring_in_valid ring_clk ring_rst_n ring_clk} {
+  lappend TRIM_PORTS [list $pattern setup $clock] [list $pattern hold $clock]
+}
+foreach {pattern clock} {frag_ready* core_clk frag_end_ready core_clk result_data* core_clk result_last core_clk
+    result_valid core_clk ring_out_data* ring_clk ring_out_valid ring_clk} {
+  lappend TRIM_PORTS [list $pattern late $clock] [list $pattern early $clock]
+}
+set TRIM_BOUND 4.0
+set TRIM_SWAPS 3
+set TRIM_GAIN 0.5
