@@ -53,12 +53,14 @@ set MATCH_PAD_DELAY {SS 24 FF 11}
 # port more than TRIM_BOUND ps worse than the release at SS or FF gets up
 # to TRIM_SWAPS threshold flavour swaps of buffers or inverters on its own
 # paths, each one that betters its worst arc by TRIM_GAIN ps or more.
+# The resets are asynchronous, with no hold side (constraints/merlin_oit_lp.func.sdc).
 set TRIM_PORTS {}
 foreach {pattern clock} {frag_valid* core_clk frag_pixel* core_clk frag_depth* core_clk frag_color* core_clk
-    frag_coverage* core_clk frag_end_valid core_clk result_ready core_clk rst_n core_clk
-    ring_in_data* ring_clk ring_in_valid ring_clk ring_rst_n ring_clk} {
+    frag_coverage* core_clk frag_end_valid core_clk result_ready core_clk
+    ring_in_data* ring_clk ring_in_valid ring_clk} {
   lappend TRIM_PORTS [list $pattern setup $clock] [list $pattern hold $clock]
 }
+lappend TRIM_PORTS {rst_n setup core_clk} {ring_rst_n setup ring_clk}
 foreach {pattern clock} {frag_ready* core_clk frag_end_ready core_clk result_data* core_clk result_last core_clk
     result_valid core_clk ring_out_data* ring_clk ring_out_valid ring_clk} {
   lappend TRIM_PORTS [list $pattern late $clock] [list $pattern early $clock]
