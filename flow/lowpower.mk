@@ -235,12 +235,16 @@ $(LTOP_BUILD)/08_recover.odb: $(METAL_BUILD)/07_final.odb $(METAL_BUILD)/final/m
 LTOP_PORTS := $(LTOP_BUILD)/release_ports
 corner_view = $(if $(filter SS,$(1)),slow,fast)
 
-$(LTOP_PORTS)/SS.tsv $(LTOP_PORTS)/FF.tsv: $(LTOP_PORTS)/%.tsv: $(METAL_BUILD)/final/merlin_oit.spef \
+# The release's arcs of the scan ports (SS.tsv, FF.tsv) and of the
+# functional ports (trim_SS.tsv, trim_FF.tsv), one file a corner
+release_arcs_corner = $(patsubst trim_%,%,$(1))
+$(addprefix $(LTOP_PORTS)/,SS.tsv FF.tsv trim_SS.tsv trim_FF.tsv): $(LTOP_PORTS)/%.tsv: $(METAL_BUILD)/final/merlin_oit.spef \
     $(SLICE_VIEWS)/merlin_slice.lef flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc flow/settings/backend_$(LP_TOP).tcl
 	@mkdir -p $(@D)
 	LEVEL=merlin_oit SETTINGS=$(LP_TOP) PLATFORM_DIR=$(PLATFORM_DIR) PORT_SDC=constraints/$(LP_TOP).ports.sdc \
 	  NETLIST=$(METAL_BUILD)/final/merlin_oit.v SPEF=$(METAL_BUILD)/final/merlin_oit.spef \
-	  MACRO_LIBS="$(SRAM_LIB) $(SLICE_VIEWS)/merlin_slice_$(call corner_view,$*).lib" CORNER=$* PORT_ARCS=$@ \
+	  PORT_LIST=$(if $(filter trim_%,$*),TRIM_PORTS,MATCH_PORTS) CORNER=$(call release_arcs_corner,$*) PORT_ARCS=$@ \
+	  MACRO_LIBS="$(SRAM_LIB) $(SLICE_VIEWS)/merlin_slice_$(call corner_view,$(call release_arcs_corner,$*)).lib" \
 	  $(PNR) flow/port_arcs.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); rm -f $@; exit 2; }
 	@tail -n 1 $(@:.tsv=.log)
 
@@ -251,17 +255,7 @@ $(LTOP_BUILD)/08_ports.odb: $(LTOP_BUILD)/08_recover.odb $(LTOP_PORTS)/SS.tsv $(
 	  MATCH_REFERENCE="SS $(LTOP_PORTS)/SS.tsv FF $(LTOP_PORTS)/FF.tsv",flow/port_match.tcl)
 
 # The functional ports' arcs then trimmed to release 1.2's by threshold
-# flavour swaps (flow/port_trim.tcl), against release 1.2's arcs read as
-# those of the scan ports
-$(LTOP_PORTS)/trim_SS.tsv $(LTOP_PORTS)/trim_FF.tsv: $(LTOP_PORTS)/trim_%.tsv: $(METAL_BUILD)/final/merlin_oit.spef \
-    $(SLICE_VIEWS)/merlin_slice.lef flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc flow/settings/backend_$(LP_TOP).tcl
-	@mkdir -p $(@D)
-	LEVEL=merlin_oit SETTINGS=$(LP_TOP) PLATFORM_DIR=$(PLATFORM_DIR) PORT_SDC=constraints/$(LP_TOP).ports.sdc \
-	  NETLIST=$(METAL_BUILD)/final/merlin_oit.v SPEF=$(METAL_BUILD)/final/merlin_oit.spef PORT_LIST=TRIM_PORTS \
-	  MACRO_LIBS="$(SRAM_LIB) $(SLICE_VIEWS)/merlin_slice_$(call corner_view,$*).lib" CORNER=$* PORT_ARCS=$@ \
-	  $(PNR) flow/port_arcs.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); rm -f $@; exit 2; }
-	@tail -n 1 $(@:.tsv=.log)
-
+# flavour swaps (flow/port_trim.tcl)
 $(LTOP_BUILD)/08_trim.odb: $(LTOP_BUILD)/08_ports.odb $(LTOP_PORTS)/trim_SS.tsv $(LTOP_PORTS)/trim_FF.tsv \
     flow/port_trim.tcl flow/port_arcs.tcl constraints/$(LP_TOP).ports.sdc
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) TRIM_FROM=08_ports TRIM_STAGE=08_trim \

@@ -65,6 +65,22 @@ proc port_arcs {specs period {delays {}} {scenes {}}} {
   return $rows
 }
 
+# A released level's arcs, given {corner path ...} of files that
+# write_port_arcs wrote, as a dict of corner, then {port side edge}, to ps
+proc read_reference_arcs {files} {
+  set reference [dict create]
+  foreach {corner path} $files {
+    set file [open $path]
+    gets $file
+    while {[gets $file line] >= 0} {
+      lassign [split $line \t] name side edge arc
+      dict set reference $corner [list $name $side $edge] $arc
+    }
+    close $file
+  }
+  return $reference
+}
+
 proc write_port_arcs {rows path} {
   set file [open $path w]
   puts $file "port\tside\tedge\tarc_ps"

@@ -26,16 +26,7 @@ set extract_tool_args {}
 source_hook
 
 # Reference arcs
-set reference [dict create]
-foreach {corner path} $::env(MATCH_REFERENCE) {
-  set file [open $path]
-  gets $file
-  while {[gets $file line] >= 0} {
-    lassign [split $line \t] name side edge arc
-    dict set reference $corner [list $name $side $edge] $arc
-  }
-  close $file
-}
+set reference [read_reference_arcs $::env(MATCH_REFERENCE)]
 
 # Targets: the release's arcs, MATCH_MARGIN to the good side, as the port
 # delays under which a negative slack is a miss

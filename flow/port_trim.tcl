@@ -32,16 +32,7 @@ set extract_tool_args {}
 source_hook
 
 # Reference arcs
-set reference [dict create]
-foreach {corner path} $::env(TRIM_REFERENCE) {
-  set file [open $path]
-  gets $file
-  while {[gets $file line] >= 0} {
-    lassign [split $line \t] name side edge arc
-    dict set reference $corner [list $name $side $edge] $arc
-  }
-  close $file
-}
+set reference [read_reference_arcs $::env(TRIM_REFERENCE)]
 foreach corner $CORNERS {
   if {![dict exists $reference $corner]} {
     error "trim: no reference arcs at $corner"
