@@ -167,7 +167,9 @@ build's top is release 1.2's. It adds three checks of its own:
   hand-off constraints, read from its port slacks. The check prints the
   worst change of every port and arc class at each corner and writes the
   scan setup table that the integration notes include
-  (``doc/dropin_scan_setup.rst``).
+  (``doc/dropin_scan_setup.rst``). The build fails it on the functional
+  ports, and the miss stands in ``signoff/pending`` under ``check-dropin``
+  with its figures and cause until the check passes.
 - ``handoff-timing-lp``: the package's port slacks against sign-off's, as
   for the released grades, so that a port group more than 20 ps apart fails
   the build. It needs the sign-off command's timing of both levels.
