@@ -738,10 +738,14 @@ here.
        arcs within a few ps but kept their buffers, over the power target
        or release 1.2's idle power; the router's first nets and blockages
        beside the port nets moved the clock arrival 6.6 ps instead. The
-       build keeps the cells and routes alone, and its functional arcs
-       move by up to 13.9 ps at SS, which the README and integration notes
-       list.
-     - ``make check-dropin``, run record "Low-power build"
+       build keeps the cells and routes alone, then trims each functional
+       port that is more than 4 ps worse by swapping buffers or inverters
+       on its own paths between LVT and RVT (``flow/port_trim.tcl``). Open:
+       ``frag_pixel[0]``'s hold stays up to 5.18 ps worse at SS (55 table
+       entries), and ``ring_in_data[12]``'s capacitance 10.59% higher, which
+       ``signoff/pending``, the README and the integration notes list.
+     - ``make check-dropin``, run records "Low-power build" and
+       "Functional port trim"
    * - D4
      - ``scan_en`` has no published budget, because both modes' hand-off
        constraints hold it constant, and no check. Its setup arc (about

@@ -639,11 +639,12 @@ Taking the low-power build
 The build is meant to go into a chip closed on release 1.2's views without
 a change to the chip's floorplan, routing or timing. It keeps release 1.2's
 outlines, pins, bump map and clock arrival, and its scan ports' hold side
-and scan enable, but not all of its functional port arcs, so it is not a
-drop-in: you must time the ports listed below again with the build's views.
-From the build of commit 7b37f5b, whose top is recovered from the 800 MHz
-top with the merged flag set by tile and ``tile_done`` registered (run
-record "Registered tile_done"):
+and scan enable, and the arcs of every functional port but one, so it is
+not a drop-in: you must time the two ports listed below again with the
+build's views. From the release run of commit f879747, whose top is
+recovered from the 800 MHz top with the merged flag set by tile and
+``tile_done`` registered and its functional ports trimmed to that top's
+arcs (run record "Functional port trim"):
 
 =============================== ============================== ==============================
 item                            release 1.2                    release 1.4
@@ -662,7 +663,7 @@ arcs
 hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 0.6 ps at every corner
 setup side of the scan chains   4 ns outside, 0 minimum        263.1 ps of slack or more (table
                                                                below)
-functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the ports
+functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the port
                                                                listed below
 standard-cell power, full load  37.758 mW                      33.760 mW
 idle, quarter load              2.403, 11.783 mW               2.397, 10.769 mW
@@ -673,24 +674,20 @@ equal, so the chip's floorplan and routes stay and its port budgets, which
 count from the arrival, still hold. Chains stitched between your units keep
 their shift-mode hold, because every chain's hold side is within 5 ps of
 release 1.2's. These functional arcs are more than 5 ps worse than release
-1.2's (worst at SS, and at TT and FF where they also miss):
+1.2's, or their capacitance more than 10% higher (worst at SS, and at TT
+and FF):
 
 =================================== ===================== ================================
 port and arc                        worse than release    where it comes from
                                     1.2
 =================================== ===================== ================================
-``result_data`` late clock to       15.2 ps SS, 10.5 ps   the coupling of new wires on
-output                              TT, 7.5 ps FF         the kept nets and their clock
-                                                          leaves
-``result_data`` early clock to      9.5 ps SS, 5.5 ps TT  as above
-output
-``result_last`` early clock to      10.8 ps SS, 7.2 ps TT as above
-output
-``frag_pixel`` hold                 5.2 ps SS             the clock arrival at the
-                                                          fragment registers
-``ring_in_data[12]`` input          +10.6% (4.56 against  a new wire beside the kept
-capacitance                         4.12 fF), +10.4% to   input net
-                                    +10.5% at TT and FF
+``frag_pixel[0]`` hold              5.18 ps SS (55 of     less coupling on its first net
+                                    64 entries beyond     and a later clock at its
+                                    5 ps), 3.25 ps TT,    capture register; its path has
+                                    2.37 ps FF            RVT buffers alone
+``ring_in_data[12]`` input          +10.59% (4.56 against a new wire beside the kept
+capacitance                         4.12 fF), +10.52% at  input net
+                                    TT, +10.42% at FF
 =================================== ===================== ================================
 
 If your chip closed these ports with less margin than the figures above, time

@@ -1160,9 +1160,14 @@ the integration notes (Taking the low-power build) list each arc's change
 from release 1.2 and the slack that is left, so that you can check your own
 chains against them.
 
-The misses are mended at their cause. A kept port net keeps its route and
-the wires beside it, and a clock leaf over port registers keeps its
-arrival as well as its cells. ``make check-dropin`` reports the worst change
+The misses are mended at their cause where the power allows it. A kept
+port net keeps its route and the wires beside it, and a clock leaf over
+port registers keeps its arrival as well as its cells. Where keeping the
+wires beside the port nets keeps more buffers than the power target
+leaves room for, a functional port's arcs are trimmed instead, by swapping
+buffers and inverters on that port's own paths between LVT and RVT, which
+moves no cell and no wire (``flow/port_trim.tcl``, run record "Functional
+port trim"). ``make check-dropin`` reports the worst change
 for every port and arc class, not only the first failing entries. The
 hand-off timing comparison (package against sign-off, 20 ps a port group)
 becomes one of the build's own checks in ``make own-checks-lp``. The first

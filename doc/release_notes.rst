@@ -31,31 +31,32 @@ Changes:
 * The 1 GHz grade's top is synthesized, placed and routed anew from the
   mended RTL, at a placement density of 0.30 and without the router's
   repeaters against crosstalk. Its slice is unchanged.
-* The low-power build's top is recovered from the new 800 MHz top. Its
-  slice is unchanged.
+* The low-power build's top is recovered from the new 800 MHz top, and its
+  functional ports' arcs are then trimmed to the new 800 MHz top's by
+  threshold flavour swaps (Release 1.4). Its slice is unchanged.
 * The committed views, port budgets, power tables and mask checksums of
   the three tops are renewed. Those of the slices and of the release 1.1
   top are unchanged.
 
 State, from the release run of commit 5554287 from an empty checkout (run
-record "Registered tile_done"):
+record "Registered tile_done"), and for the low-power build from the
+release run of commit f879747 (run record "Functional port trim"):
 
 * 800 MHz (``merlin_oit_eco``): **not signed off at the release bars.**
   Every check passes but ``goals``, on the two 'tool:' rows of cells added
   and removed that the sign-off command misreads (README, Release 1.2).
-  Setup at SS +92.6 ps, hold at FF +11.5 ps; the tile flop's path, which
-  missed by 0.27 ps with the unregistered ``tile_done``, now has 281.6 ps
-  in the flow's timer. The slice gives SIGNOFF PASS.
+  Setup at SS +92.6 ps, hold at FF +11.5 ps; the tile flop's path has
+  281.6 ps in the flow's timer. The slice gives SIGNOFF PASS.
 * 1 GHz (``merlin_oit_1ghz``, ``merlin_slice_1ghz``): SIGNOFF PASS at the
   release bars on both levels (top setup +51.0 ps at SS, hold +10.8 ps at
-  FF). The top's global route is 12 tracks over after repair, against 33
-  before.
+  FF). The top's global route is 12 tracks over after repair.
 * Low-power build (``merlin_slice_lp``, ``merlin_oit_lp``): SIGNOFF PASS at
   the release bars on both levels. Standard-cell power at full load
   33.760 mW, 10.6% below the new 800 MHz top's 37.758 mW, and idle
-  2.397 mW against 2.403 mW. It is still not a drop-in: 1,323 table
-  entries of its functional ports are more than 5 ps worse than the
-  800 MHz top's (worst 15.2 ps, ``result_data`` late clock to output).
+  2.397 mW against 2.403 mW. It is not a drop-in: 55 table entries of one
+  functional port (``frag_pixel[0]``'s hold at SS) are more than 5 ps
+  worse than the 800 MHz top's, the worst by 5.18 ps, and
+  ``ring_in_data[12]``'s input capacitance is 10.59% higher.
 * The three hand-off timing comparisons agree within 20 ps on 182 of 182
   port groups, and each build's masks match their recorded checksums.
 
@@ -65,15 +66,15 @@ Release 1.4, the low-power build (not a drop-in)
 Merlin-OIT 1.4 is a build of release 1.2 at 800 MHz that draws 10.6% less
 standard-cell power, for a chip closed on release 1.2's views (levels
 ``merlin_slice_lp`` and ``merlin_oit_lp``). It keeps release 1.2's
-outlines, pins, bump map, clock arrival and scan timing, but not all of its
-functional port arcs, so it is not a drop-in: a chip must time the ports
-that the integration notes list (Taking the low-power build) again. In the release run of commit 81500cb both levels passed every check
-of the sign-off command but ``rebuilt``, which read the first build's
-committed views; commit f85799c renewed them from that run's package, which
-they equal byte for byte, and ``rebuilt`` then passed. The build's own
-checks passed but the drop-in check, on the functional ports.
-The figures come from the build of commit 900eefe (run record "Low-power
-build").
+outlines, pins, bump map, clock arrival and scan timing, and its
+functional port arcs within 5 ps but for one hold arc. That arc and one
+input's capacitance, 10.59% higher, are outside the drop-in bounds, so it
+is not a drop-in: a chip must time the two ports that the integration
+notes list (Taking the low-power build) again. In the
+release run of commit f879747 from an empty checkout both levels give
+SIGNOFF PASS at the release bars, and the build's own checks pass but the
+drop-in check, on those two ports. The figures come from that run (run
+record "Functional port trim").
 
 Changes
 ~~~~~~~
@@ -93,7 +94,11 @@ Changes
   repair buffers taken out off the port paths and clock trees, repaired
   without repeaters against crosstalk and routed again where nets changed;
   the hold side of its 40 scan chains is then held to release 1.2's
-  (14 buffers).
+  (13 buffers).
+* A last stage trims the top's functional ports to release 1.2's arcs: 38
+  buffers and inverters on the paths of 35 ports are swapped between LVT
+  and RVT, which share footprint and pins, so no cell moves and no wire
+  changes.
 * Ports, registers, outlines, pins, bump map and supplies are release 1.2's.
 
 Figures
@@ -102,20 +107,22 @@ Figures
 =================================== ============================== ====================
 figure                              release 1.4                    target
 =================================== ============================== ====================
-standard-cell power, full load      33.750 mW (release 1.2:        at most 33.97 mW
-                                    37.749 mW, -10.6%)
-idle, quarter load                  2.390 and 10.759 mW, 7.1% and  no higher than
-                                    31.9% of full load             2.395 and 11.775 mW
-flat setup at SS, hold at FF        +1.8 ps, +11.6 ps              0
-clock slew at SS                    53.3 ps slice, 44.0 ps top,    55 ps, root gates
+standard-cell power, full load      33.760 mW (release 1.2:        at most 33.982 mW
+                                    37.758 mW, -10.6%)
+idle, quarter load                  2.397 and 10.769 mW, 7.1% and  no higher than
+                                    31.9% of full load             2.403 and 11.783 mW
+flat setup at SS, hold at FF        +16.8 ps, +11.6 ps             0
+clock slew at SS                    53.3 ps slice, 47.8 ps top,    55 ps, root gates
                                     38.0 ps root gates             50 ps
-clock arrival at the port registers within 2.1 ps of release 1.2   5 ps
-``scan_en``, ``scan_mode`` arcs     within 1.9 ps of release 1.2   5 ps
-scan hold side, 40 chains           within 0.8 ps of release 1.2   5 ps
-scan setup side                     262 ps of slack or more        positive
-functional port arcs                up to 13.9 ps worse at SS      5 ps (not met)
-                                    (``frag_valid`` hold)
-functional input capacitance        +10.6% (``ring_in_data[12]``)  10% (not met)
+clock arrival at the port registers within 2.4 ps of release 1.2   5 ps
+``scan_en``, ``scan_mode`` arcs     within 1.7 ps of release 1.2   5 ps
+scan hold side, 40 chains           within 0.6 ps of release 1.2   5 ps
+scan setup side                     263.1 ps of slack or more      positive
+functional port arcs                55 entries up to 5.18 ps worse 5 ps (not met)
+                                    at SS (``frag_pixel[0]``
+                                    hold); every other entry
+                                    within 5 ps
+functional input capacitance        +10.59% (``ring_in_data[12]``) 10% (not met)
 hand-off timing against sign-off    182 of 182 port groups within  20 ps
                                     20 ps, widest 11.9 ps
 =================================== ============================== ====================
@@ -189,10 +196,9 @@ the skid register that the plan held in reserve is not in the RTL.
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* The grade's top overflows the global route after repair, in single
-  tracks, against a goal of none: 33 tracks in this release run, and 12 in
-  the build with ``tile_done`` registered (The merged flag set by tile).
-  Detailed routing closes with no violation.
+* The grade's top overflows the global route after repair by 12 tracks,
+  in single gcell edges, against a goal of none (The merged flag set by
+  tile). Detailed routing closes with no violation.
 * The slice's clock tree reaches 56.3 ps at SS, 3.7 ps inside the 60 ps
   limit (800 MHz: 47.8 ps).
 * The limitations of release 1.2 hold for both grades: the SRAM's
