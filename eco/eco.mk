@@ -107,14 +107,15 @@ METAL_CHECK_VARS := TOP_FINAL=$(METAL_BUILD)/final/merlin_oit.v TOP_SPEF=$(METAL
   TOP_DEF=$(METAL_BUILD)/final/merlin_oit.def TOP_SPARE_BASE=$(TOP_BUILD)/final/merlin_oit.def \
   TOP_SPARES_USED=$(METAL_SPARES_USED) SOURCE_DIR=$(METAL_SOURCE) POWER_BUILD=$(METAL_BUILD)/power \
   XCHECK_BUILD=$(METAL_BUILD)/xcheck SCAN_BUILD=$(METAL_BUILD)/scan FLAT_BUILD=$(METAL_BUILD)/flat \
-  SLEW_BUILD=$(METAL_BUILD)/clock_slew
+  SLEW_BUILD=$(METAL_BUILD)/clock_slew TOP_GDS=$(METAL_BUILD)/final/merlin_oit.gds \
+  CUT_REPORT=$(METAL_BUILD)/cut_spacing.tsv
 
 .PHONY: eco-own-checks
 
 eco-own-checks: $(METAL_SOURCE)/.patched $(METAL_BUILD)/final/merlin_oit.gds
 	status=0; \
 	$(MAKE) --no-print-directory -k $(METAL_CHECK_VARS) check-vt check-gating check-xprop check-scan check-flat-timing \
-	  check-clock-slew check-power-ratio check-spares || status=1; \
+	  check-clock-slew check-power-ratio check-spares check-cuts || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
 	exit $$status
 

@@ -57,6 +57,7 @@ $(VT_COPIES): $(KIT_MODELS)
 	mv $@.part $@
 
 .PHONY: check-vt check-gating check-power-ratio check-xprop check-scan check-flat-timing check-clock-slew check-spares
+.PHONY: check-cuts selftest-cuts
 .PHONY: own-checks check-spares-placed
 .PHONY: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan
 .PHONY: selftest-scan-spares selftest-flat-timing
@@ -142,8 +143,18 @@ check-spares:
 check-spares-placed: build/merlin_slice/02_spares.odb
 	$(PYTHON) scripts/spare_check.py --def build/merlin_slice/02_spares.def --lef $(CELL_LEFS) --limit-um 15
 
+# Spacing of every cut of V2 to V9 in the final GDS of both levels, read
+# whole, where sign-off's layout deck reads windows of a large die
+SLICE_GDS ?= build/merlin_slice/final/merlin_slice.gds
+TOP_GDS ?= build/merlin_oit/final/merlin_oit.gds
+CUT_REPORT ?= build/own/cut_spacing.tsv
+
+check-cuts:
+	@mkdir -p $(dir $(CUT_REPORT))
+	$(PYTHON) scripts/cut_spacing.py $(SLICE_GDS) $(TOP_GDS) --tsv $(CUT_REPORT)
+
 own-checks: check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio check-spares \
-  check-masks
+  check-masks check-cuts
 
 # Each check must fail on its own bad input, with status 1 for a missed
 # target rather than 2 for a check that could not run.
@@ -216,7 +227,19 @@ selftest-spares:
 	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/eco_extra_used.def $(SPARE_CHANGE_FLAGS))
 	@$(call expect_miss,$(PYTHON) scripts/spare_check.py --def $(SPARE_CASE)/eco_flop_off_chain.def $(SPARE_CHANGE_FLAGS))
 
+# The cut spacing check passes on cuts at their bars and fails on each
+# case that breaks one rule once (tests/cases/cuts/make_cases.py)
+CUT_CASES := build/cut_cases
+
+selftest-cuts:
+	$(PYTHON) tests/cases/cuts/make_cases.py --out $(CUT_CASES)
+	$(PYTHON) scripts/cut_spacing.py $(CUT_CASES)/good.gds
+	@$(call expect_miss,$(PYTHON) scripts/cut_spacing.py $(CUT_CASES)/block_short_edges.gds)
+	@$(call expect_miss,$(PYTHON) scripts/cut_spacing.py $(CUT_CASES)/v2_facing.gds)
+	@$(call expect_miss,$(PYTHON) scripts/cut_spacing.py $(CUT_CASES)/v4_corner.gds)
+	@$(call expect_miss,$(PYTHON) scripts/cut_spacing.py $(CUT_CASES)/v6_overlap.gds)
+
 selftest-checks: selftest-vt selftest-gating selftest-gating-spares selftest-power-ratio selftest-xprop selftest-scan \
   selftest-scan-spares selftest-flat-timing \
   selftest-handoff selftest-clock-slew selftest-bench selftest-spares selftest-handoff-timing selftest-masks \
-  selftest-layers
+  selftest-layers selftest-cuts

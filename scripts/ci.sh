@@ -35,6 +35,7 @@ step "slice through global placement" make gpl-slice
 step "spare groups of the placed slice" make check-spares-placed
 step "spare check on a bad input" make selftest-spares
 step "layer comparison on a bad input" make selftest-layers
+step "cut spacing check on its bad inputs" make selftest-cuts
 step "equivalence of the placed slice" make equiv-slice
 step "early sign-off of the slice" \
   signoff run signoff/merlin_slice.toml --early build/merlin_slice/02_gpl.def -j "$jobs" --out build/signoff/ci_slice_early

@@ -37,10 +37,12 @@ GRADE_CHECK_VARS = $(GRADE_CONSTRAINTS) $(GRADE_LIMITS) \
   SPARE_SLICE_LEF=$(GRADE_SLICE_VIEWS)/merlin_slice.lef SLICE_SPARE_BASE= TOP_SPARE_BASE= \
   SLICE_SPARES_USED=0 TOP_SPARES_USED=0 SOURCE_DIR=$(GRADE_SOURCE) XCHECK_VIEWS="rtl netlist" \
   POWER_BUILD=$(GRADE_OWN)/power XCHECK_BUILD=$(GRADE_OWN)/xcheck SCAN_BUILD=$(GRADE_OWN)/scan \
-  FLAT_BUILD=$(GRADE_OWN)/flat SLEW_BUILD=$(GRADE_OWN)/clock_slew
+  FLAT_BUILD=$(GRADE_OWN)/flat SLEW_BUILD=$(GRADE_OWN)/clock_slew \
+  SLICE_GDS=$(GRADE_SLICE_BUILD)/final/merlin_slice.gds TOP_GDS=$(GRADE_TOP_BUILD)/final/merlin_oit.gds \
+  CUT_REPORT=$(GRADE_OWN)/cut_spacing.tsv
 
 GRADE_CHECKS := check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio \
-  check-spares
+  check-spares check-cuts
 
 .PHONY: own-checks-1ghz selftest-own-checks-1ghz
 

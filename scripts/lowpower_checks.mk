@@ -44,12 +44,14 @@ LP_CHECK_VARS = $(LP_CONSTRAINTS) $(LP_LIMITS) \
   SPARE_SLICE_LEF=$(LP_SLICE_VIEWS)/merlin_slice.lef SLICE_SPARE_BASE= \
   SLICE_SPARES_USED=0 $(LP_TOP_SPARES) SOURCE_DIR=$(LP_SOURCE) XCHECK_VIEWS="rtl netlist" \
   POWER_BUILD=$(LP_OWN)/power XCHECK_BUILD=$(LP_OWN)/xcheck SCAN_BUILD=$(LP_OWN)/scan \
-  FLAT_BUILD=$(LP_OWN)/flat SLEW_BUILD=$(LP_OWN)/clock_slew
+  FLAT_BUILD=$(LP_OWN)/flat SLEW_BUILD=$(LP_OWN)/clock_slew \
+  SLICE_GDS=$(LP_SLICE_BUILD)/final/merlin_slice.gds TOP_GDS=$(LP_TOP_BUILD)/final/merlin_oit.gds \
+  CUT_REPORT=$(LP_OWN)/cut_spacing.tsv
 
 # The package's port slacks against sign-off's are among them, so that a
 # port group more than 20 ps apart fails the build
 LP_CHECKS := check-vt check-gating check-xprop check-scan check-flat-timing check-clock-slew check-power-ratio \
-  check-spares check-dropin check-power-lp handoff-timing-lp
+  check-spares check-cuts check-dropin check-power-lp handoff-timing-lp
 
 .PHONY: own-checks-lp selftest-own-checks-lp
 
