@@ -175,7 +175,7 @@ LTOP_BACKEND_INPUTS := $(LTOP_INPUTS) constraints/$(LP_TOP).shift.sdc \
   flow/settings/backend_$(LP_TOP).tcl flow/settings/backend_merlin_oit.tcl
 
 .PHONY: synth-top-lp floorplan-top-lp gpl-top-lp spares-top-lp place-top-lp cts-top-lp grt-top-lp
-.PHONY: recover-top-lp ports-top-lp trim-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
+.PHONY: recover-top-lp ports-top-lp trim-top-lp cuts-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
 .PHONY: picture-final-top-lp check-floorplan-slice-lp check-floorplan-top-lp
 
 # Top synthesis of release 1.2's patched RTL
@@ -262,8 +262,19 @@ $(LTOP_BUILD)/08_trim.odb: $(LTOP_BUILD)/08_ports.odb $(LTOP_PORTS)/trim_SS.tsv 
 	  TRIM_SPEF=$(LTOP_BUILD)/08_ports.spef PORT_SDC=constraints/$(LP_TOP).ports.sdc \
 	  TRIM_REFERENCE="SS $(LTOP_PORTS)/trim_SS.tsv FF $(LTOP_PORTS)/trim_FF.tsv",flow/port_trim.tcl)
 
-$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_trim.odb flow/finish.tcl
-	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_trim,flow/finish.tcl)
+# The slice's cuts within 0.2 um of its outline, which its abstract does
+# not carry: those of V4 and V5, onto its M5 pins from the top's M4 and M6
+LSLICE_CUTS := $(LSLICE_BUILD)/final/merlin_slice.cuts.tsv
+$(LSLICE_CUTS): $(LSLICE_BUILD)/final/merlin_slice.gds flow/slice_cuts.py
+	$(PYTHON) flow/slice_cuts.py --gds $< --layers V4,V5 --margin-um 0.2 --out $@
+
+# The top's cuts then kept clear of them (flow/cut_clear.tcl)
+$(LTOP_BUILD)/08_cuts.odb: $(LTOP_BUILD)/08_trim.odb $(LSLICE_CUTS) flow/cut_clear.tcl
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) CUT_FROM=08_trim CUT_STAGE=08_cuts \
+	  CUT_BLOCK_CUTS=$(LSLICE_CUTS),flow/cut_clear.tcl)
+
+$(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/08_cuts.odb flow/finish.tcl
+	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV) FROM_STAGE=08_cuts,flow/finish.tcl)
 else
 $(LTOP_BUILD)/07_final.odb: $(LTOP_BUILD)/06_route.odb flow/finish.tcl
 	$(call run_stage,$(LP_TOP),$@,$(LTOP_BACKEND_ENV),flow/finish.tcl)
@@ -285,6 +296,7 @@ $(LTOP_VIEWS)/merlin_oit.lef: $(LTOP_BUILD)/07_final.odb flow/views.tcl
 recover-top-lp: $(LTOP_BUILD)/08_recover.odb
 ports-top-lp: $(LTOP_BUILD)/08_ports.odb
 trim-top-lp: $(LTOP_BUILD)/08_trim.odb
+cuts-top-lp: $(LTOP_BUILD)/08_cuts.odb
 floorplan-top-lp: $(LTOP_BUILD)/01_floorplan.odb
 gpl-top-lp: $(LTOP_BUILD)/02_gpl.odb
 spares-top-lp: $(LTOP_BUILD)/02_spares.odb

@@ -68,3 +68,12 @@ foreach {pattern clock} {frag_ready* core_clk frag_end_ready core_clk result_dat
 set TRIM_BOUND 4.0
 set TRIM_SWAPS 3
 set TRIM_GAIN 0.5
+
+# Keep the top's cuts clear of the slices' own cuts beside their pins
+# (flow/cut_clear.tcl), after the trim. The slice's abstract has no cut
+# shapes, and the build's slice reaches some of its M5 pins by a V5 of its
+# own on the M6 track inside its edge, while the top may drop its V5 onto
+# the same pin on the free M6 track beside it, 32 nm away. The bars are the
+# kit's V4 and V5 spacing, nm, as the flow's layout deck states them.
+set CUT_BLOCK merlin_slice
+set CUT_RULES {V4 33 V5 33}
