@@ -91,10 +91,10 @@ merlin_oit_lp,hold_slack_ns,0.012056
 merlin_oit_lp,max_delays_ns,11.25
 merlin_oit_lp,period_ns,1.25
 merlin_oit_lp,power_mw,72.5574
-merlin_oit_lp,setup_slack_ns,0.035878
+merlin_oit_lp,setup_slack_ns,0.035877
 merlin_oit_lp,synth_cells,20473
 merlin_oit_lp,timed_endpoints,34912
-merlin_oit_lp,wire_length_um,940892
+merlin_oit_lp,wire_length_um,940893
 merlin_slice,bench_cycles,3130
 merlin_slice,bench_fragment_rate,3.498
 merlin_slice,bench_full_load_end_ns,2704

@@ -9,7 +9,7 @@
 # final netlist and SPEF of merlin_oit_lp with the project's SDC:
 #
 #   clock          early      late
-#   core_clk      520.71    604.96
+#   core_clk      520.02    605.65
 #   ring_clk      147.15    179.72
 
 # Low-power build of the 800 MHz grade: the 800 MHz grade's constraints, unchanged.
@@ -51,17 +51,17 @@ set_load 5 [all_outputs]
 # Fragments, west edge
 set fragment_inputs [get_ports {frag_valid* frag_pixel* frag_depth* frag_color* frag_coverage* frag_end_valid}]
 set fragment_outputs [get_ports {frag_ready* frag_end_ready}]
-set_input_delay -clock core_clk -max 1164.96 $fragment_inputs
-set_input_delay -clock core_clk -min 520.71 $fragment_inputs
-set_output_delay -clock core_clk -max -44.96 $fragment_outputs
-set_output_delay -clock core_clk -min -520.71 $fragment_outputs
+set_input_delay -clock core_clk -max 1165.65 $fragment_inputs
+set_input_delay -clock core_clk -min 520.02 $fragment_inputs
+set_output_delay -clock core_clk -max -45.65 $fragment_outputs
+set_output_delay -clock core_clk -min -520.02 $fragment_outputs
 
 # Results, east edge
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_input_delay -clock core_clk -max 1229.96 [get_ports result_ready]
-set_input_delay -clock core_clk -min 520.71 [get_ports result_ready]
-set_output_delay -clock core_clk -max 20.04 $result_outputs
-set_output_delay -clock core_clk -min -520.71 $result_outputs
+set_input_delay -clock core_clk -max 1230.65 [get_ports result_ready]
+set_input_delay -clock core_clk -min 520.02 [get_ports result_ready]
+set_output_delay -clock core_clk -max 19.35 $result_outputs
+set_output_delay -clock core_clk -min -520.02 $result_outputs
 
 # Register ring
 set_input_delay -clock ring_clk -max 4179.72 [get_ports ring_in_*]
@@ -79,10 +79,10 @@ set ring_scan_inputs [get_ports {scan_in[39]}]
 set ring_scan_outputs [get_ports {scan_out[39]}]
 set core_scan_inputs [delete_from_list $core_scan_inputs $ring_scan_inputs]
 set core_scan_outputs [delete_from_list $core_scan_outputs $ring_scan_outputs]
-set_input_delay -clock core_clk -max 614.96 $core_scan_inputs
-set_input_delay -clock core_clk -min 520.71 $core_scan_inputs
-set_output_delay -clock core_clk -max -594.96 $core_scan_outputs
-set_output_delay -clock core_clk -min -520.71 $core_scan_outputs
+set_input_delay -clock core_clk -max 615.65 $core_scan_inputs
+set_input_delay -clock core_clk -min 520.02 $core_scan_inputs
+set_output_delay -clock core_clk -max -595.65 $core_scan_outputs
+set_output_delay -clock core_clk -min -520.02 $core_scan_outputs
 set_input_delay -clock ring_clk -max 189.72 $ring_scan_inputs
 set_input_delay -clock ring_clk -min 147.15 $ring_scan_inputs
 set_output_delay -clock ring_clk -max -169.72 $ring_scan_outputs
@@ -93,8 +93,8 @@ set_output_delay -clock ring_clk -min -147.15 $ring_scan_outputs
 # rst_n and ring_rst_n are asynchronous and reach only the first stages of
 # their reset synchronisers. Each is clocked at the port with no delay, and
 # the bound below takes the place of its setup check.
-set_input_delay -clock core_clk -max 604.96 [get_ports rst_n]
-set_input_delay -clock core_clk -min 520.71 [get_ports rst_n]
+set_input_delay -clock core_clk -max 605.65 [get_ports rst_n]
+set_input_delay -clock core_clk -min 520.02 [get_ports rst_n]
 set_input_delay -clock ring_clk -max 179.72 [get_ports ring_rst_n]
 set_input_delay -clock ring_clk -min 147.15 [get_ports ring_rst_n]
 
