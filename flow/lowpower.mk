@@ -176,7 +176,7 @@ LTOP_BACKEND_INPUTS := $(LTOP_INPUTS) constraints/$(LP_TOP).shift.sdc \
 
 .PHONY: synth-top-lp floorplan-top-lp gpl-top-lp spares-top-lp place-top-lp cts-top-lp grt-top-lp
 .PHONY: recover-top-lp ports-top-lp trim-top-lp cuts-top-lp route-top-lp finish-top-lp views-top-lp picture-top-lp picture-congestion-top-lp
-.PHONY: picture-final-top-lp check-floorplan-slice-lp check-floorplan-top-lp
+.PHONY: picture-final-top-lp picture-cuts-top-lp check-floorplan-slice-lp check-floorplan-top-lp
 
 # Top synthesis of release 1.2's patched RTL
 $(LTOP_NETLIST): $(METAL_SOURCE)/.patched $(LTOP_SDC) $(SYNTH_SCRIPT)
@@ -323,6 +323,13 @@ $(LTOP_BUILD)/reports/05_grt_congestion.png: $(LTOP_BUILD)/reports/05_grt_gcells
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(LSLICE_VIEWS)/merlin_slice.lef \
 	  --congestion $< --width 600 --out $@
 
+# A window of the final GDS at slice 0's evict_data[139] pin, where the cut
+# stage moved the top's V5 off the pin (run record "Cut clearance at the
+# slice pins")
+$(LTOP_BUILD)/cut_clearance.png: $(LTOP_BUILD)/final/merlin_oit.gds flow/cut_picture.py
+	$(PYTHON) flow/cut_picture.py --gds $< --window 67.4 195.85 68.3 196.45 --out $@
+
+picture-cuts-top-lp: $(LTOP_BUILD)/cut_clearance.png
 picture-top-lp: $(LTOP_BUILD)/layout.png
 picture-congestion-top-lp: $(LTOP_BUILD)/reports/05_grt_congestion.png
 
