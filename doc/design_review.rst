@@ -6,7 +6,7 @@ severity, the fix now in the plan or in the interface specification, and the
 test or run that covers it. Rows R1 to R11 come from the review of the first
 plan and S1 to S5 from the review of the revised plan. Rows W1 to W5 were
 found while the plan was written out as the specification, and rows F1 to
-F18 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
+F19 in the implementation, its runs and the reviews of release 1.0. Rows N1 to N5
 come from the review of the release 1.1 plan for metal-only changes, and
 rows E1 to E5 from the review of the release 1.2 plan, the first such
 change. Rows G1 and G2 come from the review of the release 1.3 plan, the
@@ -842,3 +842,23 @@ here.
        cycle and were seen to fail on four faulty copies; sign-off
        ``slack`` of ``merlin_oit_eco`` and ``make eco-own-checks`` (flat
        timing), run record "Registered tile_done"
+   * - F19
+     - The slice's abstract carries metal obstructions but no cut shapes.
+       The low-power build's slice reaches ``evict_data[139]`` from its M5
+       pin by a V5 of its own on the M6 track inside its edge, and the top
+       dropped its own V5 onto the same pin on the free M6 track beside it:
+       two V5 pairs 32 nm apart across the cuts' short edges, where the
+       kit's rule is 33 nm, in slices 0 and 7 of the top of commit
+       8cf27dd. Sign-off's layout deck reads a sample of windows of the
+       die and passed it.
+     - serious
+     - A stage after the trim (``08_cuts``, ``flow/cut_clear.tcl``) places
+       the slice's V4 and V5 cuts within 0.2 um of its outline, read from
+       its GDS, on the eight slices, and routes again every top net with a
+       cut closer than the rule to one of them, with those cuts as
+       blockages. An own check measures every cut of V2 to V9 over the
+       whole final GDS of each configuration.
+     - ``make check-cuts`` in the own checks of every configuration and
+       ``make selftest-cuts``, whose case with a turned block fails as the
+       top of commit 8cf27dd did; run record "Cut clearance at the slice
+       pins"

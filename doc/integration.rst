@@ -641,10 +641,11 @@ a change to the chip's floorplan, routing or timing. It keeps release 1.2's
 outlines, pins, bump map and clock arrival, and its scan ports' hold side
 and scan enable, and the arcs of every functional port but one, so it is
 not a drop-in: you must time the two ports listed below again with the
-build's views. From the release run of commit f879747, whose top is
+build's views. From the release run of commit 5c5f50e, whose top is
 recovered from the 800 MHz top with the merged flag set by tile and
-``tile_done`` registered and its functional ports trimmed to that top's
-arcs (run record "Functional port trim"):
+``tile_done`` registered, its functional ports trimmed to that top's arcs
+and its cuts kept clear of the slices' own (run records "Functional port
+trim" and "Cut clearance at the slice pins"):
 
 =============================== ============================== ==============================
 item                            release 1.2                    release 1.4
@@ -656,12 +657,12 @@ block and slice outlines        378.702 x 260.280 um,          the same (check p
                                 87.102 x 58.050 um
 pins: names, layers, shapes     ``views/merlin_oit.lef``       the same (check passes)
 bump map and power pins         ``views/merlin_oit.bumps.csv`` the same (check passes)
-core clock arrival at the port  518.33 / 604.42 ps at SS,      520.71 / 604.96 ps at SS,
+core clock arrival at the port  518.33 / 604.42 ps at SS,      520.02 / 605.65 ps at SS,
 registers, early / late         283.11 / 326.89 ps at FF       283.87 / 327.65 ps at FF
 ``scan_en`` and ``scan_mode``   ``views/merlin_oit_*.lib``     within 1.7 ps at every corner
 arcs
 hold side of the 40 scan chains ``views/merlin_oit_*.lib``     within 0.6 ps at every corner
-setup side of the scan chains   4 ns outside, 0 minimum        263.1 ps of slack or more (table
+setup side of the scan chains   4 ns outside, 0 minimum        262.4 ps of slack or more (table
                                                                below)
 functional port arcs            ``views/merlin_oit_*.lib``     within 5 ps but the port
                                                                listed below
@@ -681,7 +682,7 @@ and FF):
 port and arc                        worse than release    where it comes from
                                     1.2
 =================================== ===================== ================================
-``frag_pixel[0]`` hold              5.18 ps SS (55 of     less coupling on its first net
+``frag_pixel[0]`` hold              5.18 ps SS (56 of     less coupling on its first net
                                     64 entries beyond     and a later clock at its
                                     5 ps), 3.25 ps TT,    capture register; its path has
                                     2.37 ps FF            RVT buffers alone

@@ -1177,6 +1177,15 @@ sign-off at SS in both modes (286.6 against 308.0 ps in the functional mode,
 by 12.5 ps and release 1.0 by 1.2 ps. The comparison was not among the
 build's own checks then, and the release run did not count it.
 
+A repair route on the top may reach a slice pin where the slice has a cut
+of its own, which the slice's abstract does not show. After the trim, a
+last stage places the slice's V4 and V5 cuts beside its outline, read from
+its GDS, on every slice, and routes again each top net with a cut closer
+than the kit's rule to one of them (``flow/cut_clear.tcl``, run record
+"Cut clearance at the slice pins"). The own checks measure the spacing of
+every cut of V2 to V9 over the whole final GDS (``make check-cuts``),
+since sign-off's layout deck reads a sample of the die's windows.
+
 Every cell or wire added for these repairs is counted in the three power
 figures, and the power target and the idle and quarter-load limits must
 hold with it. A repair buffer that the recovery took out is put back only

@@ -40,7 +40,8 @@ Changes:
 
 State, from the release run of commit 5554287 from an empty checkout (run
 record "Registered tile_done"), and for the low-power build from the
-release run of commit f879747 (run record "Functional port trim"):
+release run of commit 5c5f50e (run record "Cut clearance at the slice
+pins"):
 
 * 800 MHz (``merlin_oit_eco``): **not signed off at the release bars.**
   Every check passes but ``goals``, on the two 'tool:' rows of cells added
@@ -53,12 +54,15 @@ release run of commit f879747 (run record "Functional port trim"):
 * Low-power build (``merlin_slice_lp``, ``merlin_oit_lp``): SIGNOFF PASS at
   the release bars on both levels. Standard-cell power at full load
   33.760 mW, 10.6% below the new 800 MHz top's 37.758 mW, and idle
-  2.397 mW against 2.403 mW. It is not a drop-in: 55 table entries of one
+  2.397 mW against 2.403 mW. It is not a drop-in: 56 table entries of one
   functional port (``frag_pixel[0]``'s hold at SS) are more than 5 ps
   worse than the 800 MHz top's, the worst by 5.18 ps, and
   ``ring_in_data[12]``'s input capacitance is 10.59% higher.
 * The three hand-off timing comparisons agree within 20 ps on 182 of 182
   port groups, and each build's masks match their recorded checksums.
+* Every cut of V2 to V9 in the final GDS of every level of the three
+  builds meets its spacing, read over the whole die (``make check-cuts``,
+  release run of commit 5c5f50e).
 
 Release 1.4, the low-power build (not a drop-in)
 ------------------------------------------------
@@ -71,10 +75,10 @@ functional port arcs within 5 ps but for one hold arc. That arc and one
 input's capacitance, 10.59% higher, are outside the drop-in bounds, so it
 is not a drop-in: a chip must time the two ports that the integration
 notes list (Taking the low-power build) again. In the
-release run of commit f879747 from an empty checkout both levels give
+release run of commit 5c5f50e from an empty checkout both levels give
 SIGNOFF PASS at the release bars, and the build's own checks pass but the
 drop-in check, on those two ports. The figures come from that run (run
-record "Functional port trim").
+record "Cut clearance at the slice pins").
 
 Changes
 ~~~~~~~
@@ -99,6 +103,15 @@ Changes
   buffers and inverters on the paths of 35 ports are swapped between LVT
   and RVT, which share footprint and pins, so no cell moves and no wire
   changes.
+* A stage after it keeps the top's V4 and V5 cuts clear of the slices' own
+  cuts beside their pins, which the slice's abstract does not show, and an
+  own check measures every cut over the whole die. The layout built from
+  commit 8cf27dd breaks the kit's V5 spacing (33 nm) at the
+  ``evict_data[139]`` pin of slices 0 and 7, where a top V5 lies 32 nm
+  from the slice's own; earlier layouts of the build were not measured.
+  Take the layout of commit 5c5f50e or later, whose GDS, DEF, timing
+  models and slow-corner budgets differ from that one by the five nets
+  that the stage routed again.
 * Ports, registers, outlines, pins, bump map and supplies are release 1.2's.
 
 Figures
@@ -114,17 +127,18 @@ idle, quarter load                  2.397 and 10.769 mW, 7.1% and  no higher tha
 flat setup at SS, hold at FF        +16.8 ps, +11.6 ps             0
 clock slew at SS                    53.3 ps slice, 47.8 ps top,    55 ps, root gates
                                     38.0 ps root gates             50 ps
-clock arrival at the port registers within 2.4 ps of release 1.2   5 ps
+clock arrival at the port registers within 1.7 ps of release 1.2   5 ps
 ``scan_en``, ``scan_mode`` arcs     within 1.7 ps of release 1.2   5 ps
 scan hold side, 40 chains           within 0.6 ps of release 1.2   5 ps
-scan setup side                     263.1 ps of slack or more      positive
-functional port arcs                55 entries up to 5.18 ps worse 5 ps (not met)
+scan setup side                     262.4 ps of slack or more      positive
+functional port arcs                56 entries up to 5.18 ps worse 5 ps (not met)
                                     at SS (``frag_pixel[0]``
                                     hold); every other entry
                                     within 5 ps
 functional input capacitance        +10.59% (``ring_in_data[12]``) 10% (not met)
 hand-off timing against sign-off    182 of 182 port groups within  20 ps
                                     20 ps, widest 11.9 ps
+cut spacing, V2 to V9, whole die    every pair at its bar or wider the kit's rules
 =================================== ============================== ====================
 
 Release 1.3

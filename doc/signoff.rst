@@ -83,6 +83,19 @@ specification.
      - every file equal
      - final GDS and DEF of each level
      - ``make check-masks``
+   * - ``scripts/cut_spacing.py``
+     - Spacing of every pair of cuts of V2 to V9 in each level's final GDS,
+       read whole, by Euclidean distance, so that a gap between two short
+       edges counts as any other. Bars as the flow's layout deck states the
+       kit's rules: 33 nm on V4 and V5, 45 nm on V6 and V7, 57 nm on V8 and
+       V9; on V2 and V3 18 nm facing and 23 nm corner to corner, the smaller
+       of the kit's two corner rules, since the check does not read the
+       metal. Cuts that overlap in part are a miss too. V0 and V1, within
+       the cells, are not read. Sign-off's layout deck reads a sample of
+       windows of a large die; this check reads all of it.
+     - the kit's rules
+     - final GDS of each level
+     - ``make check-cuts``
    * - ``scripts/handoff_timing.py``
      - Worst setup and hold slack of each port group under the hand-off
        SDC of each level, mode and corner, against the sign-off run's
@@ -367,9 +380,16 @@ target                     bad input
 ``selftest-layers``        two small layouts whose change moves a cell as
                            well as a wire on M2 (after the same change
                            without the move, which must pass)
+``selftest-cuts``          small layouts from ``tests/cases/cuts/make_cases.py``:
+                           a block turned by 180 degrees whose V5 lies 32 nm
+                           across the short edges from a V5 above it, V2
+                           cuts facing at 17 nm, V4 cuts 30 nm apart corner
+                           to corner, and two V6 cuts that overlap (after a
+                           layout with every pair at its bar, which must
+                           pass)
 ========================== ================================================
 
-``make selftest-checks`` runs all thirteen, with ``selftest-handoff-timing``
+``make selftest-checks`` runs all fourteen, with ``selftest-handoff-timing``
 and ``selftest-masks``. ``selftest-bench`` passes only when
 every patch fails its run with the message that its ``case.toml`` names.
 

@@ -68,6 +68,7 @@ tile_done registered      merlin_oit   final      +92.6  0       +11.5 n/r      
 tile_done reg., 1 GHz top merlin_oit   final      +51.0  0       +10.8 n/r        0     5,418      registered_tile_done.rst
 tile_done reg., low power merlin_oit   final      +35.9  0       +12.1 n/r        0     5,887      registered_tile_done.rst
 functional port trim      merlin_oit   final      +35.9  0       +12.1 n/r        0     5,887      functional_port_trim.rst
+cut clearance, low power  merlin_oit   final      +35.9  0       +12.1 n/r        0     5,887      cut_clearance.rst
 ========================= ============ ========== ====== ======= ===== ========== ===== ========== ======================
 
 Overflow counts the global-routing cells over capacity in the placement
